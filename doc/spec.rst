@@ -94,7 +94,7 @@ For a slot at step ``n`` with sample ``y`` (8-bit, two's complement):
      - 12-bit unsigned
    * - ``e[c]``
      - ``yi - I[c]``
-     - 13-bit signed
+     - -4735 to 638
    * - ``B[c]``
      - ``satu(rnd(e[c]^2, 4), 12)``
      - 12-bit unsigned
@@ -107,6 +107,10 @@ For a slot at step ``n`` with sample ``y`` (8-bit, two's complement):
    * - ``h'[c]``
      - ``h'[c][0] = l``, ``h'[c][i] = h[s][i-1]`` for ``i`` = 1 to 23
      - 24 symbols
+
+The error can leave the 13-bit range only at a magnitude of more than
+4096, where ``B`` saturates either way, so a 13-bit error register with
+wrap-around gives the same ``B``.
 
 Here ``s`` is a survivor (0 to ``M - 1``), ``l`` a level, and
 ``c = 4s + l`` the candidate index. ``X[c]`` is the cross term
@@ -148,7 +152,7 @@ children have metrics of at most 4095. For ``M`` up to 4 the ``M``
 best candidates therefore lie at or below 4095, and every survivor
 metric stays at or below 4095 after renormalization. For ``M`` of 5 or 6
 the bound is 8190 by the same argument over two steps. Candidate
-metrics stay below 12,285, so the saturation at 65535 is never reached
+metrics stay at or below 12,285, so the saturation at 65535 is never reached
 in operation. It stays in the design because the customer asks for
 saturating metrics, and no bench run can cover it.
 
