@@ -263,10 +263,13 @@ windows of four words. Chunk ``k`` of reorder slot ``r`` is written to
 word ``A = 4r + k/4``, bits ``16(k mod 4) + 15 : 16(k mod 4)``, with the
 word mask. Word ``A`` lies in macro ``A mod 3`` at row ``A / 3``, so the
 chunks that tiles ``t`` and ``t + 4`` finish in the same cycle land in
-different macros. Each tile has a chunk queue of ten entries, one per
-block slot, ahead of an oldest-first write arbiter for each macro. The
-derivation of the worst-case queue depth is given in the RTL notes of
-the reorder and an assertion in the RTL fails on an overflow. A window
+different macros. Each tile has a chunk queue of twenty entries ahead
+of an oldest-first write arbiter for each macro. A block slot sends
+chunks 14 and 15 ten cycles apart, so it can have two chunks waiting,
+and a tile can have twenty when a burst of windows starts together
+(``SLOT_EN`` opened on full buffers). Every chunk is written within 80
+cycles of its arrival, as the reorder's RTL notes argue, and an
+assertion in the RTL fails on an overflow. A window
 is read out in acceptance order once its 16 chunks are written, as 16
 beats on ``out_data``.
 
