@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by reading the
+requirements and the plan alone and working concrete cases through it.
+A second pass of the same kind followed. Each row gives the failing
+case, its severity, the fix or the reason for none, and the test or run
+that covers it. Severity is high (the design fails or misses a target),
+medium (a target or a test is at risk) or low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With one word per block slot the next word can be read only in
+       the 10 cycles after the current word runs out, and a 20-beat
+       write burst has priority, so one idle input cycle puts the burst
+       over the read window and the slot steps on a stale word.
+     - high
+     - Two words per slot, the next read as soon as the current one is
+       loaded, earliest deadline first, about 80 cycles of slack.
+     - bench run ``gaps`` (random idle input cycles), bit-exact
+   * - 2
+     - A clock-root enable of "any valid slot" alone loses the first
+       sample after idle, stops before chunk 15 leaves and never opens
+       in reset from an all-invalid start.
+     - high
+     - The enable also takes ``smp_valid`` and ``prm_valid`` from the
+       ungated port registers, a pending chunk and reset.
+     - bench runs ``idle``, ``setchange`` (set change after idle) and
+       ``resets`` (random start state)
+   * - 3
+     - After reset the set register equals window 0's set, so no load
+       happens and every tile runs on reset values; a rewrite of the
+       loaded set never reaches the tiles.
+     - high
+     - A loaded flag, cleared by core reset and by any AHB write into
+       the loaded set, forces a reload.
+     - bench run ``setchange``: bring-up with set 0 first, rewrite of
+       the loaded set in mid-traffic
+   * - 4
+     - A registered ``in_ready`` lets the triggering beat in before its
+       tag is seen, and an idle check on the tiles reads true while an
+       accepted window is still in a buffer, which then runs on the new
+       set.
+     - high
+     - The first beat is held in the input stage, and empty is judged
+       from per-tile window counts at the top.
+     - bench run ``setchange``: set change right after another on an
+       idle block, and at full rate
+   * - 5
+     - ``hresetn`` during a crossing can change the request's address
+       and data while the core samples them, a stale acknowledge can
+       complete the first access after a short ``hresetn``, and
+       ``rst_n`` held low leaves ``hreadyout`` low for ever.
+     - high
+     - Four-phase handshake, a request only with the synchronized
+       acknowledge low, bundled registers not reset, and ERROR for core
+       accesses while the synchronized core-in-reset flag is set.
+     - bench run ``resets``: each reset alone in every cycle of a
+       crossing, the first access after each reset
+   * - 6
+     - Tiles ``t`` and ``t + 4`` finish chunks in the same cycles and,
+       with 32 windows a macro, both need one write port; a queue of
+       two overflows and read-out hangs.
+     - medium
+     - Words interleaved over the three macros by address mod 3, a
+       queue of twenty entries per tile (two chunks per block slot,
+       since chunks 14 and 15 come ten cycles apart), oldest-first
+       arbitration. The plan's ten entries overflowed in a trial run
+       that opened ``SLOT_EN`` on full buffers.
+     - depth bound in the reorder RTL notes and an overflow assertion in
+       the RTL, exercised by bench run ``gaps``
+   * - 7
+     - Start offsets in a tile cycle through 0 to 9, so the output
+       pattern repeats every 1600 cycles; a 1000-cycle interval read
+       6384 decided symbols per kcycle on a correct design.
+     - medium
+     - The figure is taken over whole 1600-cycle rounds.
+     - bench run ``workload``, figure ``decided_per_kcycle`` against
+       the goal of 6400
+   * - 8
+     - With 10 um channels the channels alone exceed the top's whole
+       free-area allowance at 62%, and the top would sit near 30%.
+     - high
+     - Row neighbours 2 um apart inside their halos, a 6 um central
+       channel counted as free area, spine width set from the measured
+       top area.
+     - floorplan check script on every placed top
+   * - 9
+     - A compare-exchange network for the best 4 of 16 needs six to
+       nine levels of about 265 ps at SS, against two stages.
+     - high
+     - A rank sorter: all pairs compared in one level, wins counted,
+       one-hot survivor selects.
+     - placed timing of the tile at SS with scan flops, gates, OCV and
+       uncertainty
+   * - 10
+     - The kit's SRAM views charge about 1.3 pJ on every clock edge, so
+       15 free-running SRAM clock pins draw about 59 mW against the
+       1.5 mW a macro assumed for IR drop, and it does not fall at half
+       load.
+     - medium
+     - Each SRAM clock pin behind its own clock gate, enabled for an
+       access.
+     - per-macro power in the sign-off power report, half-load ratio on
+       total power
+   * - 11
+     - Sizing the tile outline from synthesis ends at 82 to 94% after
+       scan, tree and repair.
+     - medium
+     - The outline and M are set from the trial placement.
+     - tile utilization from the floorplan check script on the placed
+       and routed tile
+   * - 12
+     - After renormalization survivor metrics stay far below the 16-bit
+       saturation, so no run covers it.
+     - low
+     - None: the customer asks for saturating metrics. The bound is
+       derived in the detector specification.
+     - the bound in the detector specification (Selection); any coverage
+       exclusion or mutant verdict on the saturation cites it
+   * - 13
+     - The samples are signed and an equalizer normally centres PAM4 on
+       zero, but the intensity that they are compared with is never
+       negative and the plan held no offset. Samples of -96 and -32
+       would both be decided as the lowest level, while a bench that
+       makes its samples from the same intensity model passes.
+     - high
+     - Each parameter set carries a signed sample offset ``YOFF`` (entry
+       28), added to the sample at the loop head. The sample's zero
+       point and scale are specified.
+     - parameter set 0 of the test cases has samples centred on zero;
+       bench runs are bit-exact on it, and the model's error rate on it
+       is compared with a threshold slicer
+   * - 14
+     - The plan did not say when a window counts as written. If the
+       write pointer moves at beat 0, a pause after beat 2 lets the
+       feeder run past the written words. If it moves after beat 19,
+       a window whose last beats are still in the input pipeline reads
+       as absent, and a set change after it reloads the tiles under it.
+     - high
+     - A window starts only after beat 19 is in the buffer. Empty is
+       judged by a per-tile count that rises when a window's first beat
+       is written and falls when its chunk 15 returns.
+     - bench run ``gaps`` (a long pause inside a window) and run
+       ``setchange`` (a window of another set directly after a lone
+       window)
