@@ -1,0 +1,50 @@
+# SETTINGS FROM MAKE
+set design $::env(DESIGN)
+set out_dir $::env(OUT_DIR)
+set rtl_files $::env(RTL_FILES)
+set sdc_file $::env(SDC_FILE)
+set black_boxes [expr {[info exists ::env(BLACK_BOXES)] ? $::env(BLACK_BOXES) : ""}]
+
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# The first library sets the units (ps, fF), so the macros' Liberty, in ns and pF, comes last.
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# REGISTERS
+# Registers keep their names, count and polarity, so that the scan chains, the
+# equivalence check and the sign-off register mapping see the source's registers.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Enables become integrated clock gates; the explicit gates of the source stay as written.
+set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+
+# DESIGN
+set read_options [list -top $design]
+foreach module $black_boxes {
+  lappend read_options -blackbox $module
+}
+read_rtl {*}$read_options {*}$rtl_files
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+synthesize -effort medium
+
+# RESULTS
+report_results > $out_dir/synth.results
+report_cell_usage > $out_dir/synth.cells
+report_checks -path_count 20 -group_path_count 20 > $out_dir/synth.paths
+write_netlist $out_dir/synth.v
