@@ -1,0 +1,171 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+include tools/tools.mk
+
+# MACHINE
+# Thread counts are pinned, so that every run repeats exactly.
+export THREADS := 8
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+VTS := RVT LVT SLVT
+VT_TAG_RVT := R
+VT_TAG_LVT := L
+VT_TAG_SLVT := SL
+
+library_set = $(foreach vt,$(2), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export PLATFORM_DIR
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
+export SLOW_LIBS := $(strip $(call library_set,SS,$(VTS)))
+export FAST_LIBS := $(strip $(call library_set,FF,$(VTS)))
+
+# Synthesis maps to RVT and LVT alone. SLVT stays for the layout's repair, so that
+# it ends far below its limit of a quarter of the cells.
+SYNTH_VTS := RVT LVT
+export SYNTH_LIBS := $(strip $(call library_set,SS,$(SYNTH_VTS)))
+
+SRAMS := fakeram_256x64 fakeregfile_128x64 fakeram7_64x256
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(LEF_DIR)/$(sram).lef)
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
+
+# Flip-flops are DFFHQN only, the cells with a scan twin (SDFH). Clock gates are
+# the ICG cells, and the weak xp cells stay out as in the kit's own flow.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG*DC*
+export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+
+STAMP := python3 scripts/stamp.py
+
+# LEVELS
+LEVELS := mlse_tile mlse_top
+RTL_COMMON := rtl/mlse_pkg.sv rtl/mlse_clock_gate.sv rtl/mlse_sync.sv
+
+mlse_tile_RTL = $(RTL_COMMON) $(sort $(wildcard rtl/mlse_tile*.sv))
+mlse_tile_BLACK_BOXES :=
+mlse_tile_MACRO_LEFS :=
+mlse_tile_MACRO_LIBS :=
+mlse_tile_PLACE_VIEWS :=
+mlse_tile_PICTURE_WIDTH := 1600
+
+# The top sees the tile as a hardened block: its RTL declares the ports, and its
+# abstract and timing view come from the tile's own layout.
+mlse_top_RTL = $(RTL_COMMON) rtl/mlse_tile.sv $(sort $(filter-out $(RTL_COMMON) rtl/mlse_tile%,$(wildcard rtl/mlse_*.sv)))
+mlse_top_BLACK_BOXES := mlse_tile
+mlse_top_MACRO_LEFS := $(SRAM_LEFS) build/mlse_tile/mlse_tile.lef
+mlse_top_MACRO_LIBS := $(SRAM_LIBS)
+mlse_top_PLACE_VIEWS := build/mlse_tile/mlse_tile_slow.lib
+mlse_top_PICTURE_WIDTH := 4000
+
+FLOW_COMMON := flow/common.tcl flow/scan.tcl tools/layout_hooks.tcl tools/tools.mk
+
+# SYNTHESIS
+build/%/synth.stamp: FORCE
+	@$(STAMP) $@ THREADS=$(THREADS) "DONT_USE=$(DONT_USE_CELLS)" $($*_RTL) $($*_MACRO_LIBS) \
+	  constraints/$*.sdc $(SYNTH_SCRIPT) tools/tools.mk
+
+build/%/synth.v: build/%/synth.stamp
+	@mkdir -p build/$*/logs
+	DESIGN=$* OUT_DIR=build/$* RTL_FILES="$($*_RTL)" SDC_FILE=constraints/$*.sdc \
+	  BLACK_BOXES="$($*_BLACK_BOXES)" MACRO_LIBS="$($*_MACRO_LIBS)" MACRO_LEFS="$($*_MACRO_LEFS:build/%=)" \
+	  $(SYNTH_RUN) > build/$*/logs/synth.log 2>&1
+	@grep -E "^(cells|registers|area) " build/$*/synth.results
+
+# LAYOUT STAGES
+# Each stage reads the previous stage's database and writes its own .odb and
+# .def. Its stamp holds the content of every input, so an unchanged input
+# never starts it again.
+layout_env = LEVEL=$* BUILD_DIR=build/$* SDC_FILE=constraints/$*.sdc \
+  MACRO_LEFS="$($*_MACRO_LEFS)" MACRO_LIBS="$($*_MACRO_LIBS)"
+
+build/%/floorplan.stamp: build/%/synth.v $$($$*_MACRO_LEFS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) constraints/$*.sdc $(FLOW_COMMON) flow/$*/config.tcl flow/$*/floorplan.tcl
+
+build/%/floorplan.odb: build/%/floorplan.stamp
+	@mkdir -p build/$*/logs build/$*/reports
+	$(layout_env) $(LAYOUT_RUN) flow/$*/floorplan.tcl > build/$*/logs/floorplan.log 2>&1
+
+build/%/pdn.stamp: build/%/floorplan.odb FORCE
+	@$(STAMP) $@ build/$*/floorplan.odb $(FLOW_COMMON) flow/$*/config.tcl flow/$*/pdn.tcl
+
+build/%/pdn.odb: build/%/pdn.stamp
+	$(layout_env) $(LAYOUT_RUN) flow/$*/pdn.tcl > build/$*/logs/pdn.log 2>&1
+
+build/%/place.stamp: build/%/pdn.odb $$($$*_PLACE_VIEWS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) constraints/$*.sdc $(FLOW_COMMON) flow/$*/config.tcl flow/$*/place.tcl
+
+build/%/place.odb: build/%/place.stamp
+	$(layout_env) PLACE_VIEWS="$($*_PLACE_VIEWS)" $(LAYOUT_RUN) flow/$*/place.tcl > build/$*/logs/place.log 2>&1
+	python3 scripts/path_groups.py build/$*/reports/place.endpoints --out build/$*/reports/place.groups
+	@cat build/$*/reports/place.summary
+
+build/%/cts.stamp: build/%/place.odb FORCE
+	@$(STAMP) $@ build/$*/place.odb constraints/$*.sdc $(FLOW_COMMON) flow/$*/config.tcl flow/$*/cts.tcl
+
+build/%/cts.odb: build/%/cts.stamp
+	$(layout_env) PLACE_VIEWS="$($*_PLACE_VIEWS)" $(LAYOUT_RUN) flow/$*/cts.tcl > build/$*/logs/cts.log 2>&1
+	python3 scripts/path_groups.py build/$*/reports/cts.endpoints --out build/$*/reports/cts.groups
+	@cat build/$*/reports/cts.summary
+
+# TILE VIEWS FOR THE TOP
+# The abstract needs only the outline, pins and supply pins; the timing view
+# comes from the placed tile with ideal clocks until the tile has a tree.
+build/mlse_tile/abstract.stamp: build/mlse_tile/pdn.odb FORCE
+	@$(STAMP) $@ build/mlse_tile/pdn.odb flow/views.tcl $(FLOW_COMMON) flow/mlse_tile/config.tcl
+
+build/mlse_tile/mlse_tile.lef: build/mlse_tile/abstract.stamp
+	LEVEL=mlse_tile BUILD_DIR=build/mlse_tile VIEW=abstract STAGE=pdn $(LAYOUT_RUN) flow/views.tcl \
+	  > build/mlse_tile/logs/abstract.log 2>&1
+
+build/mlse_tile/timing_view.stamp: build/mlse_tile/place.odb FORCE
+	@$(STAMP) $@ build/mlse_tile/place.odb flow/views.tcl constraints/mlse_tile.sdc $(FLOW_COMMON) flow/mlse_tile/config.tcl
+
+build/mlse_tile/mlse_tile_slow.lib: build/mlse_tile/timing_view.stamp
+	LEVEL=mlse_tile BUILD_DIR=build/mlse_tile SDC_FILE=constraints/mlse_tile.sdc VIEW=timing STAGE=place SIGNOFF_MODE=func \
+	  $(LAYOUT_RUN) flow/views.tcl > build/mlse_tile/logs/timing_view.log 2>&1
+
+# PICTURES AND CHECKS
+build/%/place.png: build/%/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=build/$* STAGE=place MACRO_LEFS="$($*_MACRO_LEFS)" PICTURE_WIDTH=$($*_PICTURE_WIDTH) \
+	  openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl > build/$*/logs/picture.log 2>&1
+
+check-floorplan-%: build/%/place.odb
+	MACRO_LEFS="$($*_MACRO_LEFS)" python3 scripts/check_floorplan.py --level $* --def build/$*/place.def
+
+# TARGETS BY LEVEL
+tile-synth: build/mlse_tile/synth.v
+tile-floorplan: build/mlse_tile/floorplan.odb
+tile-pdn: build/mlse_tile/pdn.odb
+tile-place: build/mlse_tile/place.odb build/mlse_tile/place.png
+tile-check: check-floorplan-mlse_tile
+tile-cts: build/mlse_tile/cts.odb
+top-synth: build/mlse_top/synth.v
+top-floorplan: build/mlse_top/floorplan.odb
+top-pdn: build/mlse_top/pdn.odb
+top-place: build/mlse_top/place.odb build/mlse_top/place.png
+top-check: check-floorplan-mlse_top
+
+# The flow goes as far as it can: with -k a failing level leaves the other's
+# stages running, and the target still fails.
+flow:
+	$(MAKE) -k tile-place tile-check tile-cts top-synth top-place top-check
+
+ci: flow
+
+FORCE:
+
+.PHONY: FORCE flow ci tile-synth tile-floorplan tile-pdn tile-place tile-check tile-cts \
+  top-synth top-floorplan top-pdn top-place top-check
+.PRECIOUS: build/%/synth.stamp build/%/floorplan.stamp build/%/pdn.stamp build/%/place.stamp \
+  build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/place.odb build/%/cts.stamp build/%/cts.odb \
+  build/mlse_tile/abstract.stamp build/mlse_tile/timing_view.stamp
