@@ -137,8 +137,10 @@ Selection
 ---------
 
 Candidates are ranked by the key (not valid, ``m'``, ``c``) in
-ascending order, so a valid candidate beats an invalid one, a lower
-metric beats a higher one, and a tie goes to the lower candidate index.
+ascending order, where ``m'`` counts as 0 for an invalid candidate. A
+valid candidate beats an invalid one, a lower metric beats a higher
+one, a tie goes to the lower candidate index, and invalid candidates
+rank among themselves by index alone.
 Keys are distinct, so the ranks are a permutation of 0 to ``4M - 1``.
 The candidate of rank ``j`` becomes survivor ``j`` for ``j < M``.
 
@@ -200,8 +202,10 @@ cycles and the tile completes one step a cycle. The ring stages are:
    * - 10
      - survivor mux with one-hot selects, renormalization, decision packing
 
-``S'`` and ``h'`` of every candidate are computed from the parent's
-history beside stages 2 to 7, so the survivor mux only selects them.
+The parents' histories ride the ring from stage 1. ``S'`` of every
+candidate is summed from the parent's history in stages 8 and 9, beside
+the sorter, and ``h'`` is the selected parent's history with the new
+level shifted in, so stage 10 only selects them.
 The first placed timing decides where logic moves between stages. No
 stage may be added to the ring.
 

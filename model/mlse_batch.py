@@ -44,7 +44,7 @@ def detect_windows(samples, entries, m):
         cand_valid = np.repeat(valid, LEVELS, axis=1)
 
         # SELECTION
-        key = ((~cand_valid).astype(np.int64) << 32) | (cand_metric << 10) | index
+        key = ((~cand_valid).astype(np.int64) << 32) | (np.where(cand_valid, cand_metric, 0) << 10) | index
         order = np.argsort(key, axis=1)[:, :m]
         parent = order // LEVELS
         level = order % LEVELS

@@ -223,7 +223,8 @@ def record(stats, yi, parent, cand, level_q):
 
 def rank(candidates):
     return sorted(range(len(candidates)),
-                  key=lambda c: (not candidates[c].valid, candidates[c].metric, c))
+                  key=lambda c: (not candidates[c].valid,
+                                 candidates[c].metric if candidates[c].valid else 0, c))
 
 
 def select(candidates, order, m, stats=None):
