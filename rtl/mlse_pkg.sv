@@ -2,7 +2,7 @@
 package mlse_pkg;
 
   // SEARCH
-  localparam int M = 4;                 // survivors per step, 2 to 6
+  localparam int M = 3;                 // survivors per step, 2 to 6
   localparam int CAND = 4 * M;
   localparam int SLOTS = 10;
   localparam int WIN_LEN = 160;

@@ -18,3 +18,4 @@ top-07,mlse_top,place,-138.0,-2247.4,20.1,,,11600,61883,0.612,routing layer rang
 tile-10,mlse_tile,place,18.3,0.0,16.7,,,6759,43550,0.663,new tile RTL; view written without driving cells
 tile-11,mlse_tile,cts,8.9,0.0,6.7,,,6883,44095,0.675,new tile RTL
 top-08,mlse_top,place,-149.0,-1126.2,21.3,,,11602,61888,0.612,latest; same top netlist as top-06
+tile-m3,mlse_tile,cts,11.3,0.0,6.8,,,5127,32812,,M = 3 in the M = 4 outline (87.64 x 116.37 um)
