@@ -1,0 +1,92 @@
+{
+  "top": "mlse_tile",
+  "files": [
+    "rtl/mlse_pkg.sv",
+    "rtl/mlse_clock_gate.sv",
+    "rtl/mlse_sync.sv",
+    "rtl/mlse_tile.sv",
+    "rtl/mlse_tile_branch.sv",
+    "rtl/mlse_tile_carry.sv",
+    "rtl/mlse_tile_field.sv",
+    "rtl/mlse_tile_head.sv",
+    "rtl/mlse_tile_model.sv",
+    "rtl/mlse_tile_select.sv",
+    "rtl/mlse_tile_sorter.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.68,
+      "target_ns": 0.68
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mlse_top_tb",
+    "files": [
+      "rtl/mlse_top.sv",
+      "rtl/mlse_top_ahb.sv",
+      "rtl/mlse_top_chunk_queue.sv",
+      "rtl/mlse_top_control.sv",
+      "rtl/mlse_top_feeder.sv",
+      "rtl/mlse_top_loader.sv",
+      "rtl/mlse_top_reorder.sv",
+      "rtl/mlse_top_reorder_bank.sv",
+      "rtl/mlse_top_sample_buffer.sv",
+      "rtl/mlse_top_splitter.sv",
+      "rtl/mlse_top_table_ram.sv",
+      "views/fakeram_256x64.v",
+      "views/fakeregfile_128x64.v",
+      "views/fakeram7_64x256.v",
+      "tb/mlse_tb_pkg.sv",
+      "tb/mlse_tb_if.sv",
+      "tb/mlse_ahb_master_pkg.sv",
+      "tb/mlse_stream_source_pkg.sv",
+      "tb/mlse_stream_scoreboard_pkg.sv",
+      "tb/mlse_top_test_pkg.sv",
+      "tb/mlse_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=half +seed=2",
+      "+test=idle +seed=3",
+      "+test=gaps +seed=4",
+      "+test=setchange +seed=5",
+      "+test=resets +seed=6",
+      "+test=ahb +seed=7",
+      "+test=framing +seed=8",
+      "+test=gaps +seed=9",
+      "+test=resets +seed=10",
+      "+test=setchange +seed=11"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mlse_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mlse_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

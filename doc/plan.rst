@@ -1,0 +1,176 @@
+Implementation plan
+===================
+
+Changzhi-MLSE is hardened in two levels: eight copies of the detector
+tile ``mlse_tile`` (``u_tile_0`` to ``u_tile_7``) and the top
+``mlse_top`` with its own logic and twelve SRAMs. Both are built in
+ASAP7 for 680 ps at SS (0.63 V, 100 C). The function is in the detector
+specification (doc/spec.rst) and the ports in the interface
+specification (doc/interface.rst). This note gives the clocks, modes,
+budgets, floorplan, power grid and the sizes that were derived from
+trial runs. Figures name the run in ``runs/`` that gave them.
+
+Survivor count
+--------------
+
+``mlse_pkg::M`` is set from cell counts. The synthesized tile has the
+following size at SS with the flow's register policy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M
+     - cells
+     - flops
+     - clock gates
+   * - 2
+     - 21,002
+     - 4,182
+     - 722
+   * - 3
+     - 31,463
+     - 5,885
+     - 1,012
+   * - 4
+     - 41,878
+     - 7,622
+     - 1,304
+   * - 5
+     - 55,187
+     - 9,393
+     - 1,602
+   * - 6
+     - 69,175
+     - 11,198
+     - 1,905
+
+The placed tile with scan flops, the clock tree and hold repair is the
+deciding count (see Survivor count decision in ``runs/``).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``hclk``
+     - ``scan_en``
+   * - ``func``
+     - 680 ps
+     - 2,500 ps
+     - 0 (case analysis)
+   * - ``shift``
+     - 5,000 ps
+     - 5,000 ps
+     - 1 (case analysis)
+
+Uncertainty is 20 ps for setup and 8 ps for hold on every clock. All
+cells and nets carry 5% early and late derates, and the SRAMs 10%,
+because their views are typical only. The flow reads the same SDC with
+``scan_en`` free, so that repair sees both the functional and the shift
+paths.
+
+``clk`` and ``hclk`` are asynchronous. Every crossing passes a two-flop
+synchronizer or a handshake whose data are held while the request is
+high, so each crossing path is bounded to one core period
+(``set_max_delay 680 -ignore_clock_latency``) with its hold check
+removed. ``rst_n`` and ``hresetn`` enter only through their
+synchronizers and carry the same bound.
+
+Port budgets
+------------
+
+The top's budgets in ``func`` are the specification's: 270 ps on the
+``in_*`` inputs, 340 ps on ``in_ready`` and both ways on ``out_*``, and
+1.1 ns both ways on the AHB ports, counted from the mean clock arrival
+at the registers. Every port is one register from its pin.
+
+The tile's ports face the central channel, where the top's feeder
+outputs and decision inputs have pipeline registers at the pin end of
+each tile. The wire between a top register and a tile pin is at most
+about 60 um of channel with repeaters, so we give the top side 60% of
+the period (408 ps) each way and leave the tile 252 ps, after
+uncertainty, from its pin to its own port register. In ``shift`` the
+tile's scan ports get 3 ns of the 5 ns period.
+
+Floorplan
+---------
+
+The die is a cross: two rows of four tiles with a central channel
+between the rows, and a vertical spine between the second and third
+tile of each row.
+
+.. code-block:: text
+
+   +-------+-------+---------+-------+-------+
+   |  T0   |  T1   |  spine  |  T2   |  T3   |   north row
+   |  R0   |  R0   |   KO    |  MY   |  MY   |
+   +=======+=======+         +=======+=======+   central channel
+   |  T4   |  T5   |         |  T6   |  T7   |   south row
+   |  MX   |  MX   |         | R180  | R180  |
+   +-------+-------+---------+-------+-------+
+
+- Tile outline 87.64 x 116.37 um. All signal pins are on the edge that
+  faces the channel, at the end nearer the spine, so the mirrored copies
+  put every pin edge against the channel and the spine.
+- Tiles in a row stand 2 um apart inside their 1 um halos, because those
+  edges carry no pins. The central channel is 23 rows (6.21 um), enough
+  for the port and pipeline registers of the tile buses.
+- The spine holds the top's logic and all twelve SRAMs. The eight sample
+  buffers stand along its west and east edges beside their tiles with
+  pins facing the spine's centre. The model table and the three reorder
+  register files stand in the centre column.
+- The keep-out is 25 x 25 um with its lower-left corner at
+  (W/2 - 15, H/2 + 40) um, in the spine's centre column in the north
+  half. It has a placement blockage and routing blockages on M1 to M4.
+- ``in_*`` pins are on the west edge at the channel, ``out_*`` on the
+  east edge at the channel, and clocks, resets, AHB and scan pins on the
+  north edge at the spine.
+
+Sizes. The tile outline is set so that the final placed tile fills 68%.
+The trial placements showed that the clock tree and hold repair at SS
+and FF add about 1.7% of cell area to the placed tile, and we allow 1%
+more for repair on routed wires. The top's own logic came out larger
+than the plan's estimate (about 61,900 placed cells, 11,600 um2 with
+scan, taps and repair), because the eight feeders hold 20 words of
+64 bits each. At 62% of the free area this needs about 19,000 um2, so
+the spine grew from the planned 75 um to 123 um, and the die is
+477.8 x 239.0 um, 2:1. Free area is the core less the tiles and SRAMs
+with their halos and the keep-out, with the channels counted as free.
+``scripts/check_floorplan.py`` measures it on every placed top.
+
+Routing layers. Tile signals route on M2 to M5 and top signals on M2
+to M7. Long buses over the tiles use M6 and M7. M8 and M9 carry power.
+
+Power grid
+----------
+
+The tile has M1 and M2 rails with straps up to M5, and its supply pins
+are on M5. The top adds its own rails and straps in the spine and the
+channels, with M8 and M9 as the mesh over the whole die, and joins the
+tiles' M5 pins from above. Static drop is shared as 1% in the tile and
+2% at the top, the specification's limits for each level, because the
+drops of the two levels add. Each SRAM counts 1.5 mW.
+
+Clock trees
+-----------
+
+``clk`` enters at the spine's north end, runs down the spine to the
+channel, and a balanced trunk along the channel reaches the eight tile
+clock pins and the top's own registers. The top's tree allows for the
+tiles' insertion delay from their timing views. Every SRAM clock pin is
+behind its own clock gate, which hangs on the register tree. ``hclk``
+serves only the AHB slave at the north end of the spine.
+
+Scan
+----
+
+Flops are swapped to ASAP7's SDFH scan flops after the floorplan and
+stitched by location after a first global placement. The tile has eight
+chains. At the top, chains 0 to 7 run through the same chain of every
+tile in turn and then through the top's own ``clk`` flops, and chain 8
+holds the ``hclk`` flops. No chain crosses between clocks or ends on
+the first stage of a synchronizer. ``scan_en`` drives the test enable of
+every clock gate and gets a buffer tree.
