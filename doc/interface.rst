@@ -135,7 +135,8 @@ Output stream
 A beat is transferred at a rising edge of ``clk`` where ``out_valid``
 and ``out_ready`` are both high. Once ``out_valid`` is high it stays
 high with ``out_data`` and ``out_last`` unchanged until the beat is
-transferred. A window leaves as 16 beats, chunk 0 first, with
+transferred. ``out_last`` is low whenever ``out_valid`` is low, and
+both are low after a core reset. A window leaves as 16 beats, chunk 0 first, with
 ``out_last`` on chunk 15. Windows leave in acceptance order. Chunk
 ``k`` holds the decisions of symbols ``16 + 8k`` to ``23 + 8k`` of its
 window, symbol ``16 + 8k + j`` in bits ``2j + 1 : 2j``. ``out_ready``
@@ -210,7 +211,10 @@ state at any time.
      - not reset
      - entry ``e`` of set ``p`` at ``0x800 + 128p + 4e``, bits 19:0
 
-Writes to ``RO`` registers are ignored and respond OKAY. A ``TABLE``
+``hrdata`` holds the data of the last completed read until the next
+read completes, and is zero after ``hresetn``. ``hresp`` is low except
+in the two cycles of an ERROR response. Writes to ``RO`` registers are
+ignored and respond OKAY. A ``TABLE``
 read returns the stored 20 bits with bits 31:20 zero. ``SLOT_EN`` is
 read by each feeder when it chooses the slot of its next window, so a
 change affects windows that start after it. ``SLOT_EN = 0`` stops new
