@@ -122,9 +122,11 @@ Framing errors are counted and never stop the stream:
 
 ``in_ready`` is low while the core is in reset and for the first cycle
 after it, while ``CTRL.EN`` is 0, while the next beat is a first beat
-and its tile's buffer or the reorder has no free window slot, and from
-the cycle after a first beat that needs a set change until the reload
-is done. Clearing ``CTRL.EN`` in the middle of a window pauses the
+and its tile's buffer or the reorder has no free window slot, and
+while a set change is under way. A first beat that needs a set change
+is held in the input stage together with any beats that follow it,
+``in_ready`` falls no later than the third cycle after that first beat,
+and it stays low until the reload is done. Clearing ``CTRL.EN`` in the middle of a window pauses the
 stream, and setting it again resumes the same window. With space in
 the tiles and the reorder and one parameter set, ``in_ready`` stays
 high and the block takes one beat every cycle.

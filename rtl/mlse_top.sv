@@ -47,8 +47,8 @@ module mlse_top (
   logic             enable;
   logic [9:0]       slot_enable;
   logic [7:0]       write_valid;
-  logic [7:0]       write_addr;
-  logic [63:0]      write_data;
+  logic [1:0][7:0]  write_addr;
+  logic [1:0][63:0] write_data;
   logic [7:0]       window_written;
   logic [7:0]       slot_freed;
   logic [7:0]       window_done;
@@ -103,7 +103,9 @@ module mlse_top (
     .sync_out (reset_sync)
   );
 
-  // The tiles take their reset from a register of their own, which also eases the fan-out.
+  // The tiles take their reset from a register of their own, which also eases the fan-out. The
+  // stream port registers take the synchronizer output itself, so that in_ready and out_valid fall
+  // at the first edge that sees the reset.
   always_ff @(posedge clk) begin
     core_rst_n <= reset_sync;
     tile_rst_n <= reset_sync;
@@ -114,6 +116,7 @@ module mlse_top (
   mlse_top_splitter u_splitter (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (reset_sync),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
     .in_data         (in_data),
@@ -146,8 +149,8 @@ module mlse_top (
       .scan_en        (scan_en),
       .slot_enable    (slot_enable),
       .write_valid    (write_valid[t]),
-      .write_addr     (write_addr),
-      .write_data     (write_data),
+      .write_addr     (write_addr[(t / 2) % 2]),   // west copy for T0, T1, T4 and T5
+      .write_data     (write_data[(t / 2) % 2]),
       .window_written (window_written[t]),
       .slot_freed     (slot_freed[t]),
       .smp_valid      (smp_valid[t]),
@@ -306,6 +309,7 @@ module mlse_top (
   mlse_top_reorder u_reorder (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (reset_sync),
     .scan_en         (scan_en),
     .dec_valid       (dec_valid),
     .dec_data        (dec_data),

@@ -85,14 +85,23 @@ module mlse_top_feeder #(
   logic [7:0]       grant_base;
 
   // SAMPLE OUTPUT
+  logic [SLOTS-1:0] turn_next;
+  logic [2:0]       upcoming_sample;
+  logic             upcoming_refill;
+  logic [7:0]       byte_select;        // one-hot, byte that the slot at its turn presents
   logic             present;
   logic [7:0]       present_data;
   logic             present_first;
+  logic [2:0]       present_sample;     // checked against the byte select only
   logic [3:0]       present_buffer_slot;
   logic             smp_valid_q;
   logic             smp_first_q;
   logic [7:0]       smp_data_q;
   logic [6:0]       smp_win_q;
+  logic [1:0]       reach_valid;
+  logic             reach_first [2];
+  logic [7:0]       reach_data [2];
+  logic [6:0]       reach_win [2];
 
   // RING COUNTER
   always_ff @(posedge clk) begin
@@ -367,19 +376,47 @@ module mlse_top_feeder #(
     end
   end
 
+  // BYTE SELECT
+  // The byte that a slot presents is decoded a cycle ahead, from the slot whose turn comes next.
+  // Only its turn moves the sample count, apart from a refill outside the turn, which sets it to 0.
+  assign turn_next = {turn[SLOTS-2:0], turn[SLOTS-1]};
+
+  always_comb begin
+    upcoming_sample = 3'd0;
+    upcoming_refill = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      upcoming_sample = upcoming_sample | (sample[s] & {3{turn_next[s]}});
+      upcoming_refill = upcoming_refill | (turn_next[s] & next_valid[s] & !active[s] & !armed[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    byte_select <= upcoming_refill ? 8'd1 : 8'd1 << upcoming_sample;
+  end
+
   // SAMPLE SELECT
+  // turn is one-hot, so the slots are merged by AND-OR rather than by a chain of priority muxes.
   always_comb begin
     present = 1'b0;
     present_first = 1'b0;
+    present_sample = 3'd0;
     present_data = 8'd0;
     present_buffer_slot = 4'd0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (turn[s]) begin
-        present = active[s] || armed[s];
-        present_first = armed[s];
-        present_data = current_word[s][8*sample[s] +: 8];
-        present_buffer_slot = buffer_slot[s];
+      present = present | (turn[s] & (active[s] | armed[s]));
+      present_first = present_first | (turn[s] & armed[s]);
+      present_sample = present_sample | (sample[s] & {3{turn[s]}});
+      for (int b = 0; b < 8; b++) begin
+        present_data = present_data | (current_word[s][8*b +: 8] & {8{turn[s] & byte_select[b]}});
       end
+      present_buffer_slot = present_buffer_slot | (buffer_slot[s] & {4{turn[s]}});
+    end
+  end
+
+  // The decode ahead must agree with the sample count of the slot at its turn.
+  always_ff @(posedge clk) begin
+    if (rst_n && present) begin
+      assert (byte_select == 8'd1 << present_sample) else $error("feeder %0d: byte select does not follow the sample count", TILE);
     end
   end
 
@@ -405,10 +442,32 @@ module mlse_top_feeder #(
     end
   end
 
+  // TILE REACH
+  // The tile pins stand up to 300 um from the select logic, so the samples cross on two plain
+  // register stages. Every sample of a tile is two cycles later, which the tile does not see
+  // because its ring keeps no slot identity. The stages have no enable, so that each bit is a
+  // net of two pins that the placer spreads along the way.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reach_valid <= 2'b00;
+    end else begin
+      reach_valid <= {reach_valid[0], smp_valid_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reach_first[0] <= smp_first_q;
+    reach_data[0] <= smp_data_q;
+    reach_win[0] <= smp_win_q;
+    reach_first[1] <= reach_first[0];
+    reach_data[1] <= reach_data[0];
+    reach_win[1] <= reach_win[0];
+  end
+
   assign slot_freed = slot_freed_q;
-  assign smp_valid = smp_valid_q;
-  assign smp_first = smp_first_q;
-  assign smp_data = smp_data_q;
-  assign smp_win = smp_win_q;
+  assign smp_valid = reach_valid[1];
+  assign smp_first = reach_first[1];
+  assign smp_data = reach_data[1];
+  assign smp_win = reach_win[1];
 
 endmodule

@@ -2,6 +2,7 @@
 module mlse_top_reorder (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   // TILE DECISIONS
@@ -42,8 +43,14 @@ module mlse_top_reorder (
   localparam int STAMP_W = 8;
   localparam int ENTRY_W = STAMP_W + 2 + 7 + 2 + 16;
 
+  // TILE REACH
+  logic [TILES-1:0]       reach_valid;
+  logic [15:0]            reach_data [TILES];
+  logic [10:0]            reach_addr [TILES];
+
   // INPUT REGISTERS
   logic [TILES-1:0]       chunk_valid;
+  logic [TILES-1:0]       window_done_q;
   logic [15:0]            chunk_data [TILES];
   logic [6:0]             chunk_window [TILES];
   logic [3:0]             chunk_number [TILES];
@@ -52,7 +59,6 @@ module mlse_top_reorder (
   logic [STAMP_W-1:0]     now;
   logic [TILES-1:0]       head_valid;
   logic [ENTRY_W-1:0]     head_entry [TILES];
-  logic [ENTRY_W-1:0]     next_entry [TILES];
   logic [TILES-1:0]       head_change;
   logic [STAMP_W-1:0]     head_stamp [TILES];
   logic [STAMP_W-1:0]     next_stamp [TILES];
@@ -95,32 +101,79 @@ module mlse_top_reorder (
   logic                   word_tail;
   logic [1:0]             word_count;
   logic [1:0]             beat;
-  logic                   out_load;
   logic                   beat_take;
   logic                   word_pop;
+  logic [15:0]            beat_data;
+  logic                   beat_last;
+  logic                   send_valid;
+  logic [15:0]            send_data;
+  logic                   send_last;
+
+  // OUTPUT QUEUE
+  logic                   out_load;
+  logic                   out_drain;
+  logic                   skid_take;
+  logic                   skid_keep;
+  logic [1:0]             skid_fill;      // one-hot write pointer
+  logic [1:0]             skid_read;      // one-hot read pointer
+  logic [1:0]             skid_count;
+  logic [1:0]             count_on_load;
+  logic [1:0]             count_on_hold;
+  logic [15:0]            skid_data [2];
+  logic [1:0]             skid_last;
+  logic [15:0]            skid_head_data;
+  logic                   skid_head_last;
   logic                   out_valid_q;
   logic [15:0]            out_data_q;
   logic                   out_last_q;
+  logic                   sent_at_port;
+
+  // TILE REACH
+  // The outer tiles' pins stand far from the queues, so the chunks cross on a plain register
+  // stage and the input registers stay by the logic that they feed. The data stage has no
+  // enable, so that each bit is a net of two pins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reach_valid <= '0;
+    end else begin
+      reach_valid <= dec_valid;
+    end
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_reach
+    always_ff @(posedge clk) begin
+      reach_data[t] <= dec_data[t];
+      reach_addr[t] <= dec_addr[t];
+    end
+  end
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chunk_valid <= '0;
     end else begin
-      chunk_valid <= dec_valid;
+      chunk_valid <= reach_valid;
     end
   end
 
   for (genvar t = 0; t < TILES; t++) begin : g_input
     always_ff @(posedge clk) begin
-      if (dec_valid[t]) begin
-        chunk_data[t] <= dec_data[t];
-        chunk_window[t] <= dec_addr[t][10:4];
-        chunk_number[t] <= dec_addr[t][3:0];
+      if (reach_valid[t]) begin
+        chunk_data[t] <= reach_data[t];
+        chunk_window[t] <= reach_addr[t][10:4];
+        chunk_number[t] <= reach_addr[t][3:0];
       end
     end
 
-    assign window_done[t] = chunk_valid[t] && chunk_number[t] == 4'd15;
+    // The splitter's window counts stand across the spine, so the end of a window goes there
+    // from a register.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        window_done_q[t] <= 1'b0;
+      end else begin
+        window_done_q[t] <= chunk_valid[t] && chunk_number[t] == 4'd15;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst_n && chunk_valid[t]) begin
@@ -153,9 +206,10 @@ module mlse_top_reorder (
     assign bank = 2'(word_address - 9'(row) * 9'd3);
 
     mlse_top_chunk_queue #(
-      .DEPTH (QUEUE_DEPTH),
-      .WIDTH (ENTRY_W),
-      .TILE  (t)
+      .DEPTH   (QUEUE_DEPTH),
+      .WIDTH   (ENTRY_W),
+      .STAMP_W (STAMP_W),
+      .TILE    (t)
     ) u_queue (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -164,12 +218,11 @@ module mlse_top_reorder (
       .pop         (pop[t]),
       .head_valid  (head_valid[t]),
       .head_entry  (head_entry[t]),
-      .next_entry  (next_entry[t]),
+      .next_stamp  (next_stamp[t]),
       .head_change (head_change[t])
     );
 
     assign head_stamp[t] = head_entry[t][ENTRY_W-1 -: STAMP_W];
-    assign next_stamp[t] = next_entry[t][ENTRY_W-1 -: STAMP_W];
     assign head_bank[t] = head_entry[t][26:25];
   end
 
@@ -349,9 +402,12 @@ module mlse_top_reorder (
   end
 
   // WORD BUFFER
-  assign out_load = !out_valid_q || out_ready;
-  assign beat_take = out_load && word_count != 2'd0;
+  // A beat leaves the word buffer when the output queue at the pins has room for it and for
+  // the beat already on its way, counted from registers alone.
+  assign beat_take = word_count != 2'd0 && 3'(skid_count) + 3'(out_valid_q) + 3'(send_valid) <= 3'd2;
   assign word_pop = beat_take && beat == 2'd3;
+  assign beat_data = word_data[word_head][16*beat +: 16];
+  assign beat_last = word_last[word_head] && beat == 2'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -382,37 +438,106 @@ module mlse_top_reorder (
     end
   end
 
-  // OUTPUT REGISTERS
+  // SEND STAGE
+  // The beat crosses to the east pins from a register by the banks.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
-    end else if (out_load) begin
-      out_valid_q <= word_count != 2'd0;
+      send_valid <= 1'b0;
+    end else begin
+      send_valid <= beat_take;
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_take) begin
-      out_data_q <= word_data[word_head][16*beat +: 16];
-      out_last_q <= word_last[word_head] && beat == 2'd3;
+      send_data <= beat_data;
+      send_last <= beat_last;
+    end
+  end
+
+  // OUTPUT QUEUE
+  // The output register and two skid entries stand at the pins. out_ready steers only their
+  // loads and pointers, one or two gates from the pin. A sent beat goes straight to the output
+  // register when that is free, else into the skid, whose entry is written in any case and kept
+  // only then.
+  assign out_load = !out_valid_q || out_ready;
+  assign out_drain = out_valid_q && out_ready;
+  assign skid_take = out_load && skid_count != 2'd0;
+  assign skid_keep = send_valid && !(out_load && skid_count == 2'd0);
+
+  // Both outcomes of the count are formed from registers, and out_ready picks one at the end.
+  assign count_on_load = skid_count == 2'd0 ? 2'd0 : skid_count - 2'd1 + 2'(send_valid);
+  assign count_on_hold = skid_count + 2'(send_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_fill <= 2'b01;
+      skid_read <= 2'b01;
+      skid_count <= 2'd0;
+    end else begin
+      if (skid_keep) begin
+        skid_fill <= {skid_fill[0], skid_fill[1]};
+      end
+      if (skid_take) begin
+        skid_read <= {skid_read[0], skid_read[1]};
+      end
+      skid_count <= out_load ? count_on_load : count_on_hold;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    always_ff @(posedge clk) begin
+      if (send_valid && skid_fill[e]) begin
+        skid_data[e] <= send_data;
+        skid_last[e] <= send_last;
+      end
+    end
+  end
+
+  assign skid_head_data = skid_read[0] ? skid_data[0] : skid_data[1];
+  assign skid_head_last = skid_read[0] ? skid_last[0] : skid_last[1];
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      out_valid_q <= 1'b0;
+    end else if (out_load) begin
+      out_valid_q <= skid_count != 2'd0 || send_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load && (skid_count != 2'd0 || send_valid)) begin
+      out_data_q <= skid_count != 2'd0 ? skid_head_data : send_data;
+      out_last_q <= skid_count != 2'd0 ? skid_head_last : send_last;
+    end
+  end
+
+  // The credit of the word buffer leaves room for every beat in flight.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(skid_keep && !skid_take && skid_count == 2'd2)) else $error("output queue overflow");
     end
   end
 
   // WINDOW ACCOUNTING
+  // The last beat is seen at the pins and comes back to the counters over a plain register.
   assign occupancy_next = occupancy + 7'(window_accepted) - 7'(window_sent_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sent_at_port <= 1'b0;
       window_sent_q <= 1'b0;
       occupancy <= '0;
       space_q <= 1'b0;
     end else begin
-      window_sent_q <= out_valid_q && out_ready && out_last_q;
+      sent_at_port <= out_drain && out_last_q;
+      window_sent_q <= sent_at_port;
       occupancy <= occupancy_next;
       space_q <= occupancy_next < 7'(WINDOWS);
     end
   end
 
+  assign window_done = window_done_q;
   assign space = space_q;
   assign window_sent = window_sent_q;
   assign out_valid = out_valid_q;

@@ -1,64 +1,86 @@
 // Input stream splitter that frames windows, admits them and writes their beats to the tile buffers.
 module mlse_top_splitter (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                port_rst_n,
 
   // INPUT STREAM
-  input  logic        in_valid,
-  output logic        in_ready,
-  input  logic [63:0] in_data,
-  input  logic [4:0]  in_tag,
+  input  logic                in_valid,
+  output logic                in_ready,
+  input  logic [63:0]         in_data,
+  input  logic [4:0]          in_tag,
 
   // CONTROL AND PARAMETER SET
-  input  logic        enable,
-  input  logic        loaded,
-  input  logic [3:0]  loaded_set,
-  input  logic        loading,
-  output logic        load_request,
-  output logic [3:0]  load_set,
-  output logic        empty,
-  output logic        window_accepted,
-  output logic        frame_error,
+  input  logic                enable,
+  input  logic                loaded,
+  input  logic [3:0]          loaded_set,
+  input  logic                loading,
+  output logic                load_request,
+  output logic [3:0]          load_set,
+  output logic                empty,
+  output logic                window_accepted,
+  output logic                frame_error,
 
   // REORDER SPACE
-  input  logic        reorder_space,
+  input  logic                reorder_space,
 
   // BUFFER WRITES
-  output logic [7:0]  write_valid,
-  output logic [7:0]  write_addr,
-  output logic [63:0] write_data,
-  output logic [7:0]  window_written,
-  input  logic [7:0]  slot_freed,
-  input  logic [7:0]  window_done
+  output logic [7:0]          write_valid,
+  output logic [1:0][7:0]     write_addr,     // one copy per side of the spine
+  output logic [1:0][63:0]    write_data,
+  output logic [7:0]          window_written,
+  input  logic [7:0]          slot_freed,
+  input  logic [7:0]          window_done
 );
 
   localparam int BEATS = mlse_pkg::BEATS;
   localparam int TILES = mlse_pkg::TILES;
   localparam int BUF_WINDOWS = mlse_pkg::BUF_WINDOWS;
+  localparam int DEPTH = 3;             // head and two skid entries
+  localparam int COPIES = 2;
 
+  // PORT REGISTERS
   logic        in_ready_q;
   logic        incoming;
+  logic        beat_valid;
+  logic [63:0] beat_data;
+  logic [4:0]  beat_tag;
 
+  // PORT FRAMING
+  logic [4:0]  frame_position;          // position of the beat in the port register, else of the next one
+  logic [4:0]  frame_position_next;
+  logic        frame_first;             // frame_position is 0
+  logic        frame_last;              // frame_position is BEATS - 1
+  logic        frame_before_last;       // frame_position is BEATS - 2
+  logic [7:0]  frame_tile_select;       // one-hot tile of that beat's window
+  logic        pin_first;               // the beat now at the pins may be a first beat
+  logic        pin_last;
+  logic [7:0]  pin_tile_select;
+  logic [7:0]  tile_space;
+  logic        space_here;
+  logic        space_after;
+  logic        block_any;
+  logic        block_incoming;
+  logic        ready_any;
+  logic        ready_tight;
+
+  // HEAD QUEUE
+  logic [DEPTH-1:0] fill_select;        // one-hot write pointer
+  logic [DEPTH-1:0] read_select;        // one-hot read pointer
+  logic [DEPTH-1:0] data_select;        // copy of the read pointer for the upper data bits
+  logic [DEPTH-1:0] follow_select;      // one-hot, the entry after the head
+  logic [4:0]  follow_tag;
+  logic [63:0] queue_data [DEPTH];
+  logic [4:0]  queue_tag [DEPTH];
+  logic [1:0]  queue_count;
+  logic [1:0]  queue_kept;
+  logic [2:0]  queue_next;
+  logic [2:0]  queue_after;             // entries next cycle if the head leaves
   logic        head_valid;
   logic [63:0] head_data;
   logic [4:0]  head_tag;
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic [4:0]  skid_tag;
-  logic        head_free;
-  logic        head_load;
-  logic        skid_load;
-  logic        head_valid_next;
-  logic        skid_valid_next;
-  logic        head_worst;
-  logic        skid_worst;
 
-  logic [4:0]  port_position;           // position of the next beat at the port
-  logic [4:0]  port_position_next;
-  logic [2:0]  port_tile;               // tile of the next window at the port
-  logic [2:0]  port_tile_next;
-  logic        port_space;
-
+  // WINDOW STATE
   logic [4:0]  position;                // position of the head beat in its window
   logic        expect_first;
   logic [2:0]  tile;
@@ -82,12 +104,161 @@ module mlse_top_splitter (
   logic        all_idle;
 
   logic [7:0]  write_valid_q;
-  logic [7:0]  write_addr_q;
-  logic [63:0] write_data_q;
+  logic [7:0]  write_addr_q [COPIES];
+  logic [63:0] write_data_q [COPIES];
   logic [7:0]  window_written_q;
   logic        window_accepted_q;
   logic        frame_error_q;
   logic        empty_q;
+
+  // PORT REGISTERS
+  // A beat at the pins passes one gate to its register. The framing works on the registered beat.
+  assign incoming = in_valid && in_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_ready_q) begin
+      beat_data <= in_data;
+      beat_tag <= in_tag;
+    end
+  end
+
+  // PORT FRAMING
+  always_comb begin
+    if (frame_position == 5'd0) begin
+      frame_position_next = beat_tag[4] ? 5'd1 : 5'd0;
+    end else if (frame_position == 5'(BEATS - 1)) begin
+      frame_position_next = 5'd0;
+    end else begin
+      frame_position_next = frame_position + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_position <= 5'd0;
+      frame_first <= 1'b1;
+      frame_last <= 1'b0;
+      frame_before_last <= 1'b0;
+      frame_tile_select <= 8'd1;
+    end else if (beat_valid) begin
+      frame_position <= frame_position_next;
+      frame_first <= frame_position_next == 5'd0;
+      frame_last <= frame_position_next == 5'(BEATS - 1);
+      frame_before_last <= frame_position_next == 5'(BEATS - 2);
+      if (frame_last) begin
+        frame_tile_select <= {frame_tile_select[6:0], frame_tile_select[7]};
+      end
+    end
+  end
+
+  // The space of each tile is registered once more. It is at most three cycles late, while the
+  // next first beat at the pins comes at least 16 cycles after the admission that takes space.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_space <= 8'd0;
+    end else begin
+      tile_space <= ~buffer_full & {8{reorder_space}};
+    end
+  end
+
+  assign pin_first = beat_valid ? frame_last || (frame_first && !beat_tag[4]) : frame_first;
+  assign pin_last = beat_valid ? frame_before_last : frame_last;
+  assign pin_tile_select = beat_valid && frame_last ? {frame_tile_select[6:0], frame_tile_select[7]} : frame_tile_select;
+  assign space_here = |(tile_space & pin_tile_select);
+  assign space_after = |(tile_space & {pin_tile_select[6:0], pin_tile_select[7]});
+
+  // A first beat is let in only with space for its window. The tag of a beat taken at position 0
+  // is not decoded yet, so the beat after it is held to the same check, which costs nothing after
+  // a real first beat because that space stays free until the window is admitted.
+  assign block_any = pin_first && !space_here;
+  assign block_incoming = pin_last && !space_after;
+
+  // PORT READY
+  // in_ready is decided from registered state, and in_valid only picks between two outcomes. The
+  // queue must take the beat in the port register and one more beat without any leaving. A
+  // valid head that stays is a first beat that waits, which holds in_ready low, so the queue is
+  // counted as if the head left and the admission decision enters at the last gate.
+  assign queue_after = 3'(queue_count) + 3'(beat_valid) - 3'(head_valid);
+  assign ready_any = enable && !block_any && queue_after < 3'd3 && (!head_valid || head_leave);
+  assign ready_tight = queue_after == 3'd2 || block_incoming;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      in_ready_q <= 1'b0;
+    end else begin
+      in_ready_q <= ready_any && !(incoming && ready_tight);
+    end
+  end
+
+  // HEAD QUEUE
+  // The entries load from the port register at the write pointer alone, so the admission
+  // decision reaches only the read pointer and the count.
+  assign queue_kept = queue_count - 2'(head_leave);
+  assign queue_next = 3'(queue_kept) + 3'(beat_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+      head_valid <= 1'b0;
+      fill_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
+      data_select <= DEPTH'(1);
+    end else begin
+      queue_count <= 2'(queue_next);
+      head_valid <= queue_next != 3'd0;
+      if (beat_valid) begin
+        fill_select <= {fill_select[DEPTH-2:0], fill_select[DEPTH-1]};
+      end
+      if (head_leave) begin
+        read_select <= follow_select;
+        data_select <= {data_select[DEPTH-2:0], data_select[DEPTH-1]};
+      end
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (beat_valid && fill_select[e]) begin
+        queue_data[e] <= beat_data;
+        queue_tag[e] <= beat_tag;
+      end
+    end
+  end
+
+  // The head's tag is a register of its own, loaded ahead from the next entry or the port
+  // register, so the head decode starts from flops. The data go through the read multiplexer.
+  assign follow_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+
+  always_comb begin
+    head_data = '0;
+    follow_tag = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_data[31:0] = head_data[31:0] | (queue_data[e][31:0] & {32{read_select[e]}});
+      head_data[63:32] = head_data[63:32] | (queue_data[e][63:32] & {32{data_select[e]}});
+      follow_tag = follow_tag | (queue_tag[e] & {5{follow_select[e]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_leave || !head_valid) begin
+      head_tag <= (queue_count <= 2'd1) ? beat_tag : follow_tag;
+    end
+  end
+
+  // The port ready leaves room for every beat in flight, so a full queue never meets a beat.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (queue_next <= 3'(DEPTH)) else $error("input queue overflow");
+    end
+  end
 
   // HEAD DECODE
   assign start_beat = head_tag[4];
@@ -105,67 +276,6 @@ module mlse_top_splitter (
 
   assign slot_base = {write_slot[tile], 4'b0000} + {2'b00, write_slot[tile], 2'b00};
   assign beat_address = expect_first ? slot_base : address;
-
-  // SKID CONTROL
-  assign incoming = in_valid && in_ready_q;
-  assign head_free = !head_valid || head_leave;
-  assign head_load = head_free && (skid_valid || in_ready_q);
-  assign skid_load = in_ready_q && (skid_valid ? head_free : !head_free);
-  assign head_valid_next = head_free ? (skid_valid || incoming) : 1'b1;
-  assign skid_valid_next = head_free ? (skid_valid && incoming) : (skid_valid || incoming);
-
-  // The skid check assumes that a beat arrives whenever in_ready is high.
-  assign head_worst = head_free ? (skid_valid || in_ready_q) : 1'b1;
-  assign skid_worst = head_free ? (skid_valid && in_ready_q) : (skid_valid || in_ready_q);
-
-  // PORT FRAMING
-  always_comb begin
-    port_position_next = port_position;
-    port_tile_next = port_tile;
-    if (incoming) begin
-      if (port_position == 5'd0) begin
-        port_position_next = in_tag[4] ? 5'd1 : 5'd0;
-      end else if (port_position == 5'(BEATS - 1)) begin
-        port_position_next = 5'd0;
-        port_tile_next = port_tile + 3'd1;
-      end else begin
-        port_position_next = port_position + 5'd1;
-      end
-    end
-  end
-
-  assign port_space = !buffer_full[port_tile_next] && reorder_space;
-
-  // INPUT REGISTERS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_ready_q <= 1'b0;
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      port_position <= 5'd0;
-      port_tile <= 3'd0;
-    end else begin
-      in_ready_q <= enable && !(head_worst && skid_worst) && !first_waits && !(port_position_next == 5'd0 && !port_space);
-      head_valid <= head_valid_next;
-      skid_valid <= skid_valid_next;
-      port_position <= port_position_next;
-      port_tile <= port_tile_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_data <= skid_valid ? skid_data : in_data;
-      head_tag <= skid_valid ? skid_tag : in_tag;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_data <= in_data;
-      skid_tag <= in_tag;
-    end
-  end
 
   // WINDOW STATE
   always_ff @(posedge clk) begin
@@ -249,17 +359,23 @@ module mlse_top_splitter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_beat) begin
-      write_addr_q <= beat_address;
-      write_data_q <= head_data;
+  // The buffers stand along both edges of the spine, about 180 um long, so each edge has its
+  // own copy of the write address and data. Synthesis keeps the copies because it keeps every
+  // register.
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    always_ff @(posedge clk) begin
+      if (write_beat && tile[1] == 1'(c)) begin
+        write_addr_q[c] <= beat_address;
+        write_data_q[c] <= head_data;
+      end
     end
+
+    assign write_addr[c] = write_addr_q[c];
+    assign write_data[c] = write_data_q[c];
   end
 
   assign in_ready = in_ready_q;
   assign write_valid = write_valid_q;
-  assign write_addr = write_addr_q;
-  assign write_data = write_data_q;
   assign window_written = window_written_q;
   assign window_accepted = window_accepted_q;
   assign frame_error = frame_error_q;
