@@ -29,7 +29,10 @@ export PLATFORM_DIR
 export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
 export SLOW_LIBS := $(strip $(call library_set,SS,$(VTS)))
+export TYPICAL_LIBS := $(strip $(call library_set,TT,$(VTS)))
 export FAST_LIBS := $(strip $(call library_set,FF,$(VTS)))
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Synthesis maps to RVT and LVT alone. SLVT stays for the layout's repair, so that
 # it ends far below its limit of a quarter of the cells.
@@ -117,27 +120,64 @@ build/%/cts.odb: build/%/cts.stamp
 	python3 scripts/path_groups.py build/$*/reports/cts.endpoints --out build/$*/reports/cts.groups
 	@cat build/$*/reports/cts.summary
 
+# ROUTING
+# Global routing repairs on routed estimates, detailed routing follows its guides,
+# and the ECO stage repairs the last misses on extracted wires.
+define routed_stage
+build/%/$(1).stamp: build/%/$(2).odb FORCE
+	@$$(STAMP) $$@ build/$$*/$(2).odb constraints/$$*.sdc $$(FLOW_COMMON) flow/$$*/config.tcl flow/$$*/$(1).tcl
+
+build/%/$(1).odb: build/%/$(1).stamp
+	$$(layout_env) PLACE_VIEWS="$$($$*_PLACE_VIEWS)" $$(LAYOUT_RUN) flow/$$*/$(1).tcl > build/$$*/logs/$(1).log 2>&1
+	python3 scripts/path_groups.py build/$$*/reports/$(1).endpoints --out build/$$*/reports/$(1).groups
+	@cat build/$$*/reports/$(1).summary
+endef
+$(eval $(call routed_stage,grt,cts))
+$(eval $(call routed_stage,route,grt))
+$(eval $(call routed_stage,eco,route))
+$(eval $(call routed_stage,final,eco))
+
+# The stream holds the cells as instances of the kit's own layouts.
+build/%/final.gds: build/%/final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --design $* --def build/$*/final.def --tech $(LAYER_MAP) \
+	  --lefs $(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS) --gds $(CELL_GDS) --out $@ > build/$*/logs/gds.log 2>&1
+
 # TILE VIEWS FOR THE TOP
-# The abstract needs only the outline, pins and supply pins; the timing view
-# comes from the placed tile with ideal clocks until the tile has a tree.
-build/mlse_tile/abstract.stamp: build/mlse_tile/pdn.odb FORCE
-	@$(STAMP) $@ build/mlse_tile/pdn.odb flow/views.tcl $(FLOW_COMMON) flow/mlse_tile/config.tcl
+# Both come from the finished tile. Each timing view is written in a session
+# with its corner alone, so that no corner's delays leak into another's view.
+build/mlse_tile/abstract.stamp: build/mlse_tile/final.odb FORCE
+	@$(STAMP) $@ build/mlse_tile/final.odb flow/views.tcl scripts/cut_pin_obstructions.py $(FLOW_COMMON) \
+	  flow/mlse_tile/config.tcl
 
 build/mlse_tile/mlse_tile.lef: build/mlse_tile/abstract.stamp
-	LEVEL=mlse_tile BUILD_DIR=build/mlse_tile VIEW=abstract STAGE=pdn $(LAYOUT_RUN) flow/views.tcl \
+	LEVEL=mlse_tile BUILD_DIR=build/mlse_tile VIEW=abstract STAGE=final $(LAYOUT_RUN) flow/views.tcl \
 	  > build/mlse_tile/logs/abstract.log 2>&1
+	python3 scripts/cut_pin_obstructions.py --tech $(TECH_LEF) $@
 
-build/mlse_tile/timing_view.stamp: build/mlse_tile/place.odb FORCE
-	@$(STAMP) $@ build/mlse_tile/place.odb flow/views.tcl constraints/mlse_tile.sdc $(FLOW_COMMON) flow/mlse_tile/config.tcl
+TILE_CORNERS := slow typical fast
 
-build/mlse_tile/mlse_tile_slow.lib: build/mlse_tile/timing_view.stamp
-	LEVEL=mlse_tile BUILD_DIR=build/mlse_tile SDC_FILE=constraints/mlse_tile.sdc VIEW=timing STAGE=place SIGNOFF_MODE=func \
-	  $(LAYOUT_RUN) flow/views.tcl > build/mlse_tile/logs/timing_view.log 2>&1
+build/mlse_tile/timing_%.stamp: build/mlse_tile/final.odb FORCE
+	@$(STAMP) $@ CORNER=$* build/mlse_tile/final.odb flow/views.tcl constraints/mlse_tile.sdc $(FLOW_COMMON) \
+	  flow/mlse_tile/config.tcl
+
+build/mlse_tile/mlse_tile_%.lib: build/mlse_tile/timing_%.stamp
+	LEVEL=mlse_tile BUILD_DIR=build/mlse_tile SDC_FILE=constraints/mlse_tile.sdc VIEW=timing STAGE=final \
+	  CORNER=$* SIGNOFF_MODE=func $(LAYOUT_RUN) flow/views.tcl > build/mlse_tile/logs/timing_$*.log 2>&1
 
 # PICTURES AND CHECKS
 build/%/place.png: build/%/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=build/$* STAGE=place MACRO_LEFS="$($*_MACRO_LEFS)" PICTURE_WIDTH=$($*_PICTURE_WIDTH) \
 	  openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl > build/$*/logs/picture.log 2>&1
+
+build/%/final.png: build/%/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=build/$* STAGE=final MACRO_LEFS="$($*_MACRO_LEFS)" PICTURE_WIDTH=$($*_PICTURE_WIDTH) \
+	  openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl > build/$*/logs/final_picture.log 2>&1
+
+# The top's router must reach every pin of the abstract in each orientation.
+check-tile-abstract: build/mlse_tile/mlse_tile.lef flow/mlse_tile/abstract_check.tcl
+	BUILD_DIR=build/mlse_tile $(LAYOUT_RUN) flow/mlse_tile/abstract_check.tcl > build/mlse_tile/logs/abstract_check.log 2>&1 \
+	  || { tail -3 build/mlse_tile/logs/abstract_check.log; exit 1; }
+	@grep "abstract check:" build/mlse_tile/logs/abstract_check.log
 
 check-floorplan-%: build/%/place.odb
 	MACRO_LEFS="$($*_MACRO_LEFS)" python3 scripts/check_floorplan.py --level $* --def build/$*/place.def
@@ -149,6 +189,12 @@ tile-pdn: build/mlse_tile/pdn.odb
 tile-place: build/mlse_tile/place.odb build/mlse_tile/place.png
 tile-check: check-floorplan-mlse_tile
 tile-cts: build/mlse_tile/cts.odb
+tile-grt: build/mlse_tile/grt.odb
+tile-route: build/mlse_tile/route.odb
+tile-eco: build/mlse_tile/eco.odb
+tile-final: build/mlse_tile/final.odb build/mlse_tile/final.gds build/mlse_tile/final.png
+tile-views: build/mlse_tile/mlse_tile.lef $(foreach corner,$(TILE_CORNERS),build/mlse_tile/mlse_tile_$(corner).lib)
+tile-abstract-check: check-tile-abstract
 top-synth: build/mlse_top/synth.v
 top-floorplan: build/mlse_top/floorplan.odb
 top-pdn: build/mlse_top/pdn.odb
@@ -158,14 +204,17 @@ top-check: check-floorplan-mlse_top
 # The flow goes as far as it can: with -k a failing level leaves the other's
 # stages running, and the target still fails.
 flow:
-	$(MAKE) -k tile-place tile-check tile-cts top-synth top-place top-check
+	$(MAKE) -k tile-place tile-check tile-cts tile-route top-synth top-place top-check
 
-ci: flow
 
 FORCE:
 
 .PHONY: FORCE flow ci tile-synth tile-floorplan tile-pdn tile-place tile-check tile-cts \
+  tile-grt tile-route tile-eco tile-final tile-views tile-abstract-check check-tile-abstract \
   top-synth top-floorplan top-pdn top-place top-check
 .PRECIOUS: build/%/synth.stamp build/%/floorplan.stamp build/%/pdn.stamp build/%/place.stamp \
   build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/place.odb build/%/cts.stamp build/%/cts.odb \
-  build/mlse_tile/abstract.stamp build/mlse_tile/timing_view.stamp
+  build/%/grt.stamp build/%/grt.odb build/%/route.stamp build/%/route.odb build/%/eco.stamp build/%/eco.odb \
+  build/%/final.stamp build/%/final.odb build/mlse_tile/abstract.stamp build/mlse_tile/timing_%.stamp
+
+include checks.mk ci.mk

@@ -28,20 +28,25 @@ proc read_physical_views {} {
 }
 
 # Up to placement the slow corner alone is read. From the clock tree on, hold is
-# repaired at the fast corner too; the SRAMs have one view, read for both.
+# repaired at the fast corner too; the SRAMs have one view, read for every corner.
+# A block's views are written with one corner alone, given by its name.
+proc corner_libraries {corner} {
+  set views [dict get {slow PLACE_VIEWS typical TYPICAL_VIEWS fast FAST_VIEWS} $corner]
+  return [concat [env_list [string toupper $corner]_LIBS] [env_list MACRO_LIBS] [env_list $views]]
+}
+
 proc read_timing_views {{corners slow}} {
-  if {$corners eq "slow"} {
-    foreach lib [concat [env_list SLOW_LIBS] [env_list MACRO_LIBS] [env_list PLACE_VIEWS]] {
+  if {[llength $corners] == 1} {
+    foreach lib [corner_libraries $corners] {
       read_liberty $lib
     }
     return
   }
-  define_corners slow fast
-  foreach lib [concat [env_list SLOW_LIBS] [env_list MACRO_LIBS] [env_list PLACE_VIEWS]] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [concat [env_list FAST_LIBS] [env_list MACRO_LIBS] [env_list FAST_VIEWS]] {
-    read_liberty -corner fast $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -70,9 +75,22 @@ proc load_stage {stage {corners slow}} {
   set_layer_ranges
 }
 
+# From the clock tree on, port budgets count from the mean arrival at the
+# registers, which the constraints take only once the tree is built.
+proc load_clocked_stage {stage {corners {slow fast}}} {
+  set ::clock_tree_built 1
+  load_stage $stage $corners
+  set_propagated_clock [all_clocks]
+}
+
 proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
+}
+
+# Parasitics of the routed wires, for every corner loaded.
+proc extract_routed {} {
+  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
 }
 
 # REPORTS
@@ -95,7 +113,7 @@ proc write_summary {stage started} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     incr cells
     if {[string match "*_SL" [$master getName]]} {
       incr slvt
@@ -111,6 +129,21 @@ proc write_summary {stage started} {
   puts $summary "hold_wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]"
   puts $summary "minutes [format %.1f [expr {([clock seconds] - $started) / 60.0}]]"
   close $summary
+}
+
+# Markers that detailed routing left, counted from its report, for the summary.
+proc count_router_markers {stage} {
+  set file $::build_dir/reports/$stage.drc
+  if {![file exists $file]} {
+    error "no router report $file"
+  }
+  set source [open $file]
+  set markers [regexp -all -line {^violation type:} [read $source]]
+  close $source
+  set summary [open $::build_dir/reports/$stage.summary a]
+  puts $summary "router_markers $markers"
+  close $summary
+  return $markers
 }
 
 # ROWS

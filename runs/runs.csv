@@ -19,3 +19,21 @@ tile-10,mlse_tile,place,18.3,0.0,16.7,,,6759,43550,0.663,new tile RTL; view writ
 tile-11,mlse_tile,cts,8.9,0.0,6.7,,,6883,44095,0.675,new tile RTL
 top-08,mlse_top,place,-149.0,-1126.2,21.3,,,11602,61888,0.612,latest; same top netlist as top-06
 tile-m3,mlse_tile,cts,11.3,0.0,6.8,,,5127,32812,,M = 3 in the M = 4 outline (87.64 x 116.37 um)
+tile-12,mlse_tile,route,12.0,0.0,8.7,0,3,5144,32837,0.674,M = 3 in 74.14 x 102.87 um; 3 M3 markers where pins meet a VSS via stack
+tile-13,mlse_tile,place,18.7,0.0,19.4,,,5029,31991,0.659,pins kept clear of the supply straps
+tile-14,mlse_tile,cts,11.9,0.0,6.4,,,5103,32404,0.669,
+tile-15,mlse_tile,grt,7.6,0.0,9.5,0,,5138,32776,0.674,repair on global routes
+tile-16,mlse_tile,route,6.5,0.0,8.6,0,0,5138,32776,0.674,extracted
+tile-17,mlse_tile,eco,6.5,0.0,10.4,0,0,5147,32901,0.675,125 hold buffers on extracted wires
+tile-18,mlse_tile,final,6.5,0.0,10.4,,0,5147,32901,0.675,fillers; sign-off +11.2 ps setup at SS and +10.2 ps hold at FF
+top-09,mlse_top,place,-39.4,-275.2,35.4,,,11954,63758,,top RTL: input port register and queue; output skid; one feeder stage; four write copies; queue stamp register
+top-10,mlse_top,place,-101.1,-538.2,34.3,,,12039,64327,,input queue as a ring; chunk queue read pointer in two copies
+top-11,mlse_top,place,-143.6,-2036.0,20.7,,,12107,64485,,feeder select by AND-OR; stage on the decision chunks
+top-12,mlse_top,place,-0.8,-0.8,39.0,,,12115,64228,,two plain feeder stages; send stage and output queue at the pins; window done and sent registered
+top-13,mlse_top,place,24.1,0.0,19.1,,,12119,64095,0.640,admission decision at the last gate of in_ready
+top-14,mlse_top,place,-149.0,-1126.2,21.3,,,11602,61888,0.612,top-08 RTL placed again; same result as top-08
+top-15,mlse_top,place,-34.1,-147.6,29.7,,,12059,63915,,trial of one write copy per spine edge; the feeder select and in_ready paths fail and the writes meet
+top-16,mlse_top,place,21.5,0.0,35.9,,,12183,64840,,byte select decoded ahead; port space flags registered; skid count chosen by out_ready
+top-17,mlse_top,place,14.5,0.0,38.9,,,12050,63647,0.636,one write copy per spine edge; worst functional path +21.0 ps
+top-18,mlse_top,place,14.5,0.0,38.9,,,12050,63647,0.636,final top RTL; same netlist as top-17
+top-19,mlse_top,place,24.3,0.0,19.9,,,12115,63888,0.784,final top RTL with the newer tile view (die 423.8 x 212.0 um); floorplan not resized

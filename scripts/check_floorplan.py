@@ -230,8 +230,12 @@ class Netlist:
     def master(self, inst):
         return self.design["components"][inst]["master"]
 
+    # Repair may take the kit's clock inverters (CKINVDC) for data nets too.
     def is_repeater(self, inst):
-        return re.match(r"(BUF|INV|HB)", self.master(inst)) is not None
+        return re.match(r"(BUF|INV|CKINV|HB)", self.master(inst)) is not None
+
+    def is_inverter(self, inst):
+        return re.match(r"(INV|CKINV)", self.master(inst)) is not None
 
     def follow(self, net, depth=0):
         """Scan inputs and block pins reached from a net through repeaters."""
@@ -271,7 +275,7 @@ class Netlist:
             owner, _ = self.driver[net]
             if not self.is_repeater(owner):
                 return None, inverted
-            inverted ^= self.master(owner).startswith("INV")
+            inverted ^= self.is_inverter(owner)
             net = self.pin_net.get((owner, "A"))
         return None, inverted
 

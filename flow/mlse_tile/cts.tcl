@@ -17,7 +17,7 @@ set_wire_rc -clock -layer M5
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

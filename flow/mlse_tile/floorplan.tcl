@@ -17,7 +17,14 @@ set_layer_ranges
 # PINS
 set ports [lmap port [get_ports *] { get_name $port }]
 set_io_pin_constraint -region "$pin_edge:[lindex $pin_span 0]-[lindex $pin_span 1]" -pin_names $ports
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+# Pins keep clear of the supply straps, whose via stacks reach M3 on the edge rail.
+set exclusions {}
+for {set x [expr {$strap_pitch / 2}]} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+  set low [expr {$x - $strap_width / 2 - 0.25}]
+  set high [expr {$x + $strap_width * 1.5 + $strap_spacing + 0.25}]
+  lappend exclusions -exclude "$pin_edge:[format %.3f $low]-[format %.3f $high]"
+}
+place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks {*}$exclusions
 
 # TAPS
 tapcell -distance $tap_distance \

@@ -1,0 +1,31 @@
+source flow/common.tcl
+load_clocked_stage cts
+set started [clock seconds]
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -congestion_report_file $build_dir/reports/grt.congestion -verbose
+
+# REPAIR
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt.congestion
+check_placement
+
+# RESULTS
+estimate_parasitics -global_routing
+save_stage grt
+report_stage grt
+write_summary grt $started
