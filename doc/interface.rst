@@ -291,12 +291,14 @@ and the acknowledge must fall back through its synchronizer, about
 ``hclk`` is not reset, so it shows the core's real acknowledge after a
 reset, and the first request after ``hresetn`` waits for it to be low.
 
-No port accepts a transfer while the logic behind it is in reset:
+No port accepts a transfer while the logic behind it is in reset.
 ``in_ready`` and ``out_valid`` are low from the first edge at which the
-synchronized core reset is active until the cycle after it ends, and
-``hreadyout`` is high with no transfer taken while ``hresetn`` is
-active. After a reset the first access on each port is served
-normally.
+synchronized core reset is active until the cycle after it ends.
+``hreadyout`` is high and no transfer is taken while the synchronized
+AHB reset is active, which is from the second ``hclk`` edge after
+``hresetn`` falls to the second edge after it rises. After a reset the
+first access on each port is served normally once the synchronized
+reset has ended.
 
 Scan
 ----

@@ -147,7 +147,9 @@ module mlse_top_ahb (
   end
 
   always_ff @(posedge hclk) begin
-    if (load_direct) begin
+    if (!rst_n) begin
+      hrdata_q <= '0;
+    end else if (load_direct) begin
       hrdata_q <= {31'd0, status_target && core_reset_sync};
     end else if (load_reply) begin
       hrdata_q <= reply_data;

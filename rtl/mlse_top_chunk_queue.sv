@@ -38,6 +38,7 @@ module mlse_top_chunk_queue #(
   logic [BODY-1:0]  follow_select;      // one-hot, the entry after the body head
   logic [STAMP_W-1:0] follow_stamp;
   logic [STAMP_W-1:0] body_stamp;       // stamp of the body head
+  logic             reset_seen = 1'b0;
 
   assign body_empty = body_count == '0;
   assign head_load = !head_valid_q || pop;
@@ -121,9 +122,18 @@ module mlse_top_chunk_queue #(
     end
   end
 
+  // CHECK QUALIFIER
+  // The assertions judge only after a reset has acted, so this flag starts low and never falls.
+  // It drives no logic, and synthesis removes it together with its start value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The tiles have no back-pressure, so a push into a full queue would lose a chunk.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(body_push && !body_pop && body_count == (PTR_W+1)'(BODY))) else $error("chunk queue %0d overflow", TILE);
     end
   end

@@ -102,6 +102,16 @@ module mlse_top_feeder #(
   logic             reach_first [2];
   logic [7:0]       reach_data [2];
   logic [6:0]       reach_win [2];
+  logic             reset_seen = 1'b0;
+
+  // CHECK QUALIFIER
+  // The assertions judge only after a reset has acted, so this flag starts low and never falls.
+  // It drives no logic, and synthesis removes it together with its start value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // RING COUNTER
   always_ff @(posedge clk) begin
@@ -370,7 +380,7 @@ module mlse_top_feeder #(
 
     // A word that is not in by the time the current one runs out would corrupt the window.
     always_ff @(posedge clk) begin
-      if (rst_n && wrap && word[s] != 5'(BEATS - 1)) begin
+      if (reset_seen && rst_n && wrap && word[s] != 5'(BEATS - 1)) begin
         assert (next_valid[s]) else $error("feeder %0d slot %0d: next word missing", TILE, s);
       end
     end
@@ -415,7 +425,7 @@ module mlse_top_feeder #(
 
   // The decode ahead must agree with the sample count of the slot at its turn.
   always_ff @(posedge clk) begin
-    if (rst_n && present) begin
+    if (reset_seen && rst_n && present) begin
       assert (byte_select == 8'd1 << present_sample) else $error("feeder %0d: byte select does not follow the sample count", TILE);
     end
   end
@@ -437,7 +447,7 @@ module mlse_top_feeder #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(window_written && written_count == 4'(BUF_WINDOWS) && !assign_go)) else $error("feeder %0d: written count overflow", TILE);
     end
   end

@@ -127,6 +127,16 @@ module mlse_top_reorder (
   logic [15:0]            out_data_q;
   logic                   out_last_q;
   logic                   sent_at_port;
+  logic                   reset_seen = 1'b0;
+
+  // CHECK QUALIFIER
+  // The assertions judge only after a reset has acted, so this flag starts low and never falls.
+  // It drives no logic, and synthesis removes it together with its start value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // TILE REACH
   // The outer tiles' pins stand far from the queues, so the chunks cross on a plain register
@@ -176,7 +186,7 @@ module mlse_top_reorder (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && chunk_valid[t]) begin
+      if (reset_seen && rst_n && chunk_valid[t]) begin
         assert (chunk_window[t][2:0] == 3'(t)) else $error("tile %0d returned a chunk of window %0d", t, chunk_window[t]);
       end
     end
@@ -505,16 +515,24 @@ module mlse_top_reorder (
     end
   end
 
+  // The last flag falls with the valid bit, so it is low whenever no beat is offered.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      out_last_q <= 1'b0;
+    end else if (out_load) begin
+      out_last_q <= skid_count != 2'd0 ? skid_head_last : send_valid && send_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (out_load && (skid_count != 2'd0 || send_valid)) begin
       out_data_q <= skid_count != 2'd0 ? skid_head_data : send_data;
-      out_last_q <= skid_count != 2'd0 ? skid_head_last : send_last;
     end
   end
 
   // The credit of the word buffer leaves room for every beat in flight.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(skid_keep && !skid_take && skid_count == 2'd2)) else $error("output queue overflow");
     end
   end

@@ -110,6 +110,7 @@ module mlse_top_splitter (
   logic        window_accepted_q;
   logic        frame_error_q;
   logic        empty_q;
+  logic        reset_seen = 1'b0;
 
   // PORT REGISTERS
   // A beat at the pins passes one gate to its register. The framing works on the registered beat.
@@ -253,9 +254,18 @@ module mlse_top_splitter (
     end
   end
 
+  // CHECK QUALIFIER
+  // The assertions judge only after a reset has acted, so this flag starts low and never falls.
+  // It drives no logic, and synthesis removes it together with its start value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The port ready leaves room for every beat in flight, so a full queue never meets a beat.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (queue_next <= 3'(DEPTH)) else $error("input queue overflow");
     end
   end
