@@ -41,6 +41,7 @@ package mlse_stream_scoreboard_pkg;
     realtime measure_from_time = 0;
     realtime measure_to_time = 0;
     int      quiet_limit = 0;  // fail when windows wait this many cycles with no output
+    int      last_failures = 0;
 
     // OUTPUT READY
     int      ready_percent = 100;
@@ -188,6 +189,13 @@ package mlse_stream_scoreboard_pkg;
 
         if (armed && bus.out_valid && bus.out_ready)
           take_output();
+
+        // out_last counts in every cycle, with or without a beat
+        if (armed && !in_reset && !bus.out_valid && bus.out_last) begin
+          last_failures++;
+          if (last_failures <= 5)
+            fail("out_last high with out_valid low");
+        end
 
         if (armed && quiet_limit > 0 && queue.size() > 0 && queue[0].complete && !(bus.out_valid && bus.out_ready)
             && !ready_hold) begin

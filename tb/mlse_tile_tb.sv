@@ -306,31 +306,38 @@ module mlse_tile_tb;
       end
 
   // PARAMETERS
+  int loads = 0;
+
+  task automatic write_entry(int entry, logic [19:0] value);
+    @(negedge clk);
+    if (random_chance(20)) begin
+      @(negedge clk);
+    end
+    prm_valid = 1;
+    prm_addr = 5'(entry);
+    prm_data = value;
+    @(negedge clk);
+    prm_valid = 0;
+    prm_addr = 5'(random_next());
+    prm_data = 20'(random_next());
+  endtask
+
+  // Entries go in random order. The start state is summed whenever F[k][0]
+  // is written, so one of those entries, taken in turn, is first written
+  // with a wrong value and rewritten last: the start state must then come
+  // from the last write alone.
   task automatic load_parameters(int data_set);
-    int order [ENTRIES];
-    int pick;
-    int swap;
+    int order [$];
+    int start_entry;
+    start_entry = 4 * (1 + (seed + loads) % 5);
+    loads++;
+    for (int entry = 0; entry < ENTRIES; entry++)
+      if (entry != start_entry)
+        order.insert(random_below(order.size() + 1), entry);
+    write_entry(start_entry, ~parameter_entry(data_set, start_entry));
     foreach (order[index])
-      order[index] = index;
-    foreach (order[index]) begin
-      pick = random_below(ENTRIES);
-      swap = order[index];
-      order[index] = order[pick];
-      order[pick] = swap;
-    end
-    foreach (order[index]) begin
-      @(negedge clk);
-      if (random_chance(20)) begin
-        @(negedge clk);
-      end
-      prm_valid = 1;
-      prm_addr = 5'(order[index]);
-      prm_data = parameter_entry(data_set, order[index]);
-      @(negedge clk);
-      prm_valid = 0;
-      prm_addr = 5'(random_next());
-      prm_data = 20'(random_next());
-    end
+      write_entry(order[index], parameter_entry(data_set, order[index]));
+    write_entry(start_entry, parameter_entry(data_set, start_entry));
     repeat (2)
       @(negedge clk);
   endtask

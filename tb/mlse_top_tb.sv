@@ -205,6 +205,53 @@ module mlse_top_tb;
     end
   end
 
+  // AHB OUTPUTS IN EVERY CYCLE
+  // hrdata changes only at the end of a read's data phase with an OKAY
+  // response, and reads zero once the AHB reset has acted until the next
+  // read. hreadyout is high and hresp low outside this slave's data
+  // phases, and hresp rises only for the two cycles of an ERROR response.
+  bit          rdata_known = 0;
+  logic [31:0] rdata_held;
+  bit          data_phase = 0;      // a transfer of this slave is in its data phase
+  bit          data_phase_read = 0;
+  bit          error_first = 0;     // the last edge saw the first ERROR cycle
+  int          rdata_failures = 0;
+  int          rdata_reset_edges = 0;
+
+  always @(posedge bus.hclk) begin
+    bit completes;
+    rdata_reset_edges = bus.hresetn ? 0 : rdata_reset_edges + 1;
+    if (rdata_reset_edges >= 4) begin
+      rdata_known = 1;
+      rdata_held = '0;
+      data_phase = 0;
+      error_first = 0;
+    end
+    completes = data_phase && hready;
+
+    if (rdata_known && !(completes && data_phase_read && !bus.hresp) && bus.hrdata !== rdata_held) begin
+      rdata_failures++;
+      if (rdata_failures <= 5)
+        fail($sformatf("hrdata %08h outside a read completion, expected %08h from the last read or AHB reset",
+                       bus.hrdata, rdata_held));
+    end
+    if (rdata_known && completes && data_phase_read && !bus.hresp)
+      rdata_held = bus.hrdata;
+
+    if (rdata_known && bus.hresetn) begin
+      if (!data_phase && (!bus.hreadyout || bus.hresp))
+        fail($sformatf("hreadyout %0b hresp %0b with no transfer in its data phase", bus.hreadyout, bus.hresp));
+      if (bus.hresp && bus.hreadyout && !error_first)
+        fail("hresp with hreadyout high without the first ERROR cycle before it");
+    end
+    error_first = data_phase && bus.hresp && !bus.hreadyout;
+
+    if (hready) begin
+      data_phase = hsel_pin && htrans_pin[1];
+      data_phase_read = !hwrite_pin;
+    end
+  end
+
   // AHB TRACE
   bit trace_ahb = 0;
 

@@ -952,6 +952,35 @@ package mlse_top_test_pkg;
         reg_expect(ADDR_SLOT_EN, SLOT_EN_RESET, '1, "SLOT_EN after a core reset");
       end
 
+      // Core reset swept over a SLOT_EN write and a read right behind it.
+      // The read waits for the acknowledge of the write to fall, and a
+      // reset seen meanwhile ends it with ERROR.
+      for (int edges = 0; edges <= length + 4; edges++) begin
+        ahb.pending.delete();
+        ahb.pending.push_back(ahb.request(ADDR_SLOT_EN, 1, 32'h2AB));
+        ahb.pending.push_back(ahb.request(ADDR_SLOT_EN, 0, '0));
+        fork
+          ahb.execute();
+          begin
+            @(negedge bus.hclk);
+            @(posedge bus.hclk);
+            repeat (edges)
+              @(posedge bus.hclk);
+            #(random_range(50, 2450) * 0.001);
+            core_reset(reset_length);
+          end
+        join
+        check(ahb.results[0].resp == RESP_OKAY || ahb.results[0].resp == RESP_ERROR,
+              $sformatf("write with a core reset at edge %0d: response %0d", edges, ahb.results[0].resp));
+        check(ahb.results[1].resp == RESP_ERROR || (ahb.results[1].resp == RESP_OKAY && ahb.results[1].rdata == 32'h2AB),
+              $sformatf("read behind a write with a core reset at edge %0d: %08h response %0d", edges,
+                        ahb.results[1].rdata, ahb.results[1].resp));
+        check(!(ahb.results[0].resp == RESP_ERROR && ahb.results[1].resp == RESP_OKAY),
+              $sformatf("read served after the write ended with ERROR, core reset at edge %0d", edges));
+        wait_core_ready();
+      end
+      reg_expect(ADDR_SLOT_EN, SLOT_EN_RESET, '1, "SLOT_EN after the back-to-back sweep");
+
       // An access in the first hclk cycle after a core reset gets ERROR or
       // its data, and one after STATUS_H clears is served
       core_reset(reset_length);
