@@ -1,0 +1,58 @@
+Mutant campaigns
+================
+
+The sign-off command's mutant check draws 30 mutants over all modules
+and 20 more in control logic. Both levels pass its bars. The first top
+campaign left six survivors. Only one was a gap in the bench, and it
+is now caught. The others change nothing that can be seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - top, first campaign
+     - 26 of 30
+     - 18 of 20
+   * - top, with the new checks
+     - 27 of 30
+     - 18 of 20
+   * - tile, with the new checks
+     - 29 of 30
+     - 19 of 20
+
+Survivors and answers:
+
+- ``mlse_top_ahb``: ``load_reply`` stuck at 1 on ``hrdata_q``, so
+  ``hrdata`` followed the core's reply data between reads. The bench now
+  checks ``hrdata``, ``hreadyout`` and ``hresp`` on every ``hclk`` edge
+  against the interface specification, and catches it.
+- ``mlse_tile_model``: ``start_write`` missing one ``F[k][0]`` entry. At
+  the top the loader always sends all 32 entries in ascending order, so
+  the last cursor-tap write re-sums the start state, and no top test can
+  see it. The tile bench now loads entries in random order with one
+  cursor tap rewritten last, which catches it at the tile level.
+- ``mlse_tile_branch``: bit 2 of ``cross_sum`` stuck at 0. It cannot
+  carry into the kept bits, because the only later addend, the level
+  term, has zeros in bits 5:0 and stage 3 keeps bits 22:7. It is an
+  equivalent mutant.
+- ``mlse_top_chunk_queue``: one bit of one queue entry's age stamp
+  inverted. The stamp only orders the writes of different tiles into one
+  bank, which the interface leaves free. The deepest queue reached 14 of
+  20 entries with this mutant across twelve seeds of the ``gaps`` run,
+  so it causes no overflow.
+- ``mlse_top_feeder``: ``active[7]`` stuck at 1 in ``present``. It adds
+  ``smp_valid`` pulses without ``smp_first`` for an empty slot, which the
+  tile ignores by its specification. Only the tile's clock gate opens
+  more often.
+- Tile, ``intensity_sum``: bit 5 of the 4095 saturation constant (4063).
+  ``yi`` is at most 638, so every intensity above 893 saturates the
+  branch metric either way.
+- Tile, ``start_write`` stuck at 1: the start state always equals the
+  sum of the five cursor-tap registers, so extra updates give the same
+  value.
+
+Coverage over all runs was 99.6% of lines and 99.0% of branches at the
+top and 100% and 97.8% at the tile. It was read with the sign-off
+command's coverage check, which does not yet run in CI.
