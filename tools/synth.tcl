@@ -30,7 +30,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Enables become integrated clock gates; the explicit gates of the source stay as written.
-set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+# Registers that the Makefile lists keep their enable multiplexer.
+set ungated [expr {[info exists ::env(UNGATED_REGISTERS)] ? $::env(UNGATED_REGISTERS) : ""}]
+if {[llength $ungated]} {
+  set_clock_gating -cells $::env(CLOCK_GATE_CELL) -except $ungated
+} else {
+  set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+}
 
 # DESIGN
 set read_options [list -top $design]
@@ -41,10 +47,13 @@ read_rtl {*}$read_options {*}$rtl_files
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium
+# The stages and hints guide the equivalence check and leave the netlist as it is.
+file delete -force $out_dir/hints
+synthesize -effort medium -stages $out_dir/hints
 
 # RESULTS
 report_results > $out_dir/synth.results
 report_cell_usage > $out_dir/synth.cells
 report_checks -path_count 20 -group_path_count 20 > $out_dir/synth.paths
 write_netlist $out_dir/synth.v
+write_hints $out_dir/hints
