@@ -1,6 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.
 CI_STEPS := model-test bench-mlse_tile bench-mlse_top flow tile-final tile-views tile-abstract-check \
+  equiv-mlse_tile equiv-mlse_top equiv-mutant \
   early-mlse_tile early-mlse_top tile-check top-check
 
 ci:

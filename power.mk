@@ -1,0 +1,54 @@
+# POWER RATIOS
+# Each load is one bench run, measured on the final netlists with parasitics
+# at the typical corner over the interval that the run prints. The ratio
+# script counts each tile copy by the tile's own run of the same load, in
+# place of what the top's run added for it.
+POWER_DIR ?= build/power
+POWER_JOBS ?= 4
+POWER_CONFIG_mlse_tile ?= signoff/mlse_tile.toml
+POWER_CONFIG_mlse_top ?= signoff/mlse_top.toml
+POWER_LOADS := workload half idle
+
+power_run_workload := test=workload,seed=1
+power_window_workload := steady_start_ns steady_end_ns
+power_run_half := test=half,seed=2
+power_window_half := steady_start_ns steady_end_ns
+power_run_idle := test=idle,seed=3
+power_window_idle := idle_start_ns idle_end_ns
+
+power_out = $(POWER_DIR)/$(1)_$(2)
+
+POWER_LEVELS := mlse_tile mlse_top
+
+define power_run_rule
+power-run-$(1)-$(2):
+	@mkdir -p $(POWER_DIR)
+	signoff run $(POWER_CONFIG_$(1)) --only power -j $(POWER_JOBS) --out $(call power_out,$(1),$(2)) \
+	  -D power_run=$(power_run_$(2)) -D power_from=$(word 1,$(power_window_$(2))) -D power_to=$(word 2,$(power_window_$(2)))
+
+.PHONY: power-run-$(1)-$(2)
+endef
+$(foreach level,$(POWER_LEVELS),$(foreach load,$(POWER_LOADS),$(eval $(call power_run_rule,$(level),$(load)))))
+
+power-runs: $(foreach level,$(POWER_LEVELS),$(foreach load,$(POWER_LOADS),power-run-$(level)-$(load)))
+
+power-ratios: scripts/power_ratios.py
+	python3 scripts/power_ratios.py --tile-count 8 --top-config $(POWER_CONFIG_mlse_top) \
+	  $(foreach load,$(POWER_LOADS),--tile-$(load) $(call power_out,mlse_tile,$(load)) \
+	  --top-$(load) $(call power_out,mlse_top,$(load)))
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics as the sign-off runs wrote them.
+FLAT_TILE_RUN ?= build/signoff/mlse_tile
+FLAT_TOP_RUN ?= build/signoff/mlse_top
+FLAT_DIR ?= $(POWER_DIR)/flat_timing
+FLAT_JOBS ?= 4
+
+# Corners carry the names that the parasitics files have. The SRAMs have a
+# typical view only, which serves every corner.
+flat-timing: scripts/flat_timing.py scripts/flat_timing.tcl
+	@python3 scripts/flat_timing.py --tile-run $(FLAT_TILE_RUN) --top-run $(FLAT_TOP_RUN) --out $(FLAT_DIR) \
+	  --jobs $(FLAT_JOBS) --sdc constraints/mlse_top.sdc --modes func shift \
+	  --libs SS "$(SLOW_LIBS) $(SRAM_LIBS)" --libs TT "$(TYPICAL_LIBS) $(SRAM_LIBS)" --libs FF "$(FAST_LIBS) $(SRAM_LIBS)"
+
+.PHONY: power-runs power-ratios flat-timing
