@@ -4,4 +4,10 @@
 proc hook_constraints {} {
   # Every port keeps a buffer of its own, which sign-off asks for at each port.
   set_opt_config -keep_port_buffers 1
+
+  # Repair would buffer every net into or over the tiles against crosstalk, which
+  # sign-off does not time: at the top that took 6,900 buffers, 5% of the cell area.
+  if {$::level eq "mlse_top"} {
+    set_signoff_parts -noise_cures 0
+  }
 }
