@@ -59,7 +59,10 @@ mlse_tile_BLACK_BOXES :=
 mlse_tile_MACRO_LEFS :=
 mlse_tile_MACRO_LIBS :=
 mlse_tile_PLACE_VIEWS :=
+mlse_tile_UNGATED_REGISTERS :=
+mlse_tile_FAST_VIEWS :=
 mlse_tile_PICTURE_WIDTH := 1600
+mlse_tile_FINAL_PICTURE_WIDTH := 1600
 
 # The top sees the tile as a hardened block: its RTL declares the ports, and its
 # abstract and timing view come from the tile's own layout.
@@ -68,19 +71,25 @@ mlse_top_BLACK_BOXES := mlse_tile
 mlse_top_MACRO_LEFS := $(SRAM_LEFS) build/mlse_tile/mlse_tile.lef
 mlse_top_MACRO_LIBS := $(SRAM_LIBS)
 mlse_top_PLACE_VIEWS := build/mlse_tile/mlse_tile_slow.lib
+# The output register loads under out_ready. A clock gate's clock pin would stand
+# a gate and a subtree ahead of the registers, which the port's budget can't
+# spare, so the register keeps its enable multiplexer.
+mlse_top_UNGATED_REGISTERS := u_reorder.out_data_q*
+mlse_top_FAST_VIEWS := build/mlse_tile/mlse_tile_fast.lib
 mlse_top_PICTURE_WIDTH := 4000
+mlse_top_FINAL_PICTURE_WIDTH := 1200
 
 FLOW_COMMON := flow/common.tcl flow/scan.tcl tools/layout_hooks.tcl tools/tools.mk
 
 # SYNTHESIS
 build/%/synth.stamp: FORCE
-	@$(STAMP) $@ THREADS=$(THREADS) "DONT_USE=$(DONT_USE_CELLS)" $($*_RTL) $($*_MACRO_LIBS) \
+	@$(STAMP) $@ THREADS=$(THREADS) "DONT_USE=$(DONT_USE_CELLS)" "UNGATED=$($*_UNGATED_REGISTERS)" $($*_RTL) $($*_MACRO_LIBS) \
 	  constraints/$*.sdc $(SYNTH_SCRIPT) tools/tools.mk
 
 build/%/synth.v: build/%/synth.stamp
 	@mkdir -p build/$*/logs
 	DESIGN=$* OUT_DIR=build/$* RTL_FILES="$($*_RTL)" SDC_FILE=constraints/$*.sdc \
-	  BLACK_BOXES="$($*_BLACK_BOXES)" MACRO_LIBS="$($*_MACRO_LIBS)" MACRO_LEFS="$($*_MACRO_LEFS:build/%=)" \
+	  BLACK_BOXES="$($*_BLACK_BOXES)" UNGATED_REGISTERS="$($*_UNGATED_REGISTERS)" MACRO_LIBS="$($*_MACRO_LIBS)" MACRO_LEFS="$($*_MACRO_LEFS:build/%=)" \
 	  $(SYNTH_RUN) > build/$*/logs/synth.log 2>&1
 	@grep -E "^(cells|registers|area) " build/$*/synth.results
 
@@ -112,23 +121,28 @@ build/%/place.odb: build/%/place.stamp
 	python3 scripts/path_groups.py build/$*/reports/place.endpoints --out build/$*/reports/place.groups
 	@cat build/$*/reports/place.summary
 
-build/%/cts.stamp: build/%/place.odb FORCE
-	@$(STAMP) $@ build/$*/place.odb constraints/$*.sdc $(FLOW_COMMON) flow/$*/config.tcl flow/$*/cts.tcl
+# From the clock tree on, hold is repaired at FF too, with the blocks' fast views.
+clocked_env = PLACE_VIEWS="$($*_PLACE_VIEWS)" FAST_VIEWS="$($*_FAST_VIEWS)"
+
+build/%/cts.stamp: build/%/place.odb $$($$*_FAST_VIEWS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) constraints/$*.sdc $(FLOW_COMMON) flow/$*/config.tcl flow/$*/cts.tcl
 
 build/%/cts.odb: build/%/cts.stamp
-	$(layout_env) PLACE_VIEWS="$($*_PLACE_VIEWS)" $(LAYOUT_RUN) flow/$*/cts.tcl > build/$*/logs/cts.log 2>&1
+	$(layout_env) $(clocked_env) $(LAYOUT_RUN) flow/$*/cts.tcl > build/$*/logs/cts.log 2>&1
 	python3 scripts/path_groups.py build/$*/reports/cts.endpoints --out build/$*/reports/cts.groups
 	@cat build/$*/reports/cts.summary
 
 # ROUTING
 # Global routing repairs on routed estimates, detailed routing follows its guides,
-# and the ECO stage repairs the last misses on extracted wires.
+# and the ECO stage repairs the last misses on extracted wires. Both levels run
+# the same scripts with their own settings.
 define routed_stage
 build/%/$(1).stamp: build/%/$(2).odb FORCE
-	@$$(STAMP) $$@ build/$$*/$(2).odb constraints/$$*.sdc $$(FLOW_COMMON) flow/$$*/config.tcl flow/$$*/$(1).tcl
+	@$$(STAMP) $$@ build/$$*/$(2).odb $$($$*_PLACE_VIEWS) $$($$*_FAST_VIEWS) constraints/$$*.sdc $$(FLOW_COMMON) \
+	  flow/$$*/config.tcl flow/$(1).tcl
 
 build/%/$(1).odb: build/%/$(1).stamp
-	$$(layout_env) PLACE_VIEWS="$$($$*_PLACE_VIEWS)" $$(LAYOUT_RUN) flow/$$*/$(1).tcl > build/$$*/logs/$(1).log 2>&1
+	$$(layout_env) $$(clocked_env) $$(LAYOUT_RUN) flow/$(1).tcl > build/$$*/logs/$(1).log 2>&1
 	python3 scripts/path_groups.py build/$$*/reports/$(1).endpoints --out build/$$*/reports/$(1).groups
 	@cat build/$$*/reports/$(1).summary
 endef
@@ -137,10 +151,17 @@ $(eval $(call routed_stage,route,grt))
 $(eval $(call routed_stage,eco,route))
 $(eval $(call routed_stage,final,eco))
 
-# The stream holds the cells as instances of the kit's own layouts.
-build/%/final.gds: build/%/final.odb scripts/merge_gds.py
+# The stream holds the cells as instances of the kit's own layouts. At the top
+# the tiles come from their own stream, and the SRAM models have no layout.
+mlse_tile_BLOCK_GDS :=
+mlse_tile_LAYOUTLESS :=
+mlse_top_BLOCK_GDS := build/mlse_tile/final.gds
+mlse_top_LAYOUTLESS := $(SRAMS)
+
+build/%/final.gds: build/%/final.odb scripts/merge_gds.py $$($$*_BLOCK_GDS)
 	$(PYTHON_EXE) scripts/merge_gds.py --design $* --def build/$*/final.def --tech $(LAYER_MAP) \
-	  --lefs $(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS) --gds $(CELL_GDS) --out $@ > build/$*/logs/gds.log 2>&1
+	  --lefs $(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS) --gds $(CELL_GDS) --blocks $($*_BLOCK_GDS) \
+	  --black-boxes $($*_LAYOUTLESS) --out $@ > build/$*/logs/gds.log 2>&1
 
 # TILE VIEWS FOR THE TOP
 # Both come from the finished tile. Each timing view is written in a session
@@ -170,7 +191,7 @@ build/%/place.png: build/%/place.odb flow/picture.tcl
 	  openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl > build/$*/logs/picture.log 2>&1
 
 build/%/final.png: build/%/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen BUILD_DIR=build/$* STAGE=final MACRO_LEFS="$($*_MACRO_LEFS)" PICTURE_WIDTH=$($*_PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=build/$* STAGE=final MACRO_LEFS="$($*_MACRO_LEFS)" PICTURE_WIDTH=$($*_FINAL_PICTURE_WIDTH) \
 	  openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl > build/$*/logs/final_picture.log 2>&1
 
 # The top's router must reach every pin of the abstract in each orientation.
@@ -181,6 +202,10 @@ check-tile-abstract: build/mlse_tile/mlse_tile.lef flow/mlse_tile/abstract_check
 
 check-floorplan-%: build/%/place.odb
 	MACRO_LEFS="$($*_MACRO_LEFS)" python3 scripts/check_floorplan.py --level $* --def build/$*/place.def
+
+# The finished level is held to the same floorplan and scan targets.
+check-final-%: build/%/final.odb
+	MACRO_LEFS="$($*_MACRO_LEFS)" python3 scripts/check_floorplan.py --level $* --stage final --def build/$*/final.def
 
 # TARGETS BY LEVEL
 tile-synth: build/mlse_tile/synth.v
@@ -200,21 +225,30 @@ top-floorplan: build/mlse_top/floorplan.odb
 top-pdn: build/mlse_top/pdn.odb
 top-place: build/mlse_top/place.odb build/mlse_top/place.png
 top-check: check-floorplan-mlse_top
+top-cts: build/mlse_top/cts.odb
+top-grt: build/mlse_top/grt.odb
+top-route: build/mlse_top/route.odb
+top-eco: build/mlse_top/eco.odb
+top-final: build/mlse_top/final.odb build/mlse_top/final.gds build/mlse_top/final.png
+top-final-check: check-final-mlse_top
 
-# The flow goes as far as it can: with -k a failing level leaves the other's
-# stages running, and the target still fails.
+# The flow takes both levels through detailed routing and the routed ECO. The
+# top reads the finished tile's abstract and views, so the tile goes to the end.
+# It goes as far as it can: with -k a failing stage leaves the others running,
+# and the target still fails.
 flow:
-	$(MAKE) -k tile-place tile-check tile-cts tile-route top-synth top-place top-check
+	$(MAKE) -k tile-check tile-final tile-views top-check top-final top-final-check
 
 
 FORCE:
 
 .PHONY: FORCE flow ci tile-synth tile-floorplan tile-pdn tile-place tile-check tile-cts \
   tile-grt tile-route tile-eco tile-final tile-views tile-abstract-check check-tile-abstract \
-  top-synth top-floorplan top-pdn top-place top-check
+  top-synth top-floorplan top-pdn top-place top-check top-cts top-grt top-route top-eco top-final \
+  top-final-check
 .PRECIOUS: build/%/synth.stamp build/%/floorplan.stamp build/%/pdn.stamp build/%/place.stamp \
   build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/place.odb build/%/cts.stamp build/%/cts.odb \
   build/%/grt.stamp build/%/grt.odb build/%/route.stamp build/%/route.odb build/%/eco.stamp build/%/eco.odb \
   build/%/final.stamp build/%/final.odb build/mlse_tile/abstract.stamp build/mlse_tile/timing_%.stamp
 
-include checks.mk ci.mk
+include checks.mk ci.mk equiv.mk power.mk

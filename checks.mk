@@ -8,7 +8,7 @@ SRAM_MODELS := $(foreach sram,$(SRAMS),views/$(sram).v)
 
 # The stage whose database the netlist checks read.
 mlse_tile_CHECK_STAGE ?= final
-mlse_top_CHECK_STAGE ?= place
+mlse_top_CHECK_STAGE ?= final
 check_dir = build/checks/$(1)/$($(1)_CHECK_STAGE)
 
 # NETLISTS

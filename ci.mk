@@ -1,8 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := model-test bench-mlse_tile bench-mlse_top flow tile-final tile-views tile-abstract-check \
-  equiv-mlse_tile equiv-mlse_top equiv-mutant \
-  early-mlse_tile early-mlse_top tile-check top-check
+CI_STEPS := model-test bench-mlse_tile bench-mlse_top flow gate-mlse_tile gate-mlse_top \
+  equiv-mlse_tile equiv-mlse_top equiv-mutant early-mlse_tile early-mlse_top
 
 ci:
 	python3 scripts/ci.py $(CI_STEPS)
@@ -18,5 +17,13 @@ bench-%:
 # CONSTRAINTS AND TAPS ON THE PLACED LEVELS
 early-%: build/%/place.odb
 	signoff run signoff/$*.toml --early build/$*/place.def --out build/ci/early_$* -j $(THREADS)
+
+# ROUTING AND TIMING GATES ON THE LAST STAGE
+# Negative slack or router markers pass only where signoff/pending lists them.
+gate_macros_mlse_tile :=
+gate_macros_mlse_top := $(SRAMS) mlse_tile
+
+gate-%: build/%/final.odb scripts/flow_gate.py
+	python3 scripts/flow_gate.py --level $* --macros "$(gate_macros_$*)"
 
 .PHONY: ci model-test

@@ -5,7 +5,7 @@ include tools/equiv.mk
 
 # The stage whose database gives the netlist.
 mlse_tile_EQUIV_STAGE ?= final
-mlse_top_EQUIV_STAGE ?= place
+mlse_top_EQUIV_STAGE ?= final
 
 mlse_tile_EQUIV_CLOCKS := clk
 mlse_top_EQUIV_CLOCKS := clk hclk

@@ -104,4 +104,7 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[8]}]
 # edge only to build a buffer tree that settles well within a cycle.
 if {$mode eq "flow"} {
   set_input_delay {*}$core 0 [get_ports scan_en]
+  # After the tree the bound to hclk would count the core clock's latency into
+  # these paths, so the few hclk flops are left to the buffer tree alone.
+  set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
 }

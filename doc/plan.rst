@@ -112,16 +112,20 @@ tile of each row.
    |  MX   |  MX   |         | R180  | R180  |
    +-------+-------+---------+-------+-------+
 
-- Tile outline 87.64 x 116.37 um. All signal pins are on the edge that
+- Tile outline 72.198 x 105.570 um. All signal pins are on the edge that
   faces the channel, at the end nearer the spine, so the mirrored copies
-  put every pin edge against the channel and the spine.
+  put every pin edge against the channel and the spine. The tile is an
+  odd number of sites wide and every copy's origin lies on the 0.036 um
+  M3 pitch, so the pins of mirrored copies also fall on the top's tracks.
 - Tiles in a row stand 2 um apart inside their 1 um halos, because those
   edges carry no pins. The central channel is 23 rows (6.21 um), enough
   for the port and pipeline registers of the tile buses.
-- The spine holds the top's logic and all twelve SRAMs. The eight sample
-  buffers stand along its west and east edges beside their tiles with
-  pins facing the spine's centre. The model table and the three reorder
-  register files stand in the centre column.
+- The spine (141.908 um) holds the top's logic and all twelve SRAMs. The
+  eight sample buffers stand along its west and east edges beside their
+  tiles with pins facing the spine's centre. The model table and the
+  three reorder register files stand in the centre column, the register
+  files 6 um apart so that each one's pins have a corridor of their own.
+  Every SRAM pin edge keeps clear of the M5 strap pairs.
 - The keep-out is 25 x 25 um with its lower-left corner at
   (W/2 - 15, H/2 + 40) um, in the spine's centre column in the north
   half. It has a placement blockage and routing blockages on M1 to M4.
@@ -129,17 +133,39 @@ tile of each row.
   east edge at the channel, and clocks, resets, AHB and scan pins on the
   north edge at the spine.
 
-Sizes. The tile outline is set so that the final placed tile fills 68%.
-The trial placements showed that the clock tree and hold repair at SS
-and FF add about 1.7% of cell area to the placed tile, and we allow 1%
-more for repair on routed wires. The top's own logic came out larger
-than the plan's estimate (about 61,900 placed cells, 11,600 um2 with
-scan, taps and repair), because the eight feeders hold 20 words of
-64 bits each. At 62% of the free area this needs about 19,000 um2, so
-the spine grew from the planned 75 um to 123 um, and the die is
-477.8 x 239.0 um, 2:1. Free area is the core less the tiles and SRAMs
-with their halos and the keep-out, with the channels counted as free.
-``scripts/check_floorplan.py`` measures it on every placed top.
+Sizes. The tile outline is set so that the final tile fills 68%. At
+M = 3 the tile held 5,127 um2 of cells after the tree and hold repair,
+and with 1% more for repair on routed wires that asks for 7,615 um2.
+The die is 4 tiles + 2 gaps of 2 um + the spine wide and 2 tiles + the
+channel high, so it is 2:1 when the spine is 4 (h - w) + 8.42 um for a
+tile of width w and height h. The spine in turn sets the top's free
+area, the core less the tiles and SRAMs with their halos and the
+keep-out, with the channels counted as free. The top's placed cells
+after the tree and hold repair at SS and FF came to 12,497 um2, which at
+62% needs 20,156 um2 free. The tile's aspect and the spine are chosen
+together for both conditions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - tile
+     - 72.198 x 105.570 um (1,337 sites by 391 rows, 7,622 um2)
+   * - spine
+     - 141.908 um
+   * - die
+     - 434.646 x 217.350 um
+   * - free area at the top
+     - 20,104 um2
+   * - top cells after the tree and hold repair
+     - 12,530 um2 (0.623)
+   * - top cells at the end
+     - 12,778 um2 (0.636)
+
+A tile one row taller or shorter moves the free area by about 400 um2,
+so this is the nearest step to 62%. ``scripts/check_floorplan.py``
+measures the free area on every placed and finished top.
 
 Routing layers. Tile signals route on M2 to M5 and top signals on M2
 to M7. Long buses over the tiles use M6 and M7. M8 and M9 carry power.
@@ -154,13 +180,25 @@ tiles' M5 pins from above. Static drop is shared as 1% in the tile and
 2% at the top, the specification's limits for each level, because the
 drops of the two levels add. Each SRAM counts 1.5 mW.
 
+The top's M6 straps cross the tiles' M5 supply pins every 5.4 um, the
+tiles' own strap pitch, because those pins are narrow. M8 and M9 carry
+a mesh of 2 um straps at a 16 um pitch, 1 um apart, the spacing that
+the kit asks of wide wires over a long run. The top is fed by bumps
+48 um apart in x and 45 um in y for each rail, in rows at
+y = 18.7 + 45k um, with VDD over the M9 straps at x = 11 + 48k um and
+VSS at x = 40 + 48k um. Each 16 um pad feeds its strap at five points
+over 10 um, and the drop is judged from those points with each tile
+drawing its own 21.4 mW.
+
 Clock trees
 -----------
 
 ``clk`` enters at the spine's north end, runs down the spine to the
 channel, and a balanced trunk along the channel reaches the eight tile
 clock pins and the top's own registers. The top's tree allows for the
-tiles' insertion delay from their timing views. Every SRAM clock pin is
+tiles' insertion delay from their timing views. The tree is built with
+a skew limit of 50 ps, so that the registers on port paths stay within
+5% of the period of the mean arrival. Every SRAM clock pin is
 behind its own clock gate, which hangs on the register tree. ``hclk``
 serves only the AHB slave at the north end of the spine.
 

@@ -37,3 +37,19 @@ top-16,mlse_top,place,21.5,0.0,35.9,,,12183,64840,,byte select decoded ahead; po
 top-17,mlse_top,place,14.5,0.0,38.9,,,12050,63647,0.636,one write copy per spine edge; worst functional path +21.0 ps
 top-18,mlse_top,place,14.5,0.0,38.9,,,12050,63647,0.636,final top RTL; same netlist as top-17
 top-19,mlse_top,place,24.3,0.0,19.9,,,12115,63888,0.784,final top RTL with the newer tile view (die 423.8 x 212.0 um); floorplan not resized
+tile-19,mlse_tile,final,7.5,0.0,12.6,0,0,5152,33011,0.675,72.09 x 105.84 um; aspect for a 143.4 um spine
+top-20,mlse_top,place,19.7,0.0,41.3,,,12112,64307,0.591,spine 143.42 um; die 435.7 x 217.9 um
+top-21,mlse_top,cts,-15.8,-451.2,5.6,,,12497,67458,0.609,first tree; SRAM clock pins off during the tree; sets the spine
+tile-20,mlse_tile,final,15.1,0.0,11.1,1,0,5146,33011,0.675,72.198 x 105.570 um
+top-22,mlse_top,place,-29.4,-29.4,36.4,,,12115,64310,0.603,spine 141.908 um; die 434.646 x 217.350 um
+top-23,mlse_top,cts,-82.6,-421.2,5.6,,,12483,67865,0.621,out_ready into the clock gates of out_data_q
+top-24,mlse_top,cts,7.4,0.0,5.5,,,12431,66738,0.618,out_data_q keeps its enable multiplexer
+top-25,mlse_top,grt,6.3,0.0,5.1,11,,13178,75337,0.655,repair buffers 6275 nets into or over the tiles against crosstalk
+top-26,mlse_top,grt,33.4,0.0,9.3,20,,12641,69441,0.629,crosstalk buffering off; layer adjustment 0.25
+top-27,mlse_top,grt,29.7,0.0,10.0,0,,12644,69375,0.629,layer adjustment 0.10
+top-28,mlse_top,route,41.5,0.0,8.4,0,389,12644,69375,0.629,markers at a register file's pins and at edge pins under straps; M8 and M9 strap spacing
+top-29,mlse_top,route,20.5,0.0,9.6,0,349,12503,68043,0.622,pins placed clear of the straps; markers at the next register file's pins
+top-30,mlse_top,route,28.7,0.0,9.5,0,0,12601,68662,0.627,register files 6 um apart
+top-31,mlse_top,final,28.7,0.0,12.1,,0,12636,69114,0.628,ECO and fillers; sign-off: drop 3.1% without the tiles; port registers 38 ps from the mean
+top-32,mlse_top,final,17.8,0.0,11.9,0,0,12760,70371,0.635,tree skew limit 50 ps; M8 and M9 2 um at 16 um; sign-off: clocks pass; drop 6.2% with the tiles
+top-33,mlse_top,final,10.5,0.0,9.4,0,0,12778,70152,0.636,M6 straps at 5.4 um; stream pins on M4 in the channel; bumps 48 x 45 um; sign-off: setup +11.1 ps, hold +9.2 ps, drop 3.8% VDD and 4.7% VSS at the tiles

@@ -59,6 +59,7 @@ def read_lefs(paths):
                 continue
             elif words[0] == "CLASS" and pin is None:
                 macros[name]["class"] = words[1]
+                macros[name]["spacer"] = words[1:3] == ["CORE", "SPACER"]
             elif words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
@@ -137,6 +138,9 @@ def read_def(path):
 
     nets = {}
     for words in statements(section("NETS")):
+        # A routed net lists its wires after the first option; only its pins come before.
+        if "+" in words:
+            words = words[:words.index("+")]
         connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
         nets[words[0]] = connections
     design["nets"] = nets
@@ -320,7 +324,7 @@ def trace_chain(netlist, index, blocks):
 
 # CHECKS
 
-def check(level, def_path, limits_path):
+def check(level, def_path, limits_path, stage="place"):
     config = read_config(level)
     failures, figures = [], {}
 
@@ -362,7 +366,8 @@ def check(level, def_path, limits_path):
     # Utilization
     blocks = {name for name, entry in components.items() if macros[entry["master"]]["class"] == "BLOCK"}
     cell_area = sum(macros[entry["master"]]["size"][0] * macros[entry["master"]]["size"][1]
-                    for name, entry in components.items() if name not in blocks)
+                    for name, entry in components.items()
+                    if name not in blocks and not macros[entry["master"]].get("spacer"))
     taken = []
     halo = config_number(config, "macro_halo") if blocks else 0.0
     for name in blocks:
@@ -382,9 +387,12 @@ def check(level, def_path, limits_path):
     figures["free_area_um2"] = f"{free_area:.1f}"
     figures["utilization"] = f"{utilization:.3f}"
     target = config_number(config, "target_utilization")
-    # Placement leaves room for the tree and the repairs that come after it.
-    expect(target - 0.08 <= utilization <= target + 0.01,
-           f"utilization {utilization:.3f} is outside {target - 0.08:.2f} to {target + 0.01:.2f} at placement")
+    # Placement leaves room for the tree and the repairs that come after it. The
+    # target holds after the tree and hold repair, and repair on routed wires
+    # may add up to two points more by the end.
+    high = target + (0.01 if stage == "place" else 0.02)
+    expect(target - 0.08 <= utilization <= high,
+           f"utilization {utilization:.3f} is outside {target - 0.08:.2f} to {high:.2f} at {stage}")
 
     if level == "mlse_tile":
         check_tile(config, design, expect)
@@ -535,10 +543,12 @@ def main():
     parser.add_argument("--level", required=True, choices=["mlse_tile", "mlse_top"])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--limits", help="the level's locked limits (default signoff/LEVEL.limits.toml)")
+    parser.add_argument("--stage", choices=["place", "final"], default="place",
+                        help="the stage that wrote the DEF: a placed or a finished level")
     arguments = parser.parse_args()
     limits = arguments.limits or f"signoff/{arguments.level}.limits.toml"
     try:
-        failures, figures = check(arguments.level, arguments.def_path, limits)
+        failures, figures = check(arguments.level, arguments.def_path, limits, arguments.stage)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_floorplan: FAIL {arguments.level}: cannot check: {error}")
         return 1

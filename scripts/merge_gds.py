@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Streams a routed DEF to GDS with the kit's cell layouts: merge_gds.py --design NAME --def DEF --tech LYT --lefs LEF... --gds GDS... --out GDS"""
+"""Streams a routed DEF to GDS with the kit's cell layouts: merge_gds.py --design NAME --def DEF --tech LYT --lefs LEF... --gds GDS... [--blocks GDS...] [--black-boxes NAME...] --out GDS"""
 
 import argparse
 import sys
@@ -15,10 +15,12 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
+    parser.add_argument("--blocks", nargs="*", default=[], help="streams of hardened blocks, each with its own cells")
+    parser.add_argument("--black-boxes", nargs="*", default=[], help="macros that have no layout")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    for path in [arguments.def_file, arguments.tech, *arguments.lefs, *arguments.gds]:
+    for path in [arguments.def_file, arguments.tech, *arguments.lefs, *arguments.gds, *arguments.blocks]:
         if not Path(path).is_file():
             sys.exit(f"merge_gds: {path} is missing")
 
@@ -47,13 +49,22 @@ def main():
     for path in arguments.gds:
         layout.read(path)
 
+    # A block's stream carries its own copies of the kit's cells and vias, which are
+    # skipped where a cell of that name already has its layout. The block's own top
+    # cell is still empty here, so it takes the stream's content.
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    for path in arguments.blocks:
+        layout.read(path, block_options)
+
     # Only the design's own tree goes into the stream.
     merged = db.Layout()
     merged.dbu = layout.dbu
     merged_top = merged.create_cell(arguments.design)
     merged_top.copy_tree(top)
 
-    empty = sorted(cell.name for cell in merged.each_cell() if cell.is_empty())
+    empty = sorted(cell.name for cell in merged.each_cell()
+                   if cell.is_empty() and cell.name not in arguments.black_boxes)
     if empty:
         sys.exit(f"merge_gds: {len(empty)} cells have no layout, such as {empty[:5]}")
     orphans = [cell.name for cell in merged.each_cell()

@@ -1,13 +1,15 @@
 # OUTLINE
-# The core is the whole die, 1373 sites by 381 rows (7,627 um2). At M = 3 the
-# tile held 5,127 um2 of cells after the tree and hold repair at SS and FF; with
-# about 1% more for repair on routed wires, 68% asks for 7,615 um2. The top's die
-# is 4 tiles + 2 gaps of 2 um + a 123.33 um spine wide and 2 tiles + a 6.21 um
-# channel high, so 2:1 asks for a tile 28.73 um taller than wide:
-# h - w = (2 * 2 + 123.33 - 2 * 6.21) / 4. With the tile rounded to whole rows
-# and sites, the top's die is 423.898 x 211.950 um.
-set die_width 72.090
-set die_height 105.840
+# The core is the whole die, 1337 sites by 391 rows (7,622 um2). At M = 3 the
+# routed tile holds 5,146 um2 of cells with taps, so 68% asks for 7,568 um2 and
+# the outline keeps the 7,615 um2 of the earlier sizing. The aspect is set by the
+# top: its die is 4 tiles + 2 gaps of 2 um + the spine wide and 2 tiles + the
+# 6.21 um channel high, so 2:1 asks for a spine of 4 (h - w) + 8.42 um. With
+# h - w = 33.372 um the spine is 141.908 um, whose free area the top's cells fill
+# to 62% after the tree and hold repair. The width is an odd number of sites (an
+# odd multiple of 0.018 um), so that the M3 pins of a mirrored copy also fall on
+# the top's tracks when the copy's origin is on the 0.036 um pitch.
+set die_width 72.198
+set die_height 105.570
 set target_utilization 0.68
 
 # PINS

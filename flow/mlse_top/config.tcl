@@ -1,18 +1,21 @@
 # OUTLINE
 # Two rows of four tiles, a central channel between the rows and a spine between
-# the second and third tile of each row. The die follows from the tile's outline:
-# 4 tiles + 2 gaps + spine wide, 2 tiles + channel high, which is 2:1 for the
-# 87.64 x 116.37 um tile and a 123 um spine. The channel is 23 rows (6.21 um),
-# so that the die stays a whole number of rows.
+# the second and third tile of each row. The die is 4 tiles + 2 gaps + the spine
+# wide and 2 tiles + the channel high: 434.646 x 217.350 um, 2:1, for the
+# 72.198 x 105.570 um tile and a 141.908 um spine. The channel is 23 rows
+# (6.21 um), so that the die stays a whole number of rows.
 set tile_gap 2.000
 set channel_width 6.210
-set spine_width 123.330
+set spine_width 141.908
 set tile_halo 1.000
 set macro_halo 2.000
+set bank_corridor 2.000               ;# between the reorder banks' halos
 
-# The top's placed cells (11,473 um2 in the trial placement, about 11,870 after the
-# tree and hold repair) fill 62% of the free area, the core less the tiles and
-# SRAMs with their halos and the keep-out: 19,150 um2, which sets the spine width.
+# The top's cells after the tree and hold repair at SS and FF (12,497 um2 in the
+# first tree of this netlist) fill 62% of 20,156 um2. The free area is the core
+# less the tiles and SRAMs with their halos and the keep-out, channels included,
+# and the spine is chosen with the tile's aspect to give it: 141.908 um leaves
+# 20,104 um2. One tile row more or less moves the free area by about 400 um2.
 set target_utilization 0.62
 
 # KEEP-OUT
@@ -24,18 +27,30 @@ set keepout_layers {M1 M2 M3 M4}
 
 # PINS
 set stream_pin_band 24.0
-set pin_layers_horizontal {M4 M6}
+# The stream pins stand in the channel, the only part of the band that the tiles
+# leave free, on M4 and on every track: the M6 straps there leave too few places.
+set pin_layers_horizontal {M4}
+set pin_spacing_tracks 1
 set pin_layers_vertical {M5 M7}
 
 # POWER
 set rail_layers {M1 M2}
-set strap_width 0.120
+set strap_width 0.120                 ;# M5
 set strap_spacing 0.072
 set strap_pitch 5.400
-set upper_strap_width 0.288
-set upper_strap_pitch 10.800
-set mesh_width 1.600
-set mesh_pitch 32.000
+# The tiles' supply pins are their M5 straps, which are narrow, so the M6 straps
+# that cross them stand at the tiles' own strap pitch.
+set upper_strap_width 0.288           ;# M6
+set upper_strap_spacing 0.096
+set upper_strap_pitch 5.400
+set cross_strap_width 0.544           ;# M7
+set cross_strap_spacing 0.128
+set cross_strap_pitch 10.800
+set mesh_width 2.000                  ;# M8 and M9
+set mesh_spacing 1.000
+set mesh_pitch 16.000
+# Pins and SRAM pin edges keep this far from the straps on their layers.
+set strap_clearance 0.500
 
 # PLACEMENT
 set tap_distance 25
@@ -45,6 +60,20 @@ set place_density 0.68
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
+# The top uses 11% of its tracks, the tile 30%. With the tile's reserve of 0.25,
+# a few channel gcells at the tile pins stayed one track over the reduced capacity.
+set routing_adjustment 0.10
+
+# CLOCK TREE
+# Registers on port paths must stay within 5% of the period (34 ps) of the mean
+# arrival. Unbounded, the tree left the input registers at the west edge 38 ps late.
+set clock_skew_limit 50               ;# ps
+
+# REPAIR
+set hold_margin 5                     ;# ps, at SS and FF
+
+# FILLERS
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # SCAN
 # Chains 0 to 7 run through the tiles and then the top's clk flops, chain 8

@@ -30,6 +30,39 @@ proc macros_of {master_name} {
   return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
 }
 
+# Spans, from low to high, that a pair of supply straps covers with the clearance
+# on either side. The first strap of each pair is centred on offset + k * pitch.
+proc strap_spans {low high offset pitch width spacing} {
+  set spans {}
+  set first [expr {int(floor(($low - $offset) / $pitch)) - 1}]
+  for {set k $first} {$offset + $k * $pitch - $width < $high} {incr k} {
+    set centre [expr {$offset + $k * $pitch}]
+    lappend spans [list [expr {$centre - $width / 2 - $::strap_clearance}] \
+      [expr {$centre + $width * 1.5 + $spacing + $::strap_clearance}]]
+  }
+  return $spans
+}
+
+proc in_spans {value spans} {
+  foreach span $spans {
+    if {$value > [lindex $span 0] && $value < [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# An SRAM's pins lie on every M4 track of one edge. An M5 strap pair at that edge
+# takes the router's way down to them, so the edge keeps clear of the pairs.
+proc clear_of_straps {x edge_offset} {
+  set spans [strap_spans [expr {$x - 10}] [expr {$x + 20}] [expr {$::strap_pitch / 2}] $::strap_pitch \
+    $::strap_width $::strap_spacing]
+  while {[in_spans [expr {$x + $edge_offset}] $spans]} {
+    set x [expr {$x + 0.054}]
+  }
+  return $x
+}
+
 proc put_macro {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
@@ -71,6 +104,12 @@ set buffer_width [microns [$buffer_master getWidth]]
 set buffer_height [microns [$buffer_master getHeight]]
 set west_x [expr {$spine_left + $tile_halo + $macro_halo}]
 set east_x [expr {$spine_right - $tile_halo - $macro_halo - $buffer_width}]
+set strap_offset [expr {$strap_pitch / 2}]
+foreach edge [list [expr {$west_x + $buffer_width}] $east_x] {
+  if {[in_spans $edge [strap_spans [expr {$edge - 10}] [expr {$edge + 10}] $strap_offset $strap_pitch $strap_width $strap_spacing]]} {
+    error "the pin edge of a sample buffer at x = $edge lies at an M5 strap pair"
+  }
+}
 set near_north [snap [expr {$channel_top + $macro_halo}] 0.048]
 set far_north [snap [expr {$near_north + $buffer_height + 2 * $macro_halo}] 0.048]
 set near_south [snap [expr {$channel_bottom - $macro_halo - $buffer_height}] 0.048]
@@ -95,16 +134,27 @@ set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 set bank_y [snap [expr {$channel_bottom - $macro_halo - $bank_height}] 0.048]
 set bank_x [expr {$centre_x + 2 * $macro_halo}]
+# Each bank's pin edge faces the back of its west neighbour. Their halos alone
+# left the router a 4 um corridor to reach pins on every M4 track, which did not
+# route clean, so the corridor is wider and holds no rows.
+set corridors {}
 foreach inst $banks {
-  put_macro $inst [snap $bank_x 0.054] $bank_y R0
-  set bank_x [expr {$bank_x + $bank_width + 2 * $macro_halo}]
+  set bank_x [clear_of_straps [snap $bank_x 0.054] 0.0]
+  put_macro $inst $bank_x $bank_y R0
+  lappend corridors [list [expr {$bank_x + $bank_width}] $bank_y]
+  set bank_x [expr {$bank_x + $bank_width + 2 * $macro_halo + $bank_corridor}]
 }
 
 set table [lindex [macros_of fakeram7_64x256] 0]
 set table_master [$table getMaster]
 set table_y [snap [expr {$bank_y - 2 * $macro_halo - [microns [$table_master getHeight]]}] 0.048]
-put_macro $table [snap [expr {$centre_x - 14.0}] 0.054] $table_y R0
+put_macro $table [clear_of_straps [snap [expr {$centre_x - 14.0}] 0.054] 0.0] $table_y R0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach corner [lrange $corridors 0 end-1] {
+  lassign $corner x y
+  cut_rows_in_box [list $x [expr {$y - $macro_halo}] [expr {$x + 2 * $macro_halo + $bank_corridor}] \
+    [expr {$y + $bank_height + $macro_halo}]]
+}
 
 # TILES
 # Copies are turned so that every pin edge faces the channel and the spine.
@@ -135,30 +185,6 @@ tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $tile_halo -halo_width_y $tile_halo
-
-# PINS
-# Input stream west and output stream east, both at the channel; clocks, resets,
-# the control port and scan at the north end of the spine.
-set band_low [expr {$centre_y - $stream_pin_band / 2}]
-set band_high [expr {$centre_y + $stream_pin_band / 2}]
-set west_pins {}
-set east_pins {}
-set north_pins {}
-foreach port [get_ports *] {
-  set name [get_name $port]
-  if {[string match "in_*" $name]} {
-    lappend west_pins $name
-  } elseif {[string match "out_*" $name]} {
-    lappend east_pins $name
-  } else {
-    lappend north_pins $name
-  }
-}
-set_io_pin_constraint -region "left:$band_low-$band_high" -pin_names $west_pins
-set_io_pin_constraint -region "right:$band_low-$band_high" -pin_names $east_pins
-set_io_pin_constraint -region "top:[expr {$spine_left + 5}]-[expr {$spine_right - 5}]" -pin_names $north_pins
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance 2 -min_distance_in_tracks
 
 # SCAN FLOPS
 swap_scan_flops $scan_enable

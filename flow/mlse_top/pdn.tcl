@@ -16,13 +16,14 @@ foreach layer $rail_layers {
 }
 add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
-add_pdn_stripe -grid top -layer M6 -width $upper_strap_width -spacing 0.096 \
+add_pdn_stripe -grid top -layer M6 -width $upper_strap_width -spacing $upper_strap_spacing \
   -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2}]
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 \
-  -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2}]
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing 0.8 \
+add_pdn_stripe -grid top -layer M7 -width $cross_strap_width -spacing $cross_strap_spacing \
+  -pitch $cross_strap_pitch -offset [expr {$cross_strap_pitch / 2}]
+# Wide M8 and M9 wires need 1 um to their neighbours over a long run.
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing 0.8 \
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -45,4 +46,61 @@ pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# PINS
+# Input stream west and output stream east, both at the channel; clocks, resets,
+# the control port and scan at the north end of the spine. They are placed once
+# the grid stands, clear of every strap that meets an edge on a pin layer.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set centre_y [expr {$die_height / 2}]
+set band_low [expr {$centre_y - $stream_pin_band / 2}]
+set band_high [expr {$centre_y + $stream_pin_band / 2}]
+set spine_low [expr {($die_width - $spine_width) / 2 + 5}]
+set spine_high [expr {($die_width + $spine_width) / 2 - 5}]
+
+set west_pins {}
+set east_pins {}
+set north_pins {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if {[string match "in_*" $name]} {
+    lappend west_pins $name
+  } elseif {[string match "out_*" $name]} {
+    lappend east_pins $name
+  } else {
+    lappend north_pins $name
+  }
+}
+set_io_pin_constraint -region "left:$band_low-$band_high" -pin_names $west_pins
+set_io_pin_constraint -region "right:$band_low-$band_high" -pin_names $east_pins
+set_io_pin_constraint -region "top:$spine_low-$spine_high" -pin_names $north_pins
+
+set pin_layers [concat $pin_layers_horizontal $pin_layers_vertical]
+set exclusions {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni $pin_layers} continue
+      lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }] \
+        x1 y1 x2 y2
+      set y_span [format "%.3f-%.3f" [expr {$y1 - $strap_clearance}] [expr {$y2 + $strap_clearance}]]
+      set x_span [format "%.3f-%.3f" [expr {$x1 - $strap_clearance}] [expr {$x2 + $strap_clearance}]]
+      if {$x1 <= 0.0} {
+        lappend exclusions -exclude left:$y_span
+      }
+      if {$x2 >= $die_width} {
+        lappend exclusions -exclude right:$y_span
+      }
+      if {$y2 >= $die_height} {
+        lappend exclusions -exclude top:$x_span
+      }
+    }
+  }
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -min_distance $pin_spacing_tracks -min_distance_in_tracks {*}$exclusions
+
 save_stage pdn

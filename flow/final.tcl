@@ -12,7 +12,7 @@ check_power_grid -net VSS
 # FINAL CHECKS
 detailed_route -check_only -output_drc $build_dir/reports/final.drc
 if {[check_wiring] > 0} {
-  error "the finished tile has wiring faults"
+  error "the finished $level has wiring faults"
 }
 
 # RESULTS
@@ -21,5 +21,5 @@ extract_routed
 report_stage final
 write_summary final $started
 if {[count_router_markers final] > 0} {
-  error "the finished tile has router markers, listed in $build_dir/reports/final.drc"
+  error "the finished $level has router markers, listed in $build_dir/reports/final.drc"
 }
