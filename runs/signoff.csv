@@ -1,0 +1,19 @@
+name,figure,value
+mlse_tile,bench_cycles,7304
+mlse_tile,bench_decided_per_kcycle,6400
+mlse_tile,bench_idle_end_ns,1583
+mlse_tile,bench_idle_start_ns,223
+mlse_tile,bench_steady_end_ns,5268
+mlse_tile,bench_steady_start_ns,3092
+mlse_tile,cell_area_um2,5111.66
+mlse_tile,core_area_um2,7621.94
+mlse_tile,die_area_um2,7621.94
+mlse_tile,excepted_endpoints,0
+mlse_tile,exceptions,2
+mlse_tile,hold_slack_ns,0.01054
+mlse_tile,period_ns,0.68
+mlse_tile,power_mw,21.1888
+mlse_tile,setup_slack_ns,0.018529
+mlse_tile,synth_cells,29972
+mlse_tile,timed_endpoints,25624
+mlse_tile,wire_length_um,136624
