@@ -1,4 +1,4 @@
-Tile sign-off (tile-18 layout)
+Tile sign-off (tile-20 layout)
 ==============================
 
 The whole sign-off ran on the routed tile at M = 3 (72.198 x 105.570 um)
