@@ -12,7 +12,7 @@ model-test:
 
 # SIGN-OFF GROUPS ON THE SOURCES
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci/signoff_$* -j $(THREADS)
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_$* -j $(THREADS)
 
 # CONSTRAINTS AND TAPS ON THE PLACED LEVELS
 early-%: build/%/place.odb

@@ -65,6 +65,11 @@ Open (each in `signoff/pending` with its figure):
 
 The design is not signed off.
 
+RTL freeze is declared at commit `6ff9329`, the last change of `rtl/`.
+From there on, coverage runs in CI with the other sign-off groups on the
+sources, and a later RTL change names the report, review or failing test
+that calls for it.
+
 ## Use
 
 The tools are named in `tools/README.rst`, which says which tool runs each
