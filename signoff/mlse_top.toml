@@ -160,3 +160,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops and the chains through the tiles are stitched in the layout"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every transfer type with htrans[1] high is served alike, and no register or table entry is wider than 20 bits"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta"]
+reason = "the core reset pin is asynchronous and enters only through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb.u_reset_sync.meta"]
+reason = "the AHB reset pin is asynchronous and enters only through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_q", "u_control.acknowledge_q", "core_in_reset"]
+reason = "the four-phase request and acknowledge of the AHB handshake and the core-in-reset flag each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bundle_write", "u_ahb.bundle_wdata", "u_ahb.bundle_addr"]
+reason = "the access's address, data and direction are held while the request is high, and the core loads them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.reply_q"]
+reason = "the read reply is held while the acknowledge is high, and the AHB side loads it only after the synchronized acknowledge rises"
