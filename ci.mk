@@ -27,3 +27,14 @@ gate-%: build/%/final.odb scripts/flow_gate.py
 	python3 scripts/flow_gate.py --level $* --macros "$(gate_macros_$*)"
 
 .PHONY: ci model-test
+
+# WHOLE SIGN-OFF
+# Every level from the sources to GDS, the sign-off command on each level,
+# then the project's own checks on the final layouts. Outside CI.
+signoff: flow
+	$(MAKE) -k signoff-mlse_tile signoff-mlse_top checks flat-timing power-runs power-ratios
+
+signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS)
+
+.PHONY: signoff

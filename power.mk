@@ -5,8 +5,8 @@
 # place of what the top's run added for it.
 POWER_DIR ?= build/power
 POWER_JOBS ?= 4
-POWER_CONFIG_mlse_tile ?= signoff/mlse_tile.toml
-POWER_CONFIG_mlse_top ?= signoff/mlse_top.toml
+POWER_CONFIG_mlse_tile ?= signoff/power/mlse_tile.toml
+POWER_CONFIG_mlse_top ?= signoff/power/mlse_top.toml
 POWER_LOADS := workload half idle
 
 power_run_workload := test=workload,seed=1
