@@ -23,18 +23,19 @@ sign-off report of a level.
 | decided symbols per 1000 cycles | at least 6400 | 6400 | bench `test=workload`, tile sign-off |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS | `runs/signoff-mlse_tile.rst` |
 | tile clock, 680 ps | setup and hold met | +18.5 ps setup (SS), +10.5 ps hold (FF) | tile sign-off |
-| top clock, 680 ps | setup and hold met | +11.1 ps setup (SS), +9.2 ps hold (FF) | top-33, sign-off timing group |
-| flat timing, top with eight tiles | met in every mode and corner | +18.5 ps setup, +10.5 ps hold | `make flat-timing` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, IR drop fails (structure and crossings since fixed) | `runs/signoff-mlse_top.rst` |
+| top clock, 680 ps | setup and hold met | +11.1 ps setup (SS), +9.2 ps hold (FF) | top sign-off |
+| flat timing, top with eight tiles | met in every mode and corner | +18.5 ps setup, +10.5 ps hold | `make flat-timing`, top layout before top-33 |
 | tile utilization | 68% | 67.5% | tile-20 |
 | top utilization | 62% | 62.3% after the tree, 63.6% routed | top-33 |
 | outline | 2:1, wider east-west | 434.646 x 217.350 um | top-33 |
 | channels between tiles | at most 12 um | 2 um in rows, 6.21 um central channel | floorplan check |
 | keep-out, 25 x 25 um | no cells, no routing below M5 | held | floorplan check, top-33 |
 | static IR drop, tile | at most 1% | 0.41% | tile sign-off |
-| static IR drop, top | at most 2% | 3.80% VDD, 4.70% VSS, at the tiles | top-33, sign-off layout group (miss) |
+| static IR drop, top | at most 2% | 3.76% VDD, 4.65% VSS, at the tiles | top sign-off (miss) |
 | SLVT share of cells | at most 25% | tile 8.3%, top 8.2% | tile-20, top-33 |
 | flops behind clock gates | at least 92% | tile 99.9%, top 93.5%, chip 98.0% | `check-gating` |
-| idle power / full load | at most 15% | 8.6% | `make power-ratios`, top layout of 00:04 |
+| idle power / full load | at most 15% | 8.6% | `make power-ratios`, top layout before top-33 |
 | half load / full load | at most 60% | 68.5% standard cells, 69.7% total | `make power-ratios` (miss) |
 | mutants caught | 85% and 70% | top 27 of 30 and 18 of 20, tile 29 of 30 and 19 of 20 | `runs/mutants.rst` |
 | coverage, lines and branches | 90% | top 99.6% and 99.0%, tile 100% and 97.8% | sign-off coverage check |
@@ -50,18 +51,21 @@ Closed:
 - Self-checking testbenches (top and tile), bit-exact in the sign-off
   command's bench check, with mutants and coverage above their bars.
 - Both levels routed to GDS with no router marker. The tile passes its
-  whole sign-off.
+  whole sign-off; the top's whole run passes 26 checks and fails the IR
+  drop.
 - The project's own checks: scan shift through every chain, the
   four-state reset check, clock-gating and SLVT shares, floorplan checks,
   flat timing, equivalence of both levels' last netlists with the RTL.
 
 Open (each in `signoff/pending` with its figure):
 
-- Static IR drop at the top, 3.80% and 4.70% against 2%, at the tiles'
+- Static IR drop at the top, 3.76% and 4.65% against 2%, at the tiles'
   M5 supply pins.
 - Half-load power, 68.5% of full load against 60%, because the clock
   trees of the tile and the top do not scale with the load.
-- The top's whole sign-off run and its record.
+- Flat timing and the power ratios were measured on the top layout
+  before its last power-grid change (top-33); they are not yet repeated
+  on the final layouts.
 
 The design is not signed off.
 
