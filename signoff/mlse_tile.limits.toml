@@ -19,3 +19,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: 72.198 x 105.570 um, 68% utilization at M = 3.
+[[goal]]
+figure = "die_area_um2"
+max = 7622

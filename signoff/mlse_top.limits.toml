@@ -62,3 +62,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_decided_per_kcycle"
 min = 6400
+
+# Outline at RTL freeze: 434.646 x 217.350 um, 2:1, 62% utilization of the free area.
+[[goal]]
+figure = "die_area_um2"
+max = 94471
