@@ -166,14 +166,23 @@ build/%/final.gds: build/%/final.odb scripts/merge_gds.py $$($$*_BLOCK_GDS)
 # TILE VIEWS FOR THE TOP
 # Both come from the finished tile. Each timing view is written in a session
 # with its corner alone, so that no corner's delays leak into another's view.
+# The top's IR analysis feeds a hardened block's current in at the centre of
+# each of its supply pin shapes, so a whole strap would take the tile's 30 mA
+# at mid-height. Each M5 strap is written as segments one top M6 pitch long,
+# cut midway between the top's M6 straps in every orientation of the tile, so
+# that the current enters along the strap as the rows draw it.
+TILE_PIN_SEGMENTS := --layer M5 --pitch 5.4 --offset 2.295
+
 build/mlse_tile/abstract.stamp: build/mlse_tile/final.odb FORCE
-	@$(STAMP) $@ build/mlse_tile/final.odb flow/views.tcl scripts/cut_pin_obstructions.py $(FLOW_COMMON) \
+	@$(STAMP) $@ build/mlse_tile/final.odb flow/views.tcl scripts/cut_pin_obstructions.py \
+	  scripts/segment_supply_pins.py "SEGMENTS=$(TILE_PIN_SEGMENTS)" $(FLOW_COMMON) \
 	  flow/mlse_tile/config.tcl
 
 build/mlse_tile/mlse_tile.lef: build/mlse_tile/abstract.stamp
 	LEVEL=mlse_tile BUILD_DIR=build/mlse_tile VIEW=abstract STAGE=final $(LAYOUT_RUN) flow/views.tcl \
 	  > build/mlse_tile/logs/abstract.log 2>&1
 	python3 scripts/cut_pin_obstructions.py --tech $(TECH_LEF) $@
+	python3 scripts/segment_supply_pins.py $(TILE_PIN_SEGMENTS) $@
 
 TILE_CORNERS := slow typical fast
 

@@ -190,6 +190,46 @@ VSS at x = 40 + 48k um. Each 16 um pad feeds its strap at five points
 over 10 um, and the drop is judged from those points with each tile
 drawing its own 21.4 mW.
 
+We size each layer from the current it carries. A tile draws about
+30 mA from each rail (21.2 mW at 0.7 V in its sign-off run) and the
+whole top about 320 mA (223.6 mW), so each of the 45 bumps of a rail
+delivers about 7.1 mA. The top's share of the drop is 14 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Layer
+     - Straps
+     - Current
+     - Drop
+   * - M9 and M8
+     - 2 um at 16 um, 3.2 ohm a segment
+     - 7.1 mA spread from each bump
+     - about 8 mV, the largest share
+   * - M7
+     - 0.544 um at 10.8 um, 0.74 ohm/um
+     - 4.5 mA a strap over a tile, fed every 16 um
+     - under 1 mV
+   * - M6
+     - 0.288 um at 5.4 um, 1.32 ohm/um
+     - 1.5 mA a strap over a tile, fed every 10.8 um
+     - about 0.4 mV
+   * - V5 to the tile
+     - 260 two-cut vias a rail and tile, 5.9 ohm each
+     - 0.12 mA a via
+     - under 1 mV
+
+The grid therefore stays as it is. Note that the IR analysis feeds a
+hardened block's current in at the centre of each of its supply pin
+shapes. With each tile strap written as one 105 um shape, the whole
+30 mA entered two M6 straps at the tile's mid-height, and a single
+two-cut via there carried 1.7 mA, which read 26 to 33 mV at the tiles.
+The tile's abstract therefore writes each M5 strap as segments one M6
+pitch long, cut midway between the top's M6 straps in every orientation
+of the tile, so that the current enters along the strap as the rows
+draw it. The metal and the vias are unchanged.
+
 Clock trees
 -----------
 
