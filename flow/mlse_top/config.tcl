@@ -68,6 +68,7 @@ set routing_adjustment 0.10
 # Registers on port paths must stay within 5% of the period (34 ps) of the mean
 # arrival. Unbounded, the tree left the input registers at the west edge 38 ps late.
 set clock_skew_limit 50               ;# ps
+set sram_gate_levels 4                ;# tree levels an SRAM clock gate may move up
 
 # REPAIR
 set hold_margin 5                     ;# ps, at SS and FF

@@ -38,6 +38,61 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
+# SRAM CLOCK GATES
+# An ICGx2 drove each SRAM's 26 fF clock pin with an 84 ps slew at FF, so the
+# pin arrived up to 70 ps after the registers that write the SRAM, on top of
+# the SRAM's own 50 ps hold, and repair spent some 5,000 buffers on the SRAM
+# inputs. Each gate is sized up, and its clock input is moved up the register
+# tree, a buffer at a time, while that brings the SRAM pin nearer the mean
+# register arrival at FF.
+proc fast_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin_name]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at $pin_name"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set db [ord::get_db]
+foreach {pin net} $sram_clocks {
+  set gate [[net_driver $net] getInst]
+  set name [[$gate getMaster] getName]
+  if {[string match "ICGx2_*" $name]} {
+    $gate swapMaster [$db findMaster [string map {ICGx2_ ICGx5_} $name]]
+  }
+}
+estimate_parasitics -placement
+
+set register_arrival [mean_clock_arrival clk fast]
+foreach {pin net} $sram_clocks {
+  set gate_clock [[[net_driver $net] getInst] findITerm CLK]
+  for {set level 0} {$level < $sram_gate_levels} {incr level} {
+    set late [expr {[fast_arrival [pin_name $pin]] - $register_arrival}]
+    set buffer [net_driver [$gate_clock getNet]]
+    if {$buffer eq "" || ![string match "clkbuf_*" [[$buffer getInst] getName]]} break
+    set upper_net [[[$buffer getInst] findITerm A] getNet]
+    set step [expr {[fast_arrival [pin_name $gate_clock]] - [fast_arrival [pin_name [[$buffer getInst] findITerm A]]]}]
+    if {abs($late - $step) >= abs($late)} break
+    $gate_clock disconnect
+    $gate_clock connect $upper_net
+    estimate_parasitics -placement
+  }
+  puts "clock tree: [pin_name $pin] [format %.1f [expr {[fast_arrival [pin_name $pin]] - $register_arrival}]] ps from the mean register arrival at FF"
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
