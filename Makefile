@@ -261,3 +261,4 @@ FORCE:
   build/%/final.stamp build/%/final.odb build/mlse_tile/abstract.stamp build/mlse_tile/timing_%.stamp
 
 include checks.mk ci.mk equiv.mk power.mk
+include handoff.mk

@@ -254,3 +254,209 @@ def test_vt_share_fails_on_a_short_section(tmp_path):
     path.write_text(small_def(["INVx1_ASAP7_75t_R"], declared=2))
     with pytest.raises(vt_share.CheckError, match="declares 2 components and lists 1"):
         vt_share.count(path)
+
+
+# HAND-OFF CHECKS
+def slack_table(path, rows):
+    lines = ["port\tdirection\tsetup_ps\thold_ps"] + ["\t".join(str(value) for value in row) for row in rows]
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+FLAT_PORTS = [("in_valid", "input", 55.2, 122.4), ("out_valid", "output", 45.9, 94.4), ("hsel", "input", 870.3, 92.3),
+              ("rst_n", "input", 623.2, "none")]
+MODEL_CLASSES = ["--class", "resets=rst_n", "--class", "input stream=in_*", "--class", "output stream=out_*",
+                 "--unjudged", "resets"]
+
+
+def run_model_check(tmp_path, model_rows, extra=()):
+    command = [sys.executable, str(ROOT / "scripts/handoff_check.py"), "model",
+               "--flat", str(slack_table(tmp_path / "flat.tsv", FLAT_PORTS)),
+               "--model", str(slack_table(tmp_path / "model.tsv", model_rows)),
+               "--label", "test", "--tolerance", "5", *MODEL_CLASSES, *extra]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_model_check_passes_within_the_tolerance_and_prints_unjudged_resets(tmp_path):
+    rows = [("in_valid", "input", 55.1, 122.5), ("out_valid", "output", 45.0, 94.0), ("hsel", "input", 870.0, 92.0),
+            ("rst_n", "input", 1025.2, "none")]
+    result = run_model_check(tmp_path, rows)
+    assert result.returncode == 0, result.stdout
+    assert "+402.00  rst_n (623.20, 1025.20)  not judged" in result.stdout
+    assert "MODEL CHECK PASS" in result.stdout
+
+
+@pytest.mark.parametrize("rows, message", [
+    ([("in_valid", "input", 55.1, 122.5), ("out_valid", "output", 14.5, 94.0), ("hsel", "input", 870.0, 92.0),
+      ("rst_n", "input", 623.2, "none")], "out_valid setup: 14.50 ps through the model, 45.90 flat, -31.40 ps"),
+    ([("in_valid", "input", 55.1, "none"), ("out_valid", "output", 45.9, 94.4), ("hsel", "input", 870.3, 92.3),
+      ("rst_n", "input", 623.2, "none")], "in_valid has a hold path in the flat timing only"),
+    ([("in_valid", "input", 55.2, 122.4), ("out_valid", "output", 45.9, 94.4), ("rst_n", "input", 623.2, "none")],
+     "hsel is in the flat table only"),
+    ([("in_valid", "output", 55.2, 122.4), ("out_valid", "output", 45.9, 94.4), ("hsel", "input", 870.3, 92.3),
+      ("rst_n", "input", 623.2, "none")], "in_valid is an input in the flat table and an output in the other"),
+])
+def test_model_check_fails(tmp_path, rows, message):
+    result = run_model_check(tmp_path, rows)
+    assert result.returncode == 1
+    assert message in result.stdout
+    assert "MODEL CHECK FAIL" in result.stdout
+
+
+def test_model_check_refuses_an_unreadable_table(tmp_path):
+    result = run_model_check(tmp_path, [("in_valid", "input", "fast", 122.4)])
+    assert result.returncode == 1
+    assert "unreadable slack 'fast'" in result.stderr
+
+
+def test_model_check_fails_on_an_unjudged_class_that_matches_nothing(tmp_path):
+    result = run_model_check(tmp_path, FLAT_PORTS, extra=["--unjudged", "scan"])
+    assert result.returncode == 1
+    assert "no port of the class scan" in result.stdout
+
+
+def test_constraint_check_takes_lower_outputs_and_refuses_other_inputs(tmp_path):
+    signoff = slack_table(tmp_path / "signoff.tsv", FLAT_PORTS)
+    command = [sys.executable, str(ROOT / "scripts/handoff_check.py"), "sdc", "--signoff", str(signoff),
+               "--label", "test", "--handoff"]
+    lower = slack_table(tmp_path / "lower.tsv", [("in_valid", "input", 55.2, 122.4),
+                                                 ("out_valid", "output", 20.1, 70.0),
+                                                 ("hsel", "input", 870.3, 92.3), ("rst_n", "input", 623.2, "none")])
+    assert subprocess.run(command + [str(lower)], capture_output=True, text=True).returncode == 0
+    moved = slack_table(tmp_path / "moved.tsv", [("in_valid", "input", 54.0, 122.4),
+                                                 ("out_valid", "output", 46.9, 94.4),
+                                                 ("hsel", "input", 870.3, 92.3), ("rst_n", "input", 623.2, "none")])
+    result = subprocess.run(command + [str(moved)], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "in_valid setup: 54.00 ps with the hand-off constraints, 55.20 at sign-off" in result.stdout
+    assert "out_valid setup: 46.90 ps with the hand-off constraints, above 45.90 at sign-off" in result.stdout
+
+
+ARRIVALS = ("kind\tclock\tpin\tearly_ps\tlate_ps\nmean\tclk\t-\t440.0\t-\n"
+            "reference\tclk\tu_reg/CLK\t400.0\t480.0\n")
+
+
+def test_plain_delays_take_the_reference_arrival_by_side():
+    import handoff_sdc
+    references = {"u_reg/CLK": ("clk", 400.0, 480.0)}
+    line = ("set_input_delay {} -clock [get_clocks {{clk}}] -{} -add_delay "
+            "-reference_pin [get_pins {{u_reg/CLK}}] [get_ports {{a}}]")
+    assert handoff_sdc.resolve_line(line.format("270.0", "max"), references).startswith("set_input_delay 750.0000 ")
+    assert handoff_sdc.resolve_line(line.format("0.0", "min"), references).startswith("set_input_delay 400.0000 ")
+    output = line.replace("set_input_delay", "set_output_delay")
+    assert handoff_sdc.resolve_line(output.format("340.0", "max"), references).startswith("set_output_delay -60.0000 ")
+    resolved = handoff_sdc.resolve_line(output.format("0.0", "min"), references)
+    assert resolved.startswith("set_output_delay -480.0000 ") and "reference_pin" not in resolved
+
+
+def test_plain_delays_fail_on_an_unknown_reference_or_a_line_without_a_side(tmp_path):
+    (tmp_path / "arrivals.tsv").write_text(ARRIVALS)
+    command = [sys.executable, str(ROOT / "scripts/handoff_sdc.py"), "--raw", str(tmp_path / "raw.sdc"), "--arrivals",
+               str(tmp_path / "arrivals.tsv"), "--design", "d", "--mode", "func", "--corner", "slow", "--out",
+               str(tmp_path / "out.sdc")]
+    (tmp_path / "raw.sdc").write_text("set_input_delay 1.0 -clock [get_clocks {clk}] -max "
+                                      "-reference_pin [get_pins {other/CLK}] [get_ports {a}]\n")
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1 and "no arrival recorded for the reference register other/CLK" in result.stderr
+    (tmp_path / "raw.sdc").write_text("set_input_delay 1.0 -clock [get_clocks {clk}] "
+                                      "-reference_pin [get_pins {u_reg/CLK}] [get_ports {a}]\n")
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1 and "exactly one of -max and -min" in result.stderr
+    assert not (tmp_path / "out.sdc").exists()
+
+
+SMALL_DEF = """UNITS DISTANCE MICRONS 1000 ;
+PINS 3 ;
+    - a + NET a + DIRECTION INPUT + USE SIGNAL
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+END PINS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M9 2000 + SHAPE STRIPE ( 11000 0 ) ( 11000 50000 )
+      NEW M8 2000 + SHAPE STRIPE ( 0 9000 ) ( 40000 9000 ) ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED M9 2000 + SHAPE STRIPE ( 30000 0 ) ( 30000 50000 ) ;
+END SPECIALNETS
+NETS 1 ;
+    - a ( PIN a ) + ROUTED M4 ( 0 1000 ) ( 5000 * ) ;
+END NETS
+"""
+
+
+def small_lef(vdd_shapes, obstructed_pin=False):
+    lines = ["MACRO top", "  SIZE 40 BY 50 ;", "  PIN a", "    DIRECTION INPUT ;", "    USE SIGNAL ;", "    PORT",
+             "      LAYER M4 ;", "        RECT 0 0.988 0.084 1.012 ;", "    END", "  END a"]
+    for name, use, shapes in (("VDD", "POWER", vdd_shapes), ("VSS", "GROUND", [("M9", "29 0 31 50")])):
+        lines += [f"  PIN {name}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT"]
+        for layer, rect in shapes:
+            lines += [f"      LAYER {layer} ;", f"        RECT {rect} ;"]
+        lines += ["    END", f"  END {name}"]
+    lines += ["  OBS", "    LAYER M4 ;", f"      RECT {'0 0' if obstructed_pin else '1 0'} 40 50 ;",
+              "    LAYER M8 ;", "      RECT 0 0 40 8 ;", "    LAYER M9 ;", "      RECT 0 0 9 50 ;", "  END", "END top"]
+    return "\n".join(lines) + "\n"
+
+
+def run_abstract_check(tmp_path, lef_text):
+    (tmp_path / "a.def").write_text(SMALL_DEF)
+    (tmp_path / "a.lef").write_text(lef_text)
+    command = [sys.executable, str(ROOT / "scripts/handoff_lef.py"), "check", str(tmp_path / "a.lef"),
+               "--def", str(tmp_path / "a.def"), "--strap-layers", "M8", "M9"]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_abstract_check_passes_straps_as_supply_pins(tmp_path):
+    result = run_abstract_check(tmp_path, small_lef([("M9", "10 0 12 25"), ("M9", "10 25 12 50"), ("M8", "0 8 40 10")]))
+    assert result.returncode == 0, result.stdout
+    assert "ABSTRACT CHECK PASS" in result.stdout
+
+
+@pytest.mark.parametrize("vdd_shapes, obstructed, message", [
+    ([("M6", "0 8 0.04 10"), ("M8", "0 8 0.04 10")], False, "VDD has a pin shape on M6, outside M8 M9"),
+    ([("M9", "10 0 12 25"), ("M8", "0 8 40 10")], False, "VDD strap on M9 from (11, 0) to (11, 50) is not a pin"),
+    ([("M9", "10 0 12 50"), ("M8", "0 8 40 10"), ("M9", "20 0 22 50")], False, "lies on no strap"),
+    ([("M9", "10 0 12 50"), ("M8", "0 8 40 10")], True, "pin a lies under an obstruction on M4"),
+])
+def test_abstract_check_fails(tmp_path, vdd_shapes, obstructed, message):
+    result = run_abstract_check(tmp_path, small_lef(vdd_shapes, obstructed))
+    assert result.returncode == 1
+    assert message in result.stdout
+    assert "ABSTRACT CHECK FAIL" in result.stdout
+
+
+def test_arc_skew_refuses_a_pin_without_clock_arcs(tmp_path):
+    model = tmp_path / "m.lib"
+    model.write_text('library (m) {\n  cell (m) {\n    pin("a") {\n      direction : input;\n    }\n  }\n}\n')
+    result = subprocess.run([sys.executable, str(ROOT / "scripts/handoff_skew_arc.py"), str(model), "--pin", "a",
+                             "--related", "clk", "--add", "30", "--out", str(tmp_path / "bad.lib")],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "no cell_rise or cell_fall table of pin a related to clk" in result.stderr
+
+
+def test_budget_check_fails_on_a_short_budget_and_a_wrong_load(tmp_path):
+    (tmp_path / "limits.toml").write_text('[[timing.port]]\nname = ["in_*"]\nmodes = ["func"]\ninput_ns = [0.0, 0.27]\n'
+                                          'driver = "BUFx2_ASAP7_75t_R"\n')
+    (tmp_path / "top.toml").write_text(f'include = "{tmp_path / "limits.toml"}"\n[[timing.port]]\nname = ["out_*"]\n'
+                                       'modes = ["func"]\noutput_ns = [0.0, 0.34]\nload_ff = 4.0\n')
+    (tmp_path / "arrivals.tsv").write_text(ARRIVALS)
+    sdc = tmp_path / "plain.sdc"
+    command = [sys.executable, str(ROOT / "scripts/handoff_check.py"), "budgets",
+               "--config", str(tmp_path / "top.toml"), "--mode", "func", "--sdc", str(sdc), "--arrivals", str(tmp_path / "arrivals.tsv")]
+    lines = ["set_input_delay 750.0 -clock [get_clocks {clk}] -max -add_delay [get_ports {in_valid}]",
+             "set_input_delay 400.0 -clock [get_clocks {clk}] -min -add_delay [get_ports {in_valid}]",
+             "set_output_delay -60.0 -clock [get_clocks {clk}] -max -add_delay [get_ports {out_valid}]",
+             "set_output_delay -480.0 -clock [get_clocks {clk}] -min -add_delay [get_ports {out_valid}]",
+             "set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} [get_ports {in_valid}]",
+             "set_load -pin_load 4.0 [get_ports {out_valid}]"]
+    sdc.write_text("\n".join(lines) + "\n")
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    lines[0] = "set_input_delay 740.0 -clock [get_clocks {clk}] -max -add_delay [get_ports {in_valid}]"
+    lines[5] = "set_load -pin_load 2.0 [get_ports {out_valid}]"
+    sdc.write_text("\n".join(lines) + "\n")
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "in_valid: input -max budget 260.0 ps, at least 270 needed" in result.stdout
+    assert "out_valid: load 2.0 fF, the entry gives 4.0" in result.stdout
+    assert "PORT BUDGETS FAIL" in result.stdout
