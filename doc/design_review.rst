@@ -76,7 +76,8 @@ medium (a target or a test is at risk) or low.
        arbitration. The plan's ten entries overflowed in a trial run
        that opened ``SLOT_EN`` on full buffers.
      - depth bound in the reorder RTL notes and an overflow assertion in
-       the RTL, exercised by bench run ``gaps``
+       the RTL, exercised by bench run ``gaps``, and the chunk queue run
+       ``burst``, which fills one queue to all twenty entries
    * - 7
      - Start offsets in a tile cycle through 0 to 9, so the output
        pattern repeats every 1600 cycles; a 1000-cycle interval read
@@ -152,3 +153,28 @@ medium (a target or a test is at risk) or low.
      - bench run ``gaps`` (a long pause inside a window) and run
        ``setchange`` (a window of another set directly after a lone
        window)
+   * - 15
+     - The tile's clock tree up to its 1,012 register gates, and the
+       gates' own clock pins, toggle in every cycle at any load, so at
+       half load (``SLOT_EN = 0x155``) the tile drew 19.2 mW against
+       29.0 mW at full load and the block missed the 60% bar (68.5%).
+       The change puts a gate at each ring stage, enabled by the slot
+       valid flop of the stage before it, and a gate on the model
+       registers. Working it through found no register that loads in
+       a different cycle: the slot valid bits and the open and pending
+       flags, which must clear behind an empty slot, stay on the root
+       clock, each stage enable is a flop through one gate, the root
+       enable still covers every stage enable, and every new gate has
+       ``scan_en`` on its test enable. The arrays written under several
+       stage clocks draw a multiple-driver lint warning, which no reader
+       in the flow rejects.
+     - medium
+     - Stage and model gates below the root gate. Layout effects (enable
+       setup at the gates, skew of the port registers) are judged by the
+       tile's sign-off.
+     - both benches bit-exact; a lock-step simulation of the old and new
+       tile (full, half and random load, resets and model writes in
+       traffic, 400,000 cycles) with no mismatch, which fails on a copy
+       with stage 10's flags moved to the stage clock; equivalence of
+       the new netlist with the old RTL; the power ratios of the
+       sign-off run

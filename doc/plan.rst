@@ -242,6 +242,17 @@ a skew limit of 50 ps, so that the registers on port paths stay within
 behind its own clock gate, which hangs on the register tree. ``hclk``
 serves only the AHB slave at the north end of the spine.
 
+In the tile, ``clk`` passes the root gate and then eleven gates, one for
+each ring stage and one for the model registers, and synthesis infers
+the register gates below them. A stage gate's clock pin stands ahead of
+its registers by the subtree below it, and its enable gets that much
+less of the period. Each stage gate is therefore enabled by a slot valid
+flop through one inverter, and stage 1 through one gate that merges
+three flags. These flops are leaves of the tree and their clock arrives
+after the gate's, which leaves the hold check at the gate the delay of
+its subtree in hand. At half load (``SLOT_EN = 0x155``) five of the ten
+slots are live, and each stage gate opens every other cycle.
+
 Scan
 ----
 

@@ -233,6 +233,14 @@ Power features of the tile:
 - The tile's clock root is gated. Its enable is any valid slot in the
   ring, ``smp_valid`` or ``prm_valid`` in the ungated port registers, a
   decision chunk still pending, or reset.
+- Below the root gate each ring stage has a clock gate of its own. Stage
+  ``k`` is enabled by the slot valid bit of stage ``k - 1``, and stage 1
+  by its merge of a sample with the returning slot, so the clock of a
+  stage runs only in cycles in which it takes a valid slot. The slot
+  valid bits and the open and pending flags of stage 10 stay on the root
+  clock, because they must clear behind an empty slot.
+- The model registers have a clock gate of their own, enabled by a model
+  write.
 
 Top level
 ---------

@@ -32,6 +32,9 @@ module mlse_tile
   logic                       reset;
   logic                       gated_clk;
   logic                       clock_enable;
+  logic                       model_clk;
+  logic [10:1]                stage_enable;
+  logic [10:1]                stage_clk;
 
   logic                       sample_valid;
   logic                       sample_first;
@@ -54,6 +57,7 @@ module mlse_tile
   logic [M-1:0]               survivor_valid [1:10];
   logic [HIST_W-1:0]          history [1:10][M];
 
+  logic                       head_load;
   logic [STEP_W-1:0]          head_step;
   logic [WIN_W-1:0]           head_window;
   logic [PARTIAL_W-1:0]       head_decisions;
@@ -146,9 +150,32 @@ module mlse_tile
     .gated_clk   (gated_clk)
   );
 
+  // MODEL AND STAGE CLOCK GATES
+  // A stage clock runs only in cycles where its stage loads a valid slot. The enables
+  // are flop outputs, or the head merge of three flags, because each gate's clock pin
+  // sits ahead of its registers in the tree and leaves little setup time.
+  mlse_clock_gate u_model_clock_gate (
+    .clk         (gated_clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (model_clk)
+  );
+
+  assign stage_enable[1] = head_load;
+  assign stage_enable[10:2] = slot_valid[9:1];
+
+  for (genvar k = 1; k <= 10; k++) begin : g_stage
+    mlse_clock_gate u_clock_gate (
+      .clk         (gated_clk),
+      .enable      (stage_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[k])
+    );
+  end
+
   // MODEL REGISTERS
   mlse_tile_model u_model (
-    .clk           (gated_clk),
+    .clk           (model_clk),
     .write_valid   (write_valid),
     .write_address (write_address),
     .write_data    (write_data),
@@ -165,6 +192,7 @@ module mlse_tile
   // STAGE 1
   mlse_tile_head u_head (
     .clk                   (gated_clk),
+    .stage_clk             (stage_clk[1]),
     .reset                 (reset),
     .sample_valid          (sample_valid),
     .sample_first          (sample_first),
@@ -182,6 +210,7 @@ module mlse_tile
     .return_history        (history[10]),
     .return_state_re       (return_state_re),
     .return_state_im       (return_state_im),
+    .load                  (head_load),
     .slot_valid            (slot_valid[1]),
     .step                  (head_step),
     .window                (head_window),
@@ -200,6 +229,7 @@ module mlse_tile
   // STAGES 2 TO 9 CONTROL AND HISTORY
   mlse_tile_carry u_carry (
     .clk                 (gated_clk),
+    .stage_clk           (stage_clk[9:2]),
     .reset               (reset),
     .head_valid          (slot_valid[1]),
     .head_step           (head_step),
@@ -221,11 +251,10 @@ module mlse_tile
 
   // STAGES 2 TO 7 BRANCH METRICS
   mlse_tile_branch u_branch (
-    .clk              (gated_clk),
+    .stage_clk        (stage_clk[7:2]),
     .cursor_re        (cursor_re),
     .cursor_im        (cursor_im),
     .intensity        (intensity),
-    .slot_valid       (slot_valid[6:1]),
     .survivor_valid   (survivor_valid[1:6]),
     .sample           (head_sample),
     .metric           (head_metric),
@@ -239,8 +268,7 @@ module mlse_tile
 
   // STAGES 8 AND 9 SORTER
   mlse_tile_sorter u_sorter (
-    .clk              (gated_clk),
-    .slot_valid       (slot_valid[8:7]),
+    .stage_clk        (stage_clk[9:8]),
     .survivor_valid   (survivor_valid[7:8]),
     .candidate_metric (candidate_metric),
     .metric           (rank_metric),
@@ -252,10 +280,9 @@ module mlse_tile
 
   // STAGES 8 AND 9 CANDIDATE FIELD STATES
   mlse_tile_field u_field (
-    .clk            (gated_clk),
+    .stage_clk      (stage_clk[9:8]),
     .field_re       (field_re),
     .field_im       (field_im),
-    .slot_valid     (slot_valid[8:7]),
     .survivor_valid (survivor_valid[7:8]),
     .history        (history[7]),
     .state_re       (candidate_re),
@@ -265,6 +292,7 @@ module mlse_tile
   // STAGE 10
   mlse_tile_select u_select (
     .clk               (gated_clk),
+    .stage_clk         (stage_clk[10]),
     .reset             (reset),
     .slot_valid_in     (slot_valid[9]),
     .step_in           (rank_step),

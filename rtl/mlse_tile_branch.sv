@@ -5,15 +5,14 @@ module mlse_tile_branch
   localparam int DIGITS = FIELD_W / 2,
   localparam int NARROW_W = 11
 ) (
-  input  logic                       clk,
+  input  logic [7:2]                 stage_clk,
 
   // model
   input  logic [3*DIGITS-1:0]        cursor_re [LEVELS],
   input  logic [3*DIGITS-1:0]        cursor_im [LEVELS],
   input  logic [SQ_W-1:0]            intensity [LEVELS],
 
-  // slot and survivor valid bits of stages 1 to 6
-  input  logic [6:1]                 slot_valid,
+  // survivor valid bits of stages 1 to 6
   input  logic [M-1:0]               survivor_valid [1:6],
 
   // stage 1
@@ -75,9 +74,10 @@ module mlse_tile_branch
   logic [PM_W:0]             metric_sum [CAND];
 
   // LOAD ENABLES
-  // A candidate loads only when its slot and its parent survivor are valid.
+  // A stage clock runs only for a valid slot, so a candidate loads when its parent
+  // survivor is valid.
   for (genvar k = 2; k <= 7; k++) begin : g_load
-    assign load[k] = slot_valid[k-1] ? survivor_valid[k-1] : '0;
+    assign load[k] = survivor_valid[k-1];
   end
 
   // PARENT METRICS
@@ -88,14 +88,14 @@ module mlse_tile_branch
         assign metric_stage[k][s] = '0;
       end
     end else begin : g_other
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[2]) begin
         if (load[2][s]) begin
           metric_stage[2][s] <= metric[s];
         end
       end
 
       for (genvar k = 3; k <= 6; k++) begin : g_stage
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[k]) begin
           if (load[k][s]) begin
             metric_stage[k][s] <= metric_stage[k-1][s];
           end
@@ -105,14 +105,12 @@ module mlse_tile_branch
   end
 
   // STAGE 2 SQUARES AND CROSS PRODUCTS
-  always_ff @(posedge clk) begin
-    if (slot_valid[1]) begin
-      sample_2 <= sample;
-    end
+  always_ff @(posedge stage_clk[2]) begin
+    sample_2 <= sample;
   end
 
   for (genvar s = 0; s < M; s++) begin : g_survivor_2
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[2]) begin
       if (load[2][s]) begin
         square_re[s] <= narrow_re[s] * narrow_re[s];
         square_im[s] <= narrow_im[s] * narrow_im[s];
@@ -165,7 +163,7 @@ module mlse_tile_branch
         next_high_im[C] = next_high_im[C] + high_correction_im;
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[2]) begin
         if (load[2][s]) begin
           low_re[C] <= next_low_re[C];
           low_im[C] <= next_low_im[C];
@@ -179,10 +177,8 @@ module mlse_tile_branch
   // STAGE 3 ROUNDED POWER AND CROSS TERM
   // The level intensity joins the cross-term sum above the rounding point, so stage 4
   // adds two terms only.
-  always_ff @(posedge clk) begin
-    if (slot_valid[2]) begin
-      sample_3 <= sample_2;
-    end
+  always_ff @(posedge stage_clk[3]) begin
+    sample_3 <= sample_2;
   end
 
   for (genvar l = 0; l < LEVELS; l++) begin : g_level_term
@@ -192,7 +188,7 @@ module mlse_tile_branch
   for (genvar s = 0; s < M; s++) begin : g_survivor_3
     assign power_sum[s] = (POWER_W+1)'(square_re[s]) + (POWER_W+1)'(square_im[s]) + (POWER_W+1)'(128);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[3]) begin
       if (load[3][s]) begin
         power[s] <= power_large_2[s] || |power_sum[s][POWER_W:SQ_W+8] ? '1 : power_sum[s][SQ_W+7:8];
       end
@@ -204,7 +200,7 @@ module mlse_tile_branch
                                    + level_term[l];
 
       // The state parts stay within five table entries, so X + Q fits 16 bits.
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[3]) begin
         if (load[3][s]) begin
           cross_term[LEVELS*s+l] <= cross_sum[LEVELS*s+l][XT_W+6:7];
         end
@@ -222,7 +218,7 @@ module mlse_tile_branch
       assign total[C] = TOTAL_W'(power[s]) + TOTAL_W'(cross_term[C]);
       assign intensity_sum[C] = total[C] < 0 ? '0 : (total[C] > TOTAL_W'(4095) ? '1 : total[C][SQ_W-1:0]);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[4]) begin
         if (load[4][s]) begin
           error[C] <= ERR_W'(sample_3) - ERR_W'({1'b0, intensity_sum[C]});
         end
@@ -235,7 +231,7 @@ module mlse_tile_branch
     for (genvar l = 0; l < LEVELS; l++) begin : g_level
       localparam int C = LEVELS * s + l;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[5]) begin
         if (load[5][s]) begin
           error_large[C] <= error[C] > ERR_W'(255) || error[C] < -ERR_W'(255);
           error_magnitude[C] <= error[C] < 0 ? MAG_W'(-error[C]) : MAG_W'(error[C]);
@@ -252,7 +248,7 @@ module mlse_tile_branch
 
       assign error_square[C] = error_magnitude[C] * error_magnitude[C] + (2*MAG_W)'(8);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[6]) begin
         if (load[6][s]) begin
           branch_metric[C] <= error_large[C] ? '1 : error_square[C][2*MAG_W-1:4];
         end
@@ -271,7 +267,7 @@ module mlse_tile_branch
       if (s == 0) begin : g_best
         logic [SQ_W-1:0] best_metric;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[7]) begin
           if (load[7][s]) begin
             best_metric <= branch_metric[C];
           end
@@ -279,7 +275,7 @@ module mlse_tile_branch
 
         assign candidate_metric[C] = PM_W'(best_metric);
       end else begin : g_other
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[7]) begin
           if (load[7][s]) begin
             candidate_metric[C] <= metric_sum[C][PM_W] ? '1 : metric_sum[C][PM_W-1:0];
           end

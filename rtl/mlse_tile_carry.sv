@@ -8,6 +8,7 @@ module mlse_tile_carry
   localparam int PARTIAL_W = CHUNK_BITS - 2
 ) (
   input  logic                 clk,
+  input  logic [9:2]           stage_clk,
   input  logic                 reset,
 
   // stage 1
@@ -62,6 +63,7 @@ module mlse_tile_carry
   end
 
   // SLOT CONTROL
+  // The valid bits run on the root clock, because they must clear behind an empty slot.
   for (genvar k = 2; k <= 9; k++) begin : g_stage
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -71,44 +73,48 @@ module mlse_tile_carry
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (valid_in[k]) begin
-        survivor_valid[k] <= survivor_valid_in[k];
-      end
+    always_ff @(posedge stage_clk[k]) begin
+      survivor_valid[k] <= survivor_valid_in[k];
     end
 
     for (genvar s = 0; s < M; s++) begin : g_history
-      always_ff @(posedge clk) begin
-        if (valid_in[k] && survivor_valid_in[k][s]) begin
+      always_ff @(posedge stage_clk[k]) begin
+        if (survivor_valid_in[k][s]) begin
           history[k][s] <= history_in[k][s];
         end
       end
     end
   end
 
+  // Each stage has its own control registers. An array written under several
+  // stage clocks is kept as a memory by some RTL readers, which then cannot map it.
   for (genvar k = 2; k <= 8; k++) begin : g_control
-    always_ff @(posedge clk) begin
-      if (valid_in[k]) begin
-        step_stage[k] <= step_in[k];
-        window_stage[k] <= window_in[k];
-        decisions_stage[k] <= decisions_in[k];
-      end
+    logic [STEP_W-1:0]    stage_step;
+    logic [WIN_W-1:0]     stage_window;
+    logic [PARTIAL_W-1:0] stage_decisions;
+
+    always_ff @(posedge stage_clk[k]) begin
+      stage_step <= step_in[k];
+      stage_window <= window_in[k];
+      stage_decisions <= decisions_in[k];
     end
+
+    assign step_stage[k] = stage_step;
+    assign window_stage[k] = stage_window;
+    assign decisions_stage[k] = stage_decisions;
   end
 
   // DECISION FLAGS
   assign decision_index = step_in[9] - STEP_W'(FIRST_DECISION_STEP);
 
-  always_ff @(posedge clk) begin
-    if (valid_in[9]) begin
-      step <= step_in[9];
-      window <= window_in[9];
-      decisions <= decisions_in[9];
-      decision_take <= step_in[9] >= STEP_W'(FIRST_DECISION_STEP) && step_in[9] < STEP_W'(LAST_STEP);
-      chunk_done <= step_in[9] >= STEP_W'(FIRST_DECISION_STEP) && step_in[9] < STEP_W'(LAST_STEP) && decision_index[2:0] == 3'd7;
-      chunk_last <= step_in[9] == STEP_W'(LAST_STEP);
-      chunk_number <= step_in[9] == STEP_W'(LAST_STEP) ? CHUNK_W'(CHUNKS - 1) : decision_index[CHUNK_W+2:3];
-    end
+  always_ff @(posedge stage_clk[9]) begin
+    step <= step_in[9];
+    window <= window_in[9];
+    decisions <= decisions_in[9];
+    decision_take <= step_in[9] >= STEP_W'(FIRST_DECISION_STEP) && step_in[9] < STEP_W'(LAST_STEP);
+    chunk_done <= step_in[9] >= STEP_W'(FIRST_DECISION_STEP) && step_in[9] < STEP_W'(LAST_STEP) && decision_index[2:0] == 3'd7;
+    chunk_last <= step_in[9] == STEP_W'(LAST_STEP);
+    chunk_number <= step_in[9] == STEP_W'(LAST_STEP) ? CHUNK_W'(CHUNKS - 1) : decision_index[CHUNK_W+2:3];
   end
 
 endmodule

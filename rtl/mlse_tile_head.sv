@@ -9,6 +9,7 @@ module mlse_tile_head
   localparam int PARTIAL_W = CHUNK_BITS - 2
 ) (
   input  logic                       clk,
+  input  logic                       stage_clk,
   input  logic                       reset,
 
   // sample from the port registers
@@ -33,7 +34,8 @@ module mlse_tile_head
   input  logic signed [STATE_W-1:0]  return_state_re [M],
   input  logic signed [STATE_W-1:0]  return_state_im [M],
 
-  // stage 1 registers
+  // stage 1 clock enable and registers
+  output logic                       load,
   output logic                       slot_valid,
   output logic [STEP_W-1:0]          step,
   output logic [WIN_W-1:0]           window,
@@ -51,14 +53,13 @@ module mlse_tile_head
 
   logic                      start;
   logic                      resume;
-  logic                      load;
   logic [M-1:0]              next_survivor_valid;
   logic signed [STATE_W-1:0] next_state_re [M];
   logic signed [STATE_W-1:0] next_state_im [M];
 
   // SLOT MERGE
-  // These enables gate the clocks of every stage 1 register, so they come from flags
-  // that stage 10 registers.
+  // The merge enables the stage 1 clock gate and the survivor loads, so it is built
+  // from port and stage 10 flags alone.
   assign start = sample_valid & sample_first;
   assign resume = sample_valid & ~sample_first & return_open;
   assign load = start | resume;
@@ -80,14 +81,12 @@ module mlse_tile_head
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      step <= start ? '0 : return_step + 1'b1;
-      window <= start ? sample_window : return_window;
-      decisions <= return_decisions;
-      sample <= YI_W'(sample_data) + YI_W'(offset);
-      survivor_valid <= next_survivor_valid;
-    end
+  always_ff @(posedge stage_clk) begin
+    step <= start ? '0 : return_step + 1'b1;
+    window <= start ? sample_window : return_window;
+    decisions <= return_decisions;
+    sample <= YI_W'(sample_data) + YI_W'(offset);
+    survivor_valid <= next_survivor_valid;
   end
 
   // SURVIVORS
@@ -99,8 +98,8 @@ module mlse_tile_head
     assign next_state_im[s] = start ? start_im : return_state_im[s];
 
     // A part outside -1024 to 1023 saturates P, so the squares take 11 bits.
-    always_ff @(posedge clk) begin
-      if (load && next_survivor_valid[s]) begin
+    always_ff @(posedge stage_clk) begin
+      if (next_survivor_valid[s]) begin
         history[s] <= start ? '0 : return_history[s];
         narrow_re[s] <= next_state_re[s][NARROW_W-1:0];
         narrow_im[s] <= next_state_im[s][NARROW_W-1:0];
@@ -109,8 +108,8 @@ module mlse_tile_head
     end
 
     for (genvar l = 0; l < LEVELS; l++) begin : g_operand
-      always_ff @(posedge clk) begin
-        if (load && next_survivor_valid[s]) begin
+      always_ff @(posedge stage_clk) begin
+        if (next_survivor_valid[s]) begin
           operand_re[LEVELS*s+l] <= next_state_re[s];
           operand_im[LEVELS*s+l] <= next_state_im[s];
         end
@@ -121,8 +120,8 @@ module mlse_tile_head
     if (s == 0) begin : g_best
       assign metric[s] = '0;
     end else begin : g_other
-      always_ff @(posedge clk) begin
-        if (load && next_survivor_valid[s]) begin
+      always_ff @(posedge stage_clk) begin
+        if (next_survivor_valid[s]) begin
           metric[s] <= start ? '0 : return_metric[s];
         end
       end

@@ -8,6 +8,7 @@ module mlse_tile_select
   localparam int PARTIAL_W = CHUNK_BITS - 2
 ) (
   input  logic                      clk,
+  input  logic                      stage_clk,
   input  logic                      reset,
 
   // stage 9
@@ -89,6 +90,7 @@ module mlse_tile_select
   end
 
   // SLOT CONTROL
+  // These flags run on the root clock, because they must clear behind an empty slot.
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_valid <= 1'b0;
@@ -101,17 +103,15 @@ module mlse_tile_select
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_valid_in) begin
-      step <= step_in;
-      window <= window_in;
-      decisions <= decision_take ? {decision, decisions_in[PARTIAL_W-1:2]} : decisions_in;
-      survivor_valid <= next_valid;
-    end
+  always_ff @(posedge stage_clk) begin
+    step <= step_in;
+    window <= window_in;
+    decisions <= decision_take ? {decision, decisions_in[PARTIAL_W-1:2]} : decisions_in;
+    survivor_valid <= next_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_valid_in && (chunk_done || chunk_last)) begin
+  always_ff @(posedge stage_clk) begin
+    if (chunk_done || chunk_last) begin
       chunk_data <= chunk_last ? tail_chunk : {decision, decisions_in};
       chunk_number <= chunk_number_in;
     end
@@ -121,12 +121,10 @@ module mlse_tile_select
   // Metrics are renormalized to the rank 0 candidate, and an invalid survivor gets 0.
   // Survivor 0 is then at metric 0 and has no register.
   for (genvar j = 0; j < M; j++) begin : g_register
-    always_ff @(posedge clk) begin
-      if (slot_valid_in) begin
-        history[j] <= {chosen_history[j][HIST_W-3:0], level[j]};
-        state_re[j] <= chosen_re[j];
-        state_im[j] <= chosen_im[j];
-      end
+    always_ff @(posedge stage_clk) begin
+      history[j] <= {chosen_history[j][HIST_W-3:0], level[j]};
+      state_re[j] <= chosen_re[j];
+      state_im[j] <= chosen_im[j];
     end
 
     // Ranks are a permutation of the candidates, so every select row is one-hot.
@@ -135,10 +133,8 @@ module mlse_tile_select
     if (j == 0) begin : g_best
       assign metric[j] = '0;
     end else begin : g_other
-      always_ff @(posedge clk) begin
-        if (slot_valid_in) begin
-          metric[j] <= next_valid[j] ? chosen_metric[j] - chosen_metric[0] : '0;
-        end
+      always_ff @(posedge stage_clk) begin
+        metric[j] <= next_valid[j] ? chosen_metric[j] - chosen_metric[0] : '0;
       end
     end
   end

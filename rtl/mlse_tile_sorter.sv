@@ -2,10 +2,9 @@
 module mlse_tile_sorter
   import mlse_pkg::*;
 (
-  input  logic            clk,
+  input  logic [9:8]      stage_clk,
 
-  // slot and survivor valid bits of stages 7 and 8
-  input  logic [8:7]      slot_valid,
+  // survivor valid bits of stages 7 and 8
   input  logic [M-1:0]    survivor_valid [7:8],
 
   // stage 7
@@ -23,7 +22,7 @@ module mlse_tile_sorter
 
   logic [CAND-1:0]   valid_7;
   logic [PM_W-1:0]   metric_8 [CAND];
-  logic              beats [CAND][CAND];
+  logic [CAND-1:0]   beats [CAND];
   logic [CAND-1:0]   losses [CAND];
   logic [RANK_W-1:0] rank [CAND];
   logic [CAND-1:0]   select [M];
@@ -37,14 +36,13 @@ module mlse_tile_sorter
   // STAGE 8 PAIR COMPARE
   // beats[i][j] is set when candidate i ranks ahead of candidate j, for i below j.
   // Two invalid candidates are ordered by index alone, so a metric register that
-  // was never loaded cannot reach the selects.
+  // was never loaded cannot reach the selects. The rows are packed, because a reader
+  // that keeps an unpacked inner dimension as a memory numbers its bits in reverse.
   for (genvar i = 0; i < CAND; i++) begin : g_row
     for (genvar j = 0; j < CAND; j++) begin : g_column
       if (i < j) begin : g_pair
-        always_ff @(posedge clk) begin
-          if (slot_valid[7]) begin
-            beats[i][j] <= valid_7[i] ? ~valid_7[j] | (candidate_metric[i] <= candidate_metric[j]) : ~valid_7[j];
-          end
+        always_ff @(posedge stage_clk[8]) begin
+          beats[i][j] <= valid_7[i] ? ~valid_7[j] | (candidate_metric[i] <= candidate_metric[j]) : ~valid_7[j];
         end
       end
     end
@@ -56,16 +54,16 @@ module mlse_tile_sorter
       if (s == 0) begin : g_best
         logic [SQ_W-1:0] best_metric;
 
-        always_ff @(posedge clk) begin
-          if (slot_valid[7] && survivor_valid[7][s]) begin
+        always_ff @(posedge stage_clk[8]) begin
+          if (survivor_valid[7][s]) begin
             best_metric <= candidate_metric[LEVELS*s+l][SQ_W-1:0];
           end
         end
 
         assign metric_8[LEVELS*s+l] = PM_W'(best_metric);
       end else begin : g_other
-        always_ff @(posedge clk) begin
-          if (slot_valid[7] && survivor_valid[7][s]) begin
+        always_ff @(posedge stage_clk[8]) begin
+          if (survivor_valid[7][s]) begin
             metric_8[LEVELS*s+l] <= candidate_metric[LEVELS*s+l];
           end
         end
@@ -109,13 +107,11 @@ module mlse_tile_sorter
       assign next_parent[j][s] = |select[j][LEVELS*s +: LEVELS];
     end
 
-    always_ff @(posedge clk) begin
-      if (slot_valid[8]) begin
-        metric_select[j] <= select[j];
-        state_select[j] <= select[j];
-        parent[j] <= next_parent[j];
-        level[j] <= next_level[j];
-      end
+    always_ff @(posedge stage_clk[9]) begin
+      metric_select[j] <= select[j];
+      state_select[j] <= select[j];
+      parent[j] <= next_parent[j];
+      level[j] <= next_level[j];
     end
   end
 
@@ -124,16 +120,16 @@ module mlse_tile_sorter
       if (s == 0) begin : g_best
         logic [SQ_W-1:0] best_metric;
 
-        always_ff @(posedge clk) begin
-          if (slot_valid[8] && survivor_valid[8][s]) begin
+        always_ff @(posedge stage_clk[9]) begin
+          if (survivor_valid[8][s]) begin
             best_metric <= metric_8[LEVELS*s+l][SQ_W-1:0];
           end
         end
 
         assign metric[LEVELS*s+l] = PM_W'(best_metric);
       end else begin : g_other
-        always_ff @(posedge clk) begin
-          if (slot_valid[8] && survivor_valid[8][s]) begin
+        always_ff @(posedge stage_clk[9]) begin
+          if (survivor_valid[8][s]) begin
             metric[LEVELS*s+l] <= metric_8[LEVELS*s+l];
           end
         end

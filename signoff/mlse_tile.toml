@@ -41,7 +41,3 @@ reason = "scan flops and chains are stitched in the layout after the floorplan"
 top = "mlse_tile_tb"
 files = ["tb/mlse_tb_pkg.sv", "tb/mlse_tile_tb.sv"]
 plusargs = ["+test=full +set=0 +seed=1", "+test=sparse +set=1 +seed=2", "+test=sparse +set=3 +seed=3", "+test=sparse +set=2 +seed=4"]
-
-[[retimed]]
-registers = ["u_sorter.*"]
-reason = "the RTL reader keeps the pair array beats as a memory whose bits run opposite to its inner index, so these registers and the selects they feed do not pair by name; make equiv-mlse_tile proves the routed netlist equal to the RTL"
