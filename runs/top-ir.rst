@@ -84,5 +84,20 @@ the top-33 DEF with each abstract, with the same powers and sources:
 
 The whole-strap column reproduces the sign-off figures exactly. The
 grid's layer-by-layer sizing is in the floorplan plan, section Power
-grid. The segmented figures come from this rerun, not from a sign-off
-run; the next whole top sign-off judges the rebuilt layout.
+grid.
+
+Sign-off on the rebuilt top
+---------------------------
+
+The top was then rebuilt from its floorplan with the segmented abstract
+(top-34, tile-20 inside) and judged with ``signoff run
+signoff/mlse_top.toml --only ir`` on its own output folder:
+
+::
+
+  pass drop/VDD: 1.1363 % (at most 2), 7.95 mV at u_reorder.g_write[0].u_bank.u_ram (225.526, 86.928)
+  pass drop/VSS: 1.121 % (at most 2), 7.85 mV at clkbuf_leaf_441_clk (264.546, 65.88)
+  fail pending/*: nothing fails under the pending row mlse_top:ir: remove the row
+
+The row was removed from ``signoff/pending``. The worst drop is now in
+the spine, where the M8 and M9 mesh carries the current from the bumps.
