@@ -32,7 +32,7 @@ gate-%: build/%/final.odb scripts/flow_gate.py
 # Every level from the sources to GDS, the sign-off command on each level,
 # then the project's own checks on the final layouts. Outside CI.
 signoff: flow
-	$(MAKE) -k signoff-mlse_tile signoff-mlse_top checks flat-timing power-runs power-ratios
+	$(MAKE) -k signoff-mlse_tile signoff-mlse_top checks flat-timing power-runs power-ratios handoff-check handoff-check-bad
 
 signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)

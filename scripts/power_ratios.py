@@ -152,7 +152,8 @@ def tile_share(run, tile_cell, tile_count, macro_mw):
         raise Missing(f"{run['folder']}: the run added {seen:.4g} mW to its macros' Liberty power, and its configuration "
                       f"and notes account for {expected:.4g} mW; pass the configuration that the run used")
     each = added.get(tile_cell, 0.0)
-    return sum(tiles) + each * tile_count, each
+    views_mw = sum(power for cell, power in views.values() if cell in macro_mw)
+    return sum(tiles) + each * tile_count, each, views_mw
 
 
 def main():
@@ -182,14 +183,19 @@ def main():
         chip = {}
         for load in LOADS:
             tile, top = runs["tile", load], runs["top", load]
-            counted, each = tile_share(top, args.tile_cell, args.tile_count, macro_mw)
+            counted, each, sram_views = tile_share(top, args.tile_cell, args.tile_count, macro_mw)
             top_own = top["power"] - counted
             if top_own < top["cell"] - 1e-6:
                 raise Missing(f"{top['folder']}: the top's own power, {top_own:.4g} mW without its tiles, is below its "
                               f"standard-cell power of {top['cell']:.4g} mW")
+            # The SRAMs count with the power of their views in this run. The fixed
+            # power.macro_mw that the run adds for each SRAM is the IR analysis's
+            # allowance, so the total with it is printed but not judged.
             chip[load] = {
                 "cell": args.tile_count * tile["cell"] + top["cell"],
-                "total": args.tile_count * tile["power"] + top_own,
+                "total": args.tile_count * tile["power"] + top["cell"] + sram_views,
+                "allowance": args.tile_count * tile["power"] + top_own,
+                "sram_views": sram_views,
                 "tile_cell": tile["cell"],
                 "tile_total": tile["power"],
                 "top_cell": top["cell"],
@@ -210,11 +216,12 @@ def main():
     print()
     print(f"chip = {args.tile_count} x tile + top; the top's own power leaves out what its run counted for the tiles")
     print(f"{'load':9} {'chip cells':>11} {'chip total':>11} {'tile cells':>11} {'tile total':>11} {'top cells':>10} "
-          f"{'top own':>8} {'tile at top':>12}   (mW)")
+          f"{'SRAM views':>11} {'top own':>8} {'tile at top':>12} {'with allowance':>15}   (mW)")
     for load in LOADS:
         row = chip[load]
         print(f"{load:9} {row['cell']:11.3f} {row['total']:11.3f} {row['tile_cell']:11.3f} {row['tile_total']:11.3f} "
-              f"{row['top_cell']:10.3f} {row['top_own']:8.3f} {row['counted_each']:12.4g}")
+              f"{row['top_cell']:10.3f} {row['sram_views']:11.3f} {row['top_own']:8.3f} {row['counted_each']:12.4g} "
+              f"{row['allowance']:15.3f}")
 
     # TARGETS
     full = chip["workload"]
@@ -229,6 +236,8 @@ def main():
         verdict = "PASS" if ratio <= limit else "FAIL"
         failed |= verdict == "FAIL"
         print(f"{verdict}  {name:28} {100 * ratio:6.2f} % (at most {100 * limit:g} %)")
+    allowance = chip["half"]["allowance"] / full["allowance"]
+    print(f"NOTE  half / full, total with the IR analysis's fixed SRAM power {100 * allowance:6.2f} % (not judged)")
     print("POWER RATIOS " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 
