@@ -54,3 +54,5 @@ top-31,mlse_top,final,28.7,0.0,12.1,,0,12636,69114,0.628,ECO and fillers; sign-o
 top-32,mlse_top,final,17.8,0.0,11.9,0,0,12760,70371,0.635,tree skew limit 50 ps; M8 and M9 2 um at 16 um; sign-off: clocks pass; drop 6.2% with the tiles
 top-33,mlse_top,final,10.5,0.0,9.4,0,0,12778,70152,0.636,M6 straps at 5.4 um; stream pins on M4 in the channel; bumps 48 x 45 um; sign-off: setup +11.1 ps, hold +9.2 ps, drop 3.8% VDD and 4.7% VSS at the tiles
 top-34,mlse_top,final,6.4,0.0,11.3,0,0,12641,68543,0.629,tile-20 with its supply straps in segments; SRAM clock gates ICGx5 and moved up the tree: 5304 hold buffers against 6865 in top-33
+tile-21,mlse_tile,final,16.5,0.0,8.6,0,0,5201,34200,0.682,stage and model clock gates; sorter pair array packed; 890 register gates
+top-35,mlse_top,final,14.2,0.0,10.8,0,0,12636,68013,0.629,tile-21 inside; 4971 hold buffers
