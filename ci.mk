@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := model-test bench-mlse_tile bench-mlse_top flow gate-mlse_tile gate-mlse_top \
+CI_STEPS := model-test bench-mlse_tile bench-mlse_top bench-queue bench-isolation flow gate-mlse_tile gate-mlse_top \
   equiv-mlse_tile equiv-mlse_top equiv-mutant early-mlse_tile early-mlse_top
 
 ci:
@@ -13,6 +13,38 @@ model-test:
 # SIGN-OFF GROUPS ON THE SOURCES
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_$* -j $(THREADS)
+
+# DIRECTED RUNS
+# The chunk queue's worst case and the tile's operand isolation are judged by
+# probes inside the design. The sign-off bench check also runs mutants on a
+# flattened netlist, where those probes cannot bind, so these two run here.
+# The simulator exits 0 on a failed comparison, so the verdict is the log's.
+DIRECTED_DIR := build/directed
+DIRECTED_RTL = rtl/mlse_pkg.sv $(filter-out rtl/mlse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_BENCH := tb/mlse_tb_pkg.sv tb/mlse_tb_if.sv tb/mlse_ahb_master_pkg.sv tb/mlse_stream_source_pkg.sv \
+  tb/mlse_stream_scoreboard_pkg.sv tb/mlse_top_test_pkg.sv tb/mlse_top_tb.sv tb/mlse_queue_probe.sv
+ISOLATION_RUNS := full,0,1 sparse,1,2 sparse,3,3 sparse,2,4
+
+bench-queue:
+	@mkdir -p $(DIRECTED_DIR)
+	$(call simulate,mlse_top_tb,$(DIRECTED_RTL) $(TOP_BENCH) +test=burst +seed=12,$(CELL_MODELS) $(SRAM_MODELS)) \
+	  > $(DIRECTED_DIR)/queue.log 2>&1 || { tail -5 $(DIRECTED_DIR)/queue.log; exit 1; }
+	@grep -E "^chunk queue peak|^BENCH" $(DIRECTED_DIR)/queue.log
+	@grep -q "^chunk queue peak 20 of 20 entries" $(DIRECTED_DIR)/queue.log && grep -qx "BENCH PASS" $(DIRECTED_DIR)/queue.log
+
+bench-isolation:
+	@mkdir -p $(DIRECTED_DIR)
+	@for run in $(ISOLATION_RUNS); do \
+	  set -- $$(echo $$run | tr , ' '); \
+	  log=$(DIRECTED_DIR)/isolation_$$1_$$3.log; \
+	  $(call simulate,mlse_tile_tb,$(mlse_tile_RTL) tb/mlse_tb_pkg.sv tb/mlse_tile_tb.sv \
+	    $(call simulate_define,OPERAND_ISOLATION) +test=$$1 +set=$$2 +seed=$$3,$(CELL_MODELS)) > $$log 2>&1 \
+	    || { tail -5 $$log; exit 1; }; \
+	  grep -E "judged|^BENCH" $$log | tail -2; \
+	  grep -qx "BENCH PASS" $$log || exit 1; \
+	done
+
+.PHONY: bench-queue bench-isolation
 
 # CONSTRAINTS AND TAPS ON THE PLACED LEVELS
 early-%: build/%/place.odb

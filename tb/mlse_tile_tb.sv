@@ -305,6 +305,102 @@ module mlse_tile_tb;
         windows_done++;
       end
 
+  // OPERAND ISOLATION
+  // The multiplier operand registers of a candidate must hold in every cycle
+  // in which their slot or candidate is invalid: the stage 1 state parts that
+  // feed the squares and the cursor products, and the stage 5 error
+  // magnitudes that feed the error squares. These checks reach inside the
+  // tile, which the flattened netlists of sign-off do not keep, so they are
+  // built only with OPERAND_ISOLATION defined. An edge taken in reset is not
+  // judged, because the ring's valid bits clear there while a stage may
+  // still load the slot it held.
+`ifdef OPERAND_ISOLATION
+  localparam int SURVIVORS = mlse_pkg::M;
+  localparam int LEVELS = mlse_pkg::LEVELS;
+  localparam int HEAD_OPERANDS = 2 + 2 * LEVELS;
+
+  logic [31:0] held_head [SURVIVORS][HEAD_OPERANDS];
+  logic [31:0] held_magnitude [SURVIVORS][LEVELS];
+  bit          isolation_armed = 0;
+  bit          reset_at_edge = 1;
+  int          empty_slot_cycles = 0;          // stage cycles judged with the slot invalid
+  int          invalid_candidate_cycles = 0;   // survivor cycles judged with the slot valid
+  int          isolation_failures = 0;
+
+  function automatic logic [31:0] head_operand(int survivor, int index);
+    case (index)
+      0: return 32'(dut.u_head.narrow_re[survivor]);
+      1: return 32'(dut.u_head.narrow_im[survivor]);
+      default:
+        if (index < 2 + LEVELS)
+          return 32'(dut.u_head.operand_re[LEVELS * survivor + index - 2]);
+        else
+          return 32'(dut.u_head.operand_im[LEVELS * survivor + index - 2 - LEVELS]);
+    endcase
+  endfunction
+
+  function automatic string head_operand_name(int survivor, int index);
+    case (index)
+      0: return $sformatf("dut.u_head.narrow_re[%0d]", survivor);
+      1: return $sformatf("dut.u_head.narrow_im[%0d]", survivor);
+      default:
+        if (index < 2 + LEVELS)
+          return $sformatf("dut.u_head.operand_re[%0d]", LEVELS * survivor + index - 2);
+        else
+          return $sformatf("dut.u_head.operand_im[%0d]", LEVELS * survivor + index - 2 - LEVELS);
+    endcase
+  endfunction
+
+  function automatic void isolation_fail(string name, logic [31:0] held, logic [31:0] value, bit slot, bit survivor);
+    isolation_failures++;
+    if (isolation_failures <= 5)
+      fail($sformatf("%s changed from %0h to %0h with slot valid %0b and survivor valid %0b", name, held, value, slot,
+                     survivor));
+  endfunction
+
+  initial
+    check($bits(dut.u_head.narrow_re[0]) <= 32 && $bits(dut.u_head.operand_re[0]) <= 32
+          && $bits(dut.u_branch.error_magnitude[0]) <= 32, "operand registers wider than the copies held here");
+
+  always @(posedge clk) begin
+    logic [31:0] value;
+    bit judge_head;
+    bit judge_magnitude;
+    for (int survivor = 0; survivor < SURVIVORS; survivor++) begin
+      judge_head = isolation_armed && !reset_at_edge && !(dut.slot_valid[1] && dut.survivor_valid[1][survivor]);
+      judge_magnitude = isolation_armed && !reset_at_edge && !(dut.slot_valid[5] && dut.survivor_valid[5][survivor]);
+      invalid_candidate_cycles += int'(judge_head && dut.slot_valid[1]) + int'(judge_magnitude && dut.slot_valid[5]);
+
+      for (int index = 0; index < HEAD_OPERANDS; index++) begin
+        value = head_operand(survivor, index);
+        if (judge_head && value !== held_head[survivor][index])
+          isolation_fail(head_operand_name(survivor, index), held_head[survivor][index], value, dut.slot_valid[1],
+                         dut.survivor_valid[1][survivor]);
+        held_head[survivor][index] = value;
+      end
+
+      for (int level = 0; level < LEVELS; level++) begin
+        value = 32'(dut.u_branch.error_magnitude[LEVELS * survivor + level]);
+        if (judge_magnitude && value !== held_magnitude[survivor][level])
+          isolation_fail($sformatf("dut.u_branch.error_magnitude[%0d]", LEVELS * survivor + level),
+                         held_magnitude[survivor][level], value, dut.slot_valid[5], dut.survivor_valid[5][survivor]);
+        held_magnitude[survivor][level] = value;
+      end
+    end
+    if (isolation_armed && !reset_at_edge)
+      empty_slot_cycles += int'(!dut.slot_valid[1]) + int'(!dut.slot_valid[5]);
+    if (dut.reset)
+      isolation_armed = 1;
+    reset_at_edge = dut.reset;
+  end
+
+  function automatic void isolation_summary();
+    $display("operand isolation: %0d stage cycles with an empty slot and %0d survivor cycles with an invalid candidate judged, %0d changes",
+             empty_slot_cycles, invalid_candidate_cycles, isolation_failures);
+    check(empty_slot_cycles > 0 && invalid_candidate_cycles > 0, "operand isolation judged no empty slot or no invalid candidate");
+  endfunction
+`endif
+
   // PARAMETERS
   int loads = 0;
 
@@ -413,6 +509,9 @@ module mlse_tile_tb;
   // RUN
   function automatic void finish();
     $display("windows %0d started, %0d done, %0d chunks", windows_started, windows_done, chunks_seen);
+`ifdef OPERAND_ISOLATION
+    isolation_summary();
+`endif
     $display("checks %0d, failures %0d", checks, failures);
     if (failures == 0)
       $display("BENCH PASS");

@@ -6,6 +6,16 @@ package mlse_top_test_pkg;
   import mlse_stream_source_pkg::*;
   import mlse_stream_scoreboard_pkg::*;
 
+  // QUEUE BENCH PROBES
+  // The queue bench binds probes into the chunk queues and the feeders, which
+  // write these. The port-only bench leaves them untouched.
+  int queue_probes = 0;
+  int queue_peak [8];
+  int queue_depth [8];
+  int ring_probes = 0;
+  int ring_landings = 0;
+  int ring_landing_slot = -1;   // ring slot in turn when a SLOT_EN write reached the feeders
+
   class mlse_top_test;
 
     virtual mlse_tb_if     bus;
@@ -35,6 +45,7 @@ package mlse_top_test_pkg;
         "resets":    test_resets();
         "ahb":       test_ahb();
         "framing":   test_framing();
+        "burst":     test_burst();
         default:     fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -382,6 +393,142 @@ package mlse_top_test_pkg;
             $sformatf("%0d of %0d windows checked", board.windows_checked, board.windows_out));
       check_counters();
       check_status_at_rest(15);
+      print_cycles();
+    endtask
+
+    // CHUNK QUEUE WORST CASE
+    // SLOT_EN opens on full buffers while the last window of tile 7 is being
+    // written, so that tile's reads wait behind the write and its ten windows
+    // start after those of the other tiles. Its chunks 14 and 15 then queue
+    // behind the older chunks of the others, and its queue must take all 20.
+    // Where that opening falls in the ring turn decides how densely the other
+    // tiles start, so the test first finds an issue time for the SLOT_EN write
+    // that lands in ring slot 4, and later issues the opening at the same
+    // phase of clk, hclk and the ring.
+    localparam int QUEUE_TILES = 8;
+    localparam int QUEUE_ENTRIES = 20;
+    localparam int OPEN_SLOT = 4;
+
+    realtime hclk_rise = 0;
+
+    task track_hclk();
+      forever begin
+        @(posedge bus.hclk);
+        hclk_rise = $realtime;
+      end
+    endtask
+
+    function automatic realtime hclk_phase();
+      realtime phase;
+      phase = $realtime - hclk_rise;
+      return phase > HCLK_PERIOD_PS * 0.001 - 0.0005 ? 0.0 : phase;
+    endfunction
+
+    task wait_landing(int landings, output int slot);
+      int waited;
+      waited = 0;
+      while (ring_landings == landings && waited < 200) begin
+        @(posedge bus.clk);
+        waited++;
+      end
+      slot = ring_landings == landings ? -1 : ring_landing_slot;
+      check(slot >= 0, "SLOT_EN write not seen at the feeders within 200 cycles");
+    endtask
+
+    task test_burst();
+      int      landings;
+      int      slot;
+      int      issue_ring;
+      realtime issue_phase;
+      bit      found;
+      int      waited;
+      int      peak;
+      int      peak_tile;
+      string   peaks;
+
+      if (queue_probes != QUEUE_TILES || ring_probes != 1) begin
+        fail($sformatf("%0d queue probes and %0d ring probes bound; the test needs the queue bench",
+                       queue_probes, ring_probes));
+        return;
+      end
+      fork
+        track_hclk();
+      join_none
+      bring_up();
+      program_set(0, 0);
+      source.idle_noise = 0;
+      reg_write(ADDR_CTRL, 1);
+
+      // Issue time, from SLOT_EN writes on the empty block
+      found = 0;
+      for (int trial = 0; trial < 40 && !found; trial++) begin
+        wait_cycles(1 + trial % 3);
+        @(negedge bus.clk);
+        issue_ring = int'(board.cycle % 10);
+        issue_phase = hclk_phase();
+        landings = ring_landings;
+        fork
+          reg_write(ADDR_SLOT_EN, trial % 2 == 0 ? 32'h1 : 32'h0);
+          wait_landing(landings, slot);
+        join
+        found = slot == OPEN_SLOT;
+      end
+      if (!found) begin
+        fail($sformatf("no SLOT_EN write landed in ring slot %0d in 40 trials", OPEN_SLOT));
+        return;
+      end
+      reg_write(ADDR_SLOT_EN, 0);
+
+      // All buffers full but the last window of tile 7
+      send_windows(0, 0, 0, 95);
+      while (!source.done())
+        @(posedge bus.clk);
+      wait_cycles(40);
+      check(board.windows_in == 95 && !bus.out_valid,
+            $sformatf("%0d windows in with SLOT_EN = 0, expected 95 and no output", board.windows_in));
+      foreach (queue_peak[tile])
+        queue_peak[tile] = 0;
+
+      // Opening at the phase found, with that window sent as the write lands
+      waited = 0;
+      do begin
+        @(negedge bus.clk);
+        waited++;
+      end while (!(board.cycle % 10 == issue_ring && hclk_phase() > issue_phase - 0.0005
+                   && hclk_phase() < issue_phase + 0.0005) && waited < 2000);
+      check(waited < 2000, "issue phase of the SLOT_EN write not found again within 2000 cycles");
+      landings = ring_landings;
+      fork
+        reg_write(ADDR_SLOT_EN, SLOT_EN_RESET);
+        begin
+          wait_landing(landings, slot);
+          send_windows(0, 0, 95, 1);
+        end
+      join
+      check(slot == OPEN_SLOT, $sformatf("opening landed in ring slot %0d, expected %0d", slot, OPEN_SLOT));
+      wait_stream_done();
+
+      peak = 0;
+      peak_tile = 0;
+      peaks = "";
+      foreach (queue_peak[tile]) begin
+        peaks = {peaks, $sformatf(" %0d", queue_peak[tile])};
+        if (queue_peak[tile] > peak) begin
+          peak = queue_peak[tile];
+          peak_tile = tile;
+        end
+      end
+      $display("chunk queue peaks by tile:%s", peaks);
+      $display("chunk queue peak %0d of %0d entries, tile %0d", peak, QUEUE_ENTRIES, peak_tile);
+      check(peak >= QUEUE_ENTRIES, $sformatf("chunk queue peak %0d, below the worst case of %0d", peak, QUEUE_ENTRIES));
+      foreach (queue_peak[tile])
+        check(queue_peak[tile] <= queue_depth[tile],
+              $sformatf("chunk queue %0d held %0d entries, %0d more than its depth", tile, queue_peak[tile],
+                        queue_peak[tile] - queue_depth[tile]));
+      check(board.windows_out == 96 && board.windows_checked == 96,
+            $sformatf("%0d windows out, %0d checked, of 96 sent", board.windows_out, board.windows_checked));
+      check_counters();
+      check_status_at_rest(0);
       print_cycles();
     endtask
 
