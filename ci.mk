@@ -63,8 +63,15 @@ gate-%: build/%/final.odb scripts/flow_gate.py
 # WHOLE SIGN-OFF
 # Every level from the sources to GDS, the sign-off command on each level,
 # then the project's own checks on the final layouts. Outside CI.
+# The top's run reads the tile's, so the two run in turn. The own checks and the
+# six power runs then share the cores, three at a time.
 signoff: flow
-	$(MAKE) -k signoff-mlse_tile signoff-mlse_top checks flat-timing power-runs power-ratios handoff-check handoff-check-bad
+	@status=0; \
+	$(MAKE) signoff-mlse_tile || status=1; \
+	$(MAKE) signoff-mlse_top || status=1; \
+	$(MAKE) -k -j3 checks flat-timing power-runs || status=1; \
+	$(MAKE) -k power-ratios handoff-check handoff-check-bad || status=1; \
+	exit $$status
 
 signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
