@@ -62,7 +62,7 @@ mlse_tile_PLACE_VIEWS :=
 mlse_tile_UNGATED_REGISTERS :=
 mlse_tile_FAST_VIEWS :=
 mlse_tile_PICTURE_WIDTH := 1600
-mlse_tile_FINAL_PICTURE_WIDTH := 1600
+mlse_tile_FINAL_PICTURE_WIDTH := 600
 
 # The top sees the tile as a hardened block: its RTL declares the ports, and its
 # abstract and timing view come from the tile's own layout.

@@ -5,34 +5,34 @@ mlse_tile,bench_idle_end_ns,1583
 mlse_tile,bench_idle_start_ns,223
 mlse_tile,bench_steady_end_ns,5268
 mlse_tile,bench_steady_start_ns,3092
-mlse_tile,cell_area_um2,5111.66
+mlse_tile,cell_area_um2,5166.54
 mlse_tile,core_area_um2,7621.94
 mlse_tile,die_area_um2,7621.94
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,2
-mlse_tile,hold_slack_ns,0.01054
+mlse_tile,hold_slack_ns,0.008009
 mlse_tile,period_ns,0.68
-mlse_tile,power_mw,21.1888
-mlse_tile,setup_slack_ns,0.018529
-mlse_tile,synth_cells,29972
-mlse_tile,timed_endpoints,25624
-mlse_tile,wire_length_um,136624
+mlse_tile,power_mw,20.5032
+mlse_tile,setup_slack_ns,0.01936
+mlse_tile,synth_cells,30065
+mlse_tile,timed_endpoints,25380
+mlse_tile,wire_length_um,140150
 mlse_top,bench_cycles,7304
 mlse_top,bench_decided_per_kcycle,6400
 mlse_top,bench_idle_end_ns,1583
 mlse_top,bench_idle_start_ns,223
 mlse_top,bench_steady_end_ns,5268
 mlse_top,bench_steady_start_ns,3092
-mlse_top,cell_area_um2,12670.4
+mlse_top,cell_area_um2,12528
 mlse_top,core_area_um2,94470.3
 mlse_top,die_area_um2,94470.3
 mlse_top,excepted_endpoints,276
 mlse_top,exceptions,8
-mlse_top,hold_slack_ns,0.009158
+mlse_top,hold_slack_ns,0.010683
 mlse_top,max_delays_ns,0.68
 mlse_top,period_ns,0.68
-mlse_top,power_mw,223.603
-mlse_top,setup_slack_ns,0.011061
+mlse_top,power_mw,216.866
+mlse_top,setup_slack_ns,0.018811
 mlse_top,synth_cells,54659
 mlse_top,timed_endpoints,96298
-mlse_top,wire_length_um,499485
+mlse_top,wire_length_um,484622
