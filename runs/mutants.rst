@@ -56,3 +56,44 @@ Survivors and answers:
 Coverage over all runs was 99.6% of lines and 99.0% of branches at the
 top and 100% and 97.8% at the tile. It was read with the sign-off
 command's coverage check, which does not yet run in CI.
+
+Campaigns on tile-21 and top-35
+-------------------------------
+
+The stage clock gates changed the tile's RTL, so both levels drew new
+mutants in their recorded sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - tile-21
+     - 28 of 30 (2 more proved equivalent)
+     - 18 of 20 (2 more proved equivalent)
+   * - top-35
+     - 27 of 30 (8 set aside by the command's rules and redrawn)
+     - 17 of 20 (1 more proved equivalent)
+
+Survivors:
+
+- Tile, the root gate's clock inverted at its ICG. Every register behind
+  the gate then takes the falling edge. In a simulation without delays
+  the chunks still reach the ports inside the window that the tile bench
+  allows, and the interface fixes no exact chunk latency. The sign-off
+  rtl and equiv checks prove each register's clock and edge and fail on
+  it, as does timing. No bench test was added.
+- Tile, bit 5 of the 4095 saturation constant in ``intensity_sum``, and
+  ``start_write`` stuck at 1 (twice in the control draw): argued above.
+- Top, the model's ``start_write`` term stuck at 0 in tiles 0 and 7: the
+  loader writes all entries in ascending order, so the last cursor-tap
+  write re-sums the start state. The tile bench catches it.
+- Top, bit 28 of one chunk queue entry inverted: the entry's age stamp,
+  argued above for the first campaign.
+- Top, bit 2 of ``cross_sum`` stuck at 0: equivalent, argued above.
+- Top, the feeder's ``active[7]`` stuck at 1 in ``present``: argued
+  above.
+
+Coverage over all runs is 100% of lines and 94.7% of branches at the
+tile, and 99.6% and 98.4% at the top.
