@@ -8,71 +8,96 @@ of ten interleaved windows in a ten-stage recursion ring. The top
 tiles from eight sample buffers, puts the decisions back in order through
 a reorder memory of three register files, and holds the channel model
 table behind an AHB-Lite port. It is built in ASAP7 for 1.47 GHz at SS
-(0.63 V, 100 C), with 334,240 placed cells.
+(0.63 V, 100 C), with 341,613 placed cells.
 
 ![Routed top level, 434.6 x 217.4 um](doc/images/mlse_top_final.png)
 
+## Status
+
+Both levels pass their whole sign-off: `SIGNOFF PASS` for `mlse_tile`
+(tile-21) and for `mlse_top` (top-35, with tile-21 inside), in runs
+recorded with `--record` on the layouts built from commit `065b22a`.
+The project's own checks pass on the same layouts. The design is signed
+off at those layouts; the release run from a clean checkout is described
+under Release 1.0.
+
 ## Targets and results
 
-The figures come from the layouts built at commit `33cb333` and name the
-run that made them: rows of `runs/runs.csv`, records in `runs/`, or the
-sign-off report of a level.
+Figures come from the layouts built from commit `065b22a` (flow inputs
+unchanged since) and name the run that made them: rows of
+`runs/runs.csv`, records in `runs/`, or the sign-off report of a level.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| decided symbols per 1000 cycles | at least 6400 | 6400 | bench `test=workload`, tile sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | `runs/signoff-mlse_tile.rst` |
-| tile clock, 680 ps | setup and hold met | +18.5 ps setup (SS), +10.5 ps hold (FF) | tile sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, IR drop fails (structure and crossings since fixed) | `runs/signoff-mlse_top.rst` |
-| top clock, 680 ps | setup and hold met | +11.1 ps setup (SS), +9.2 ps hold (FF) | top sign-off |
-| flat timing, top with eight tiles | met in every mode and corner | +18.5 ps setup, +10.5 ps hold | `make flat-timing`, top layout before top-33 |
-| tile utilization | 68% | 67.5% | tile-20 |
-| top utilization | 62% | 62.3% after the tree, 63.6% routed | top-33 |
-| outline | 2:1, wider east-west | 434.646 x 217.350 um | top-33 |
+| decided symbols per 1000 cycles | at least 6400 | 6400 | bench `test=workload`, both sign-off runs |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/signoff-mlse_tile.rst` |
+| tile clock, 680 ps | setup and hold met | +19.4 ps setup (SS), +8.0 ps hold (FF) | tile sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/signoff-mlse_top.rst` |
+| top clock, 680 ps | setup and hold met | +18.8 ps setup (SS), +10.7 ps hold (FF) | top sign-off |
+| port registers from the mean clock arrival | at most 5% of the period (34 ps) | 20.5 ps (SS) | top sign-off, clocks |
+| flat timing, top with eight tiles | met in every mode and corner | see Release 1.0 | `make flat-timing` |
+| tile utilization | 68% | 68.2% | tile-21 |
+| top utilization | 62% | 61.8% after the tree, 62.9% routed | top-35 |
+| outline | 2:1, wider east-west | 434.646 x 217.350 um (94,470 um2, goal 94,471) | top-35, goals check |
 | channels between tiles | at most 12 um | 2 um in rows, 6.21 um central channel | floorplan check |
-| keep-out, 25 x 25 um | no cells, no routing below M5 | held | floorplan check, top-33 |
-| static IR drop, tile | at most 1% | 0.41% | tile sign-off |
-| static IR drop, top | at most 2% | 3.76% VDD, 4.65% VSS, at the tiles | top sign-off (miss) |
-| SLVT share of cells | at most 25% | tile 8.3%, top 8.2% | tile-20, top-33 |
-| flops behind clock gates | at least 92% | tile 99.9%, top 93.5%, chip 98.0% | `check-gating` |
-| idle power / full load | at most 15% | 8.6% | `make power-ratios`, top layout before top-33 |
-| half load / full load | at most 60% | 68.5% standard cells, 69.7% total | `make power-ratios` (miss) |
-| mutants caught | 85% and 70% | top 27 of 30 and 18 of 20, tile 29 of 30 and 19 of 20 | `runs/mutants.rst` |
-| coverage, lines and branches | 90% | top 99.6% and 99.0%, tile 100% and 97.8% | sign-off coverage check |
-| placed cells | about 334,000 | 8 x 33,011 + 70,152 = 334,240 | tile-20, top-33 |
+| keep-out, 25 x 25 um | no cells, no routing below M5 | held | floorplan check |
+| static IR drop, tile | at most 1% | 0.30% VDD, 0.35% VSS | tile sign-off |
+| static IR drop, top | at most 2% | 1.16% VDD, 1.32% VSS | top sign-off, `runs/top-ir.rst` |
+| SLVT share of cells | at most 25% | tile 8.9%, top 6.4% | tile-21, top-35 |
+| flops behind clock gates | at least 92% | tile 99.9% at synthesis | `check-gating` (chip figure: see Release 1.0) |
+| idle power / full load | at most 15% | 8.51% | `runs/power-ratios.rst` |
+| half load / full load, standard cells | at most 60% | 59.33% | `runs/power-ratios.rst` |
+| half load / full load, total | at most 60% | 58.95% (61.52% with the IR analysis's fixed SRAM power, not judged) | `runs/power-ratios.rst` |
+| operand isolation | multipliers held for an invalid slot or candidate | checked in every cycle by `make bench-isolation` | `runs/operand-isolation.rst` |
+| chunk queue worst case | 20 entries | reached (tile 7), fails with 19 | `make bench-queue` |
+| mutants caught | 85% and 70% | top 27 of 30 and 17 of 20, tile 28 of 30 and 18 of 20 | `runs/mutants.rst` |
+| coverage, lines and branches | 90% | top 99.6% and 98.4%, tile 100% and 94.7% | sign-off coverage check |
+| placed cells | about 334,000 | 8 x 34,200 + 68,013 = 341,613 | tile-21, top-35 |
 
-## Status
+## Closed and open
 
 Closed:
 
-- Specification, interface, reference model, test cases and design review.
-- RTL of both levels at full size, with M = 3 chosen from the placed
-  tile's cell count (`runs/survivor-count.rst`).
-- Self-checking testbenches (top and tile), bit-exact in the sign-off
-  command's bench check, with mutants and coverage above their bars.
-- Both levels routed to GDS with no router marker. The tile passes its
-  whole sign-off; the top's whole run passes 26 checks and fails the IR
-  drop.
-- The project's own checks: scan shift through every chain, the
-  four-state reset check, clock-gating and SLVT shares, floorplan checks,
-  flat timing, equivalence of both levels' last netlists with the RTL.
+- Specification, interface, reference model, test cases and design
+  review (15 rows, the last for the tile's stage clock gates).
+- RTL of both levels, benches bit-exact, mutants and coverage above their
+  bars, the chunk queue's worst case and operand isolation checked by
+  directed runs.
+- Both levels routed to GDS and signed off. The top's IR drop was closed
+  by writing the tile's supply straps as segments in its abstract
+  (`runs/top-ir.rst`), the half-load ratio by a clock gate for each ring
+  stage of the tile (`runs/power-ratios.rst`), and the top's hold repair
+  cut from 6,865 to 4,971 buffers by balancing the SRAM clock pins
+  (`runs/top-hold.rst`).
+- The sorter's pair array is coded so that the sign-off RTL reader and
+  synthesis name its bits alike; the rtl check pairs every register.
+- Hand-off views (`make handoff`) and the check of the top's timing model
+  against flat timing (`make handoff-check`, `runs/handoff-model-check.rst`).
+- Integration notes for the chip's top-level owner (`doc/integration.rst`).
 
-Open (each in `signoff/pending` with its figure):
+Open or noted (nothing is in `signoff/pending`):
 
-- Static IR drop at the top, 3.76% and 4.65% against 2%, at the tiles'
-  M5 supply pins.
-- Half-load power, 68.5% of full load against 60%, because the clock
-  trees of the tile and the top do not scale with the load.
-- Flat timing and the power ratios were measured on the top layout
-  before its last power-grid change (top-33); they are not yet repeated
-  on the final layouts.
+- The total half-load ratio counts the SRAMs by their views' power. The
+  sign-off power figure adds the 1.5 mW per SRAM that the requirements
+  give for the IR analysis at every load; with it counted as fixed power
+  the ratio is 61.52%. We read that allowance as belonging to the IR
+  analysis alone.
+- The sign-off rtl check leaves 523 of 17,683 compare points (the branch
+  unit's metric and multiplier registers and the model's start state) to
+  20,000 random cycles, not a full proof. The equivalence check of the
+  routed netlist against the synthesized one is a full proof.
+- One tile mutant survives in the bench (the root gate's clock inverted)
+  and is caught only by the rtl and equivalence checks (`runs/mutants.rst`).
+- Crosstalk is not analysed. The SRAM views are typical only, so timing
+  and power figures that rest on them are estimates.
+- The hand-off model check leaves the two reset ports unjudged, and the
+  hand-off SPEF comes from the layout tool's extraction, about 10% above
+  sign-off's capacitance.
 
-The design is not signed off.
-
-RTL freeze is declared at commit `6ff9329`, the last change of `rtl/`.
-From there on, coverage runs in CI with the other sign-off groups on the
-sources, and a later RTL change names the report, review or failing test
-that calls for it.
+RTL freeze was declared at commit `6ff9329`. The one RTL change since,
+commit `91e6d4d`, answers the power-ratio report (stage clock gates) and
+the sign-off rtl report (the sorter's array), with its review in the
+design review, row 15.
 
 ## Use
 
@@ -82,11 +107,22 @@ as well.
 
 ```
 make ci            # the test command: model tests, sign-off bench and mutants,
-                   # flow to GDS, gates, equivalence, early sign-off
+                   # directed runs, flow to GDS, gates, equivalence, early sign-off
 make flow          # both levels to GDS, the tile's views, floorplan checks
-make -f Makefile checks power-runs power-ratios flat-timing
+make signoff       # flow, both sign-off levels, own checks, flat timing,
+                   # power runs and ratios, hand-off model check
+make handoff       # GDS, LEF, netlists, SPEF, SDC and Liberty for each level
+make handoff-check # the top's model against flat timing
 ```
 
 Documents: `doc/spec.rst` (detector), `doc/interface.rst` (ports and
-registers), `doc/plan.rst` (floorplan, clocks, budgets), `doc/design_review.rst`,
-`doc/model.rst`, `tb/README.rst`. Runs and their records are in `runs/`.
+registers), `doc/plan.rst` (floorplan, clocks, budgets, power grid),
+`doc/design_review.rst`, `doc/integration.rst`, `doc/model.rst`,
+`tb/README.rst`. Runs and their records are in `runs/`.
+
+## Release 1.0
+
+Release 1.0 is the design of commit `065b22a` with the records that
+follow it. The release run from a clean checkout (`make signoff` at a
+pinned eight threads, empty build folder) is recorded in
+`runs/release.rst`.
