@@ -12,12 +12,13 @@ port on ``hclk`` at 2.5 ns, and the two clocks are asynchronous. The
 ports and registers are defined in the interface specification and the
 floorplan in the implementation plan, section Floorplan.
 
-The figures come from the top-33 layout with the tile-20 layout inside
-it (rows of runs/runs.csv), and from the sign-off runs of both levels
-on those layouts, recorded in runs/signoff.csv. The layouts will be
-rebuilt with a new tile abstract, so every position, delay, power and
-drop figure below is provisional until the rebuilt layouts have passed
-sign-off.
+Every figure below comes from the layouts of commit 065b22a, the top
+layout top-35 with the tile layout tile-21 inside it, and from the
+sign-off runs of both levels on those layouts. Both runs ended in
+``SIGNOFF PASS`` (the run records Top sign-off (top-35 layout) and Tile
+sign-off (tile-21 layout)), and the sign-off pending list is empty.
+Figures that we read from the layouts or the hand-off views outside
+sign-off say so.
 
 Pins
 ----
@@ -26,9 +27,9 @@ Signal pins are placed by the pin placer after the power grid, at
 least 0.5 um clear of every supply strap that meets the edge on a pin
 layer. Within a group the bits are not in numerical order. The placer
 orders them for wire length, so the exact position of each bit must be
-read from the PINS section of the top's final DEF, and it will change
-when the top is rebuilt. Positions in the table are pin centres along
-the edge, from the top-33 final DEF.
+read from the PINS section of the top's final DEF or from the top's
+hand-off LEF. Positions in the table are pin centres along the edge,
+from the top-35 final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -44,36 +45,33 @@ the edge, from the top-33 final DEF.
    * - west
      - M4
      - ``in_tag[4:0]``, ``in_ready``, ``in_data[63:0]``
-     - y = 106.908 to 110.268, mixed, on every M4 track (0.048 um)
+     - y = 106.860 to 110.172, mixed, on every M4 track (0.048 um)
    * - east (x = 434.646)
      - M4
-     - ``out_ready``, ``out_last``, ``out_valid``
-     - y = 105.804, 105.852 and 106.572
+     - ``out_valid``, ``out_last``, ``out_ready``
+     - y = 105.708, 105.756 and 105.804
    * - east
      - M4
      - ``out_data[15:0]``
-     - y = 105.708 to 105.948 (six bits) and 110.556 to 111.660 (ten bits)
+     - y = 106.620 to 108.012
    * - north (y = 217.350)
      - M5, M7
      - ``scan_in[8:0]``, ``hwdata[31:27]``
      - x = 151.376 to 151.740
    * - north
      - M5, M7
-     - ``haddr[11:0]``, ``hwrite``, ``hsize[2:0]``, ``htrans[1]``, ``hready``,
-       ``hsel``, ``hresetn``
-     - x = 196.716 to 198.636
-   * - north
-     - M5, M7
-     - ``hwdata[19:0]``, ``hclk`` (M7), ``hresp`` (M5), ``hreadyout`` (M7)
-     - x = 199.260 to 200.464
+     - ``hsel``, ``hready``, ``hwrite``, ``htrans[1]``, ``hsize[2:0]``,
+       ``haddr[11:0]``, ``hwdata[19:0]``, ``hresetn`` (M7), ``hclk`` (M7),
+       ``hreadyout`` (M7), ``hresp`` (M7)
+     - x = 196.620 to 201.104
    * - north
      - M5, M7
      - ``hrdata[31:0]``, ``scan_out[8:0]``
-     - x = 201.232 to 212.892, ``scan_out`` from 207.132
+     - x = 201.996 to 214.524, ``scan_out`` from 210.060
    * - north
-     - M5
-     - ``clk``, ``scan_en``, ``rst_n``
-     - x = 214.524, 214.956 and 216.540
+     - M5, M7
+     - ``clk`` (M5), ``rst_n`` (M7), ``scan_en`` (M5)
+     - x = 214.620, 214.736 and 215.052
    * - north
      - M5, M7
      - ``hwdata[26:20]``, ``htrans[0]``
@@ -81,9 +79,9 @@ the edge, from the top-33 final DEF.
 
 The stream pins stand in the central channel (y = 105.570 to 111.780),
 the only part of those edges that the tiles leave free. North pins
-alternate between M5 and M7 and stay at least 5 um inside the spine (x =
-151.369 to 283.277). The pin shapes are 0.084 x 0.024 um on M4, 0.024 x
-0.084 um on M5 and 0.032 x 0.069 um on M7.
+alternate between M5 and M7 and are held to x = 151.369 to 283.277,
+5 um inside the spine's edges. The pin shapes are 0.084 x 0.024 um on
+M4, 0.024 x 0.084 um on M5 and 0.032 x 0.069 um on M7.
 
 ``htrans[0]`` and ``hwdata[31:20]`` are read by nothing inside the
 block, because every transfer with ``htrans[1]`` high is served alike
@@ -96,21 +94,20 @@ A 25 x 25 um keep-out stands over the chip's thermal and process
 monitor. Its lower-left corner is at (W/2 - 15, H/2 + 40) um, which is
 (202.323, 148.675) to (227.323, 173.675) um in the block, in the
 spine's centre column in the north half. It holds a placement blockage
-and routing blockages on M1 to M4, and the floorplan check found no
-cell or wire below M5 in it on top-33.
+and routing blockages on M1 to M4. The top-35 final DEF has no cell
+over it and no wire or via below M5 in it.
 
-The layers above are not free. In the top-33 final DEF the block's
-straps on M5 to M9 cross the keep-out, and so do signal wires of about
-80 nets on M5, 65 on M6 and 36 on M7. No corridor to a block edge was
-reserved, so the monitor's own wiring must be agreed with us before
-the layouts are rebuilt.
+The layers above are not free. In the same DEF the block's straps on
+M5 to M9 cross the keep-out, and so do signal wires of 68 nets on M5,
+46 on M6 and 43 on M7. No corridor to a block edge was reserved, so the
+monitor's own wiring must be agreed with us.
 
 Power
 -----
 
 The chip connects to the M9 and M8 mesh. Both layers carry 2 um straps
 at a 16 um pitch, VDD and VSS in pairs 1 um apart, over the whole die
-(the top's power settings and the top-33 final DEF).
+(the top's power settings and the top-35 final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -136,10 +133,10 @@ at a 16 um pitch, VDD and VSS in pairs 1 um apart, over the whole die
      - y = 8 + 16k, 8 to 216 (14 straps)
      - x = 0 to 434.646
 
-The M8 straps run to the west and east edges and are supply pins
-there, together with the ends of the M1, M2 and M6 straps. The M9
-straps have no pin shape in the DEF. They are meant to be reached from
-bumps above.
+In the DEF the supply pins are the straps' ends at the west and east
+edges, on M1, M2, M6 and M8, and the M9 straps have no pin shape. The
+hand-off LEF gives all 81 M8 and M9 straps as the supply pins instead,
+because the block is meant to be reached from bumps above.
 
 The IR analysis fed each rail from bumps 48 um apart in x and 45 um in
 y, 45 a rail, in rows at y = 18.7 + 45k um (18.7 to 198.7). VDD bumps
@@ -150,13 +147,18 @@ were taken as ideal supplies (top sign-off configuration, section
 power). A chip grid that feeds the block more sparsely than this needs
 the drop checked again.
 
-The top draws 223.6 mW at TT in the workload run (``test=workload``,
-seed 1), which is 319 mA on each rail at 0.7 V and about 7.1 mA a
-bump. Each tile counts 21.19 mW (30.3 mA) from its own sign-off run.
-These figures come from the top sign-off run recorded in
-runs/signoff.csv, and only the typical corner was analysed.
+The top draws 216.9 mW at TT in the workload run (``test=workload``,
+seed 1), which is 310 mA on each rail at 0.7 V and about 6.9 mA a
+bump. This figure counts each tile with the 20.5 mW (29.3 mA) of the
+tile sign-off run of tile-21, and each SRAM with its Liberty power and
+the 1.5 mW per SRAM that the requirements give for the IR analysis. It
+comes from the top sign-off run of top-35, and only the typical corner
+was analysed. At half load (``SLOT_EN = 0x155``) the block draws 59.3%
+of its full-load standard-cell power and 59.0% of its total power, and
+when idle 8.5% of its standard-cell power (the run record Power ratios
+after the stage clock gates).
 
-The drop requirement is 3% per rail. It was shared as 1% in the tile
+The drop requirement is 3% per rail. It is shared as 1% in the tile
 and 2% at the top, because the drops of the two levels add. The chip's
 bumps, package and grid above the supply points are outside these
 shares.
@@ -166,36 +168,36 @@ shares.
 
    * - level
      - share at 0.7 V
-     - static drop
+     - worst static drop
      - run
    * - tile
      - 1% (7 mV)
-     - 0.40% on VDD, 0.36% on VSS
-     - tile sign-off (tile-20)
+     - 0.30% (2.09 mV) on VDD, 0.35% (2.43 mV) on VSS
+     - tile sign-off of tile-21
    * - top
      - 2% (14 mV)
-     - 3.76% on VDD, 4.65% on VSS, at the tiles (fails)
-     - top sign-off (top-33)
-   * - top, tile supply pins in segments
-     - 2% (14 mV)
-     - 1.18% on VDD, 1.39% on VSS
-     - sign-off solver rerun on top-33, not a sign-off run
+     - 1.16% (8.13 mV) on VDD at a reorder SRAM in the spine, 1.32%
+       (9.23 mV) on VSS at a clock buffer in the channel
+     - top sign-off of top-35
    * - whole block
      - 3% (21 mV)
-     -
+     - at most 1.46% on VDD and 1.67% on VSS, the two worst drops added
      -
 
-The failure came from the way the analysis feeds a hardened block's
-current into its pins, and the rerun with the tile's M5 supply pins
-written as segments is described in the run record Top static IR drop
-(top-33 layout). The grid is sized in the implementation plan, section
-Power grid. The next sign-off of the rebuilt top decides the figure.
+The analysis feeds a hardened block's current in at the centre of each
+of its supply pin shapes. The tile's abstract therefore writes each M5
+supply strap as segments one M6 pitch (5.4 um) long, so that the
+current enters along the strap as the rows draw it. With whole
+105.6 um straps the top-33 analysis read 3.76% and 4.65% at the tiles
+(the run record Top static IR drop). An analysis of the chip that reads
+the tile's LEF must keep the segments. The grid is sized in the
+implementation plan, section Power grid.
 
 Clocks
 ------
 
 The clock trees are built in the block, and the clocks are propagated
-in every figure below. The insertion delay is the arrival at the
+in every figure below. An insertion delay is the arrival at the
 register clock pins, taken midway between the early and late arrival
 with the 5% derates.
 
@@ -208,39 +210,61 @@ with the 5% derates.
      - tile pin to tile registers
      - ``hclk``, registers (mean)
    * - SS (0.63 V, 100 C)
-     - 444.6 ps
-     - 178 to 212 ps
-     - 221 to 261 ps
-     - 235.0 ps
+     - 496.3 ps
+     - 188 to 229 ps
+     - 254 to 305 ps
+     - 186.2 ps
    * - TT (0.70 V, 25 C)
-     - 320.3 ps
-     - 133 to 161 ps
-     - 161 to 190 ps
-     - 165.5 ps
+     - 359.5 ps
+     - 137 to 170 ps
+     - 183 to 222 ps
+     - 136.0 ps
    * - FF (0.77 V, 0 C)
-     - 248.6 ps
-     - 107 to 130 ps
-     - 127 to 151 ps
-     - 126.2 ps
+     - 280.8 ps
+     - 108 to 136 ps
+     - 138 to 175 ps
+     - 107.2 ps
 
-The means come from the top sign-off run recorded in runs/signoff.csv.
-The arrivals at the eight tile clock pins (early to late) were read in
-a separate timing session with the sign-off constraints, layout and
-parasitics of that run, which gave the same means. They are not a
+The means come from the top sign-off run of top-35. The arrivals at the
+eight tile clock pins (early to late) were read in a separate timing
+session with that run's constraints, libraries and parasitics on the
+top-35 database, which gave the same means to 0.1 ps. They are not a
 sign-off figure. The tile's own delay is the minimum and maximum clock
-tree path of the tile's timing view at each corner, for a rising edge
-with a 20 ps transition at its pin. The tile's own sign-off puts its
-mean register arrival at 247.2, 178.5 and 140.0 ps. Registers on port
-paths stand within 20.0 ps (``clk``) and 2.5 ps (``hclk``) of the mean
-at SS, against 34 ps and 125 ps allowed. The SRAM clock pins stand 50
-to 120 ps after the registers that write them (the run record Top
-through the clock tree and routing).
+tree path of the tile-21 timing view at each corner, for a rising edge
+with a 20 ps transition at its pin. The tile sign-off run of tile-21
+puts its mean register arrival at 283.9, 205.2 and 161.0 ps. Registers
+on port paths stand within 20.5 ps (``clk``) and 3.9 ps (``hclk``) of
+the mean at every corner, against 34 ps and 125 ps allowed. The SRAMs'
+fifteen clock pins stand 9 ps before to 12 ps after the register mean at
+FF and up to 55 ps after it at SS (the same timing session), because
+their clock gates are balanced at FF (the run record Hold repair at the
+top).
+
+The hand-off Liberty model of the top gives the insertion delay as its
+minimum and maximum clock tree path. For a rising edge with a 20 ps
+transition at the pin these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - ``hclk``
+   * - slow
+     - 440.4 to 550.0 ps
+     - 177.0 to 188.3 ps
+   * - typical
+     - 318.3 to 384.9 ps
+     - 131.0 to 140.0 ps
+   * - fast
+     - 244.6 to 293.8 ps
+     - 102.9 to 111.6 ps
 
 Port budgets count from the mean clock arrival at the registers, not
 from the clock pin (the sign-off command's timing help, and the top's
 sign-off configuration, sections timing.port). A chip register that
 exchanges data with the block must therefore see its clock edge at the
-block's mean arrival, for example 444.6 ps after the edge at ``clk`` at
+block's mean arrival, for example 496.3 ps after the edge at ``clk`` at
 SS, or the difference is taken from the chip's own share. Every port is
 modelled with a BUFx2 driver and a 4 fF load.
 
@@ -280,10 +304,34 @@ modelled with a BUFx2 driver and a 4 fF load.
      - held at one value in each mode
      -
 
-The margins inside the block are thin at two ports. The worst setup
-path at SS starts at ``out_ready`` (+11.1 ps) and the worst hold path at
-FF starts at ``hwdata[8]`` (+9.2 ps), in the top sign-off run. An input
-must not change before the mean arrival of its clock.
+In the top sign-off run of top-35 the worst setup and hold paths of the
+functional mode start at ports. The margins at the ports are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, inputs
+     - setup, outputs
+     - hold, inputs
+     - hold, outputs
+   * - SS
+     - +18.8 ps (``out_ready``)
+     - +109.0 ps (``out_data[7]``)
+     - +23.3 ps (``in_valid``)
+     - +107.8 ps (``scan_out[2]``)
+   * - TT
+     - +100.0 ps (``out_ready``)
+     - +172.9 ps (``out_last``)
+     - +21.6 ps (``scan_in[8]``)
+     - +71.8 ps (``scan_out[8]``)
+   * - FF
+     - +140.0 ps (``out_ready``)
+     - +205.5 ps (``out_last``)
+     - +10.7 ps (``scan_in[8]``)
+     - +46.2 ps (``scan_out[8]``)
+
+An input must not change before the mean arrival of its clock.
 
 ``clk`` and ``hclk`` need no phase relation. Every crossing passes a
 two-flop synchronizer or a handshake whose data are held while the
@@ -318,10 +366,8 @@ top's sign-off configuration:
      - ``hclk``
      - held while the acknowledge is high, loaded after the synchronized acknowledge rises
 
-The whole top sign-off ran before these entries were written and
-failed its crossings check on 69 unlisted crossings. A later run
-of the structure and crossings checks alone on the same layout passed
-(the run record Top sign-off (top-33 layout)).
+The crossings check of the top sign-off run of top-35 found 69
+crossings in the functional mode, every one under these entries.
 
 Resets and bring-up
 -------------------
@@ -374,8 +420,10 @@ In test mode ``scan_en`` is high and both clocks shift at 200 MHz
 ``i`` of ``u_tile_0`` to ``u_tile_7`` in turn and then through the
 top's own ``clk`` flops to ``scan_out[i]``. Chain 8 holds the 86
 ``hclk`` flops. Capture uses the functional mode with ``scan_en`` low.
-The lengths below come from the flow's chain lists of top-33 and
-tile-20.
+The lengths below come from the flow's chain lists of top-35 and
+tile-21. The scan shift check, run on the final netlists of top-35 and
+tile-21 outside sign-off, shifted 192 bits through every chain at these
+lengths and found the inversions given.
 
 .. list-table::
    :header-rows: 1
@@ -385,43 +433,116 @@ tile-20.
      - in the tiles
      - in the top
      - length
+     - inverts
    * - 0
      - ``clk``
      - 8 x 735
      - 2,674
      - 8,554
+     - no
    * - 1, 3, 4, 6
      - ``clk``
      - 8 x 736
      - 2,674
      - 8,562
+     - no
    * - 2, 5
      - ``clk``
      - 8 x 735
      - 2,675
      - 8,555
+     - yes
    * - 7
      - ``clk``
      - 8 x 736
      - 2,675
      - 8,563
+     - yes
    * - 8
      - ``hclk``
      -
      - 86
      - 86
+     - no
 
 The longest chain takes 42.8 us to load at 200 MHz. A chain may invert,
-because the ASAP7 scan flop has only an inverting output. The inversion
-of each chain is given by the project's scan shift check. The last one
-on record ran on an earlier placement of the top, with chains of 8,421
-to 8,430 flops, so the inversion of the top-33 chains is not yet known.
-In the top sign-off run the shift mode has +373 ps of setup at SS and
-+9.2 ps of hold at FF. ``scan_en`` is held at one value in each sign-off
-mode, so its own switching is not timed. The flow built its buffer tree
-to settle within one core period of a ``clk`` edge. No test patterns
-have been generated and no fault coverage has been measured, and the
-SRAMs are reached only through their functional ports.
+because the ASAP7 scan flop has only an inverting output, and the
+inversions change whenever the layout is rebuilt. In the top sign-off
+run of top-35 the shift mode has +353.8 ps of setup at SS and +10.7 ps
+of hold at FF. ``scan_en`` is held at one value in each sign-off mode,
+so its own switching is not timed. The flow built its buffer tree to
+settle within one core period of a ``clk`` edge. No test patterns have
+been generated and no fault coverage has been measured, and the SRAMs
+are reached only through their functional ports.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each level's views from its final database into
+``build/handoff/mlse_top`` and ``build/handoff/mlse_tile``. It only
+reads the final databases and takes about two minutes. The views of
+top-35 and tile-21 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``mlse_top``
+     - ``mlse_tile``
+   * - GDS
+     - the merged stream of the final layout
+     - the merged stream of the final layout
+   * - LEF
+     - written anew from the layout: 199 signal pins (90 on M4, 62 on M5,
+       47 on M7), the 81 M8 and M9 straps as supply pins, obstructions on
+       15 layers opened over every pin
+     - the abstract the top was built with: 90 signal pins and 26 M5
+       supply straps in 5.4 um segments
+   * - netlist
+     - the one that equivalence reads, and a copy with supply pins
+     - the same two
+   * - SPEF
+     - one file per corner, all three of one extraction
+     - the same
+   * - SDC
+     - func and shift at slow, typical and fast, port delays as plain numbers
+     - the same six
+   * - Liberty
+     - one model per corner, functional mode: 121 setup, 119 hold and 124
+       clock-to-output arcs, and the clock insertion delay of ``clk`` and
+       ``hclk``
+     - the tile's own three views
+
+The make rules check each LEF against the level's final DEF, and each
+plain SDC on the layout it came from against sign-off's constraints.
+Inputs time exactly as at sign-off. Outputs come out lower, by up to
+38.0 ps at the top and 20.0 ps in the tile (``scan_out``), because no
+plain number carries the credit for the clock path that the launching
+register shares with the register nearest the mean. The plain SDC is
+pessimistic there.
+
+``make handoff-check`` times the top's Liberty model in a parent that
+holds one instance of it with the top's functional hand-off SDC, and
+compares each port's worst setup and hold slack with the top's final
+layout timed with the same SDC and SPEF. The method is in the run record
+Hand-off views and the top's timing model, where the model agreed
+within 0.99 ps on top-33. Run on the top-35 views outside sign-off,
+it passes at all three corners with a tolerance of 5 ps, and the largest judged difference is
+0.84 ps (``out_data[15]``, hold at the slow corner).
+
+The reset ports are not judged by the model check. Sign-off bounds
+``rst_n`` and ``hresetn`` with ``set_max_delay -ignore_clock_latency``,
+while the model's arcs count from its clock pin, so through the model
+the reset ports come out optimistic by the clock insertion delay
+(+435 ps at the slow corner). A parent must bound ``rst_n`` and
+``hresetn`` to the top's pins itself and must not rely on the model's
+reset arcs.
+
+The hand-off SPEF comes from the layout tool's extraction, not from
+sign-off's. Its capacitance is about 10% higher (84.6 against 76.8 pF
+at the top, 22.9 against 20.6 pF in the tile), and the hand-off timing
+sessions put the mean ``clk`` arrival of the top up to 2.3% below
+sign-off's (487.4 against 496.3 ps at SS, 274.3 against 280.8 ps at FF).
 
 Not analysed, and estimates
 ---------------------------
@@ -436,12 +557,8 @@ path that touches an SRAM is an estimate, carried with a 10% derate
 each way. The power and IR drop figures rest on the SRAMs' Liberty
 power and an assumed 1.5 mW each, so they are estimates too.
 
-No abstract (LEF) or timing view (Liberty) of ``mlse_top`` was written
-for the top-33 layout. Until such views exist, the chip must work from
-the final DEF, GDS and netlist.
-
-The sign-off runs left out or noted the following (top sign-off and
-tile sign-off, recorded in runs/signoff.csv):
+The sign-off runs of top-35 and tile-21 left out or noted the
+following:
 
 .. list-table::
    :header-rows: 1
@@ -449,9 +566,8 @@ tile sign-off, recorded in runs/signoff.csv):
    * - check
      - left out or noted
    * - timing (slack)
-     - the tiles are timed at the top by their timing views, not flat. The
-       flat timing of the top with eight tile netlists last ran on the top
-       layout before top-33
+     - the tiles are timed at the top by their tile-21 timing views, not
+       flat
    * - timing (corners)
      - one set of RC rules serves the slow and the fast corner
    * - timing (constrained)
@@ -461,22 +577,29 @@ tile sign-off, recorded in runs/signoff.csv):
      - neither the cell libraries nor the constraints limit fanout
    * - crossings
      - the shift mode was not searched. An input timed against a clock is
-       taken as synchronous unless a crossing entry names it
+       taken as synchronous unless a crossing entry names it. The check is
+       structural, so Gray coding, pulse widths and the stability of held
+       data are left to the bench
+   * - structure
+     - the 13 unread control inputs (``htrans[0]``, ``hwdata[31:20]``) are
+       listed and allowed
    * - equivalence (equiv, rtl)
      - compared with ``scan_en`` = 0 only, and the ``scan_out`` outputs are
-       not compared. In the tile 128 of 17,791 compare points rest on
-       20,000 random cycles
+       not compared. In the tile 523 of 17,683 compare points rest on
+       20,000 random cycles, the branch unit's metric and multiplier
+       registers and the model's start state
    * - power
      - activity from a simulation without cell delays, so glitch power is
-       left out. Each tile counts 21.19 mW from its own run
+       left out. Each tile counts 20.5 mW from its own run
    * - ir
-     - static only, from ideal supplies at the 225 points of each rail.
-       No dynamic drop and no electromigration limit were judged
+     - static only, from ideal supplies at the 225 points of each rail at
+       the top and over the 13 M5 supply pins of each rail in the tile. No
+       dynamic drop and no electromigration limit were judged
    * - drc
      - the deck ran on 194 of the top's 968 windows and 36 of the tile's 88.
-       148,029 markers at the top and 12,995 in the tile lie in rules that
-       stock blocks break too and are not judged. The SRAMs are black boxes
-       taken as their LEF pins
+       148,252 markers in 15 rules at the top and 12,772 in 9 rules in the
+       tile lie in rules that stock blocks break too and are not judged. The
+       SRAMs are black boxes taken as their LEF pins
    * - lvs
      - ASAP7 has no LVS deck. Metal and vias were traced to the cell pins and
        no device was extracted. The tiles were traced to their pins and not
@@ -488,29 +611,26 @@ tile sign-off, recorded in runs/signoff.csv):
        rule's
    * - size
      - cells inside the tiles are not counted at the top
-   * - mutants
-     - five mutants survive at the top and two in the tile (the run record
-       Mutant campaigns)
-   * - bench (tile)
+   * - bench, coverage (tile)
      - the tile is exercised through the top's bench, as ``u_tile_0`` to
-       ``u_tile_7``
+       ``u_tile_7``. The tile's own bench alone reaches 100% of lines and
+       94.7% of branches
+   * - mutants
+     - 27 of 30 and 17 of 20 control mutants are caught at the top, 28 of 30
+       and 18 of 20 in the tile (86.7% and 85.0% by the tile's own bench
+       alone). At the top 8 mutants were set aside by rule without proof
+       and redrawn, because each changes only an SRAM's idle pins, unused
+       reads, the order of words or the scan mode. The survivors are argued
+       in the run record Mutant campaigns, section Campaigns on tile-21 and
+       top-35
    * - frozen, rebuilt, faults, record
      - nothing was listed for the first three. The figures were written to
-       runs/signoff.csv and not compared with earlier ones
+       the sign-off record and not compared with earlier ones
 
-Two misses stay open in the sign-off pending list:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-   * - top static IR drop
-     - 3.76% on VDD and 4.65% on VSS against 2%, at the tiles' M5 supply
-       pins and the vias up to the nearest M6 strap (top-33)
-   * - power at half load
-     - 68.5% of full load on standard-cell power and 69.7% on total power,
-       against 60%, because the clock trees of the tile and the top do not
-       scale with the load (measured on the top layout before top-33)
-
-The block is not signed off.
+The hand-off views leave the following unchecked. The netlists were not
+compared with the layout, and the copies of the GDS were not checked
+again. The model check's parent has ideal wires and no floorplan, and
+the top's LEF was checked against its own DEF only, not placed and
+routed in a parent. Only the functional mode has a Liberty model, at
+both levels, and the SDC is written per mode and corner because its
+resolved delays depend on the corner.
