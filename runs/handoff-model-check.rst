@@ -343,3 +343,14 @@ Not checked
   stamped stages. The RTL in the work tree has changed since, so these
   runs held the final databases, their GDS and the tile's views as they
   stood (``make -o``).
+
+On the signed-off layouts
+-------------------------
+
+The release run (``make signoff`` from a clean checkout, top-35 with
+tile-21 inside) repeated ``make handoff-check`` and
+``make handoff-check-bad``. Every data port of the model again agreed
+with flat timing of the real top, by at most 0.84 ps
+(``out_data[15]``, hold, slow corner), and the skewed model failed the
+check. The reset ports differ by 436, 322 and 256 ps at the slow,
+typical and fast corners and are not judged, for the reason above.
