@@ -45,7 +45,9 @@ following size at SS with the flow's register policy:
      - 1,905
 
 The placed tile with scan flops, the clock tree and hold repair is the
-deciding count (see Survivor count decision in ``runs/``).
+deciding count (see Survivor count decision in ``runs/``). The table is
+from the RTL before the stage clock gates; with them, M = 3 synthesizes
+to 30,065 cells with 890 register gates below 12 placed gates.
 
 Clocks and modes
 ----------------
