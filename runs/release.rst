@@ -78,6 +78,14 @@ Not covered by this run
 ``make ci`` was rehearsed separately on a clean clone of the same commit
 with an empty ``HOME``: 13 steps passed, none failed, in about 30
 minutes. The sign-off command's release bars (``--release``) were run
-on the working tree's layouts, which are the same files (README,
-section Release 1.0). Commits after dc9fd07 change documents, records
+on the working tree's layouts, which are the same files:
+
+::
+
+  SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mlse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A first top run with ``--release`` was killed by the machine's memory
+limit while the release run's flat timing ran beside it, and was
+started again alone. Commits after dc9fd07 change documents, records
 and ``tools/README.rst`` only.

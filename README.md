@@ -17,9 +17,9 @@ table behind an AHB-Lite port. It is built in ASAP7 for 1.47 GHz at SS
 Both levels pass their whole sign-off: `SIGNOFF PASS` for `mlse_tile`
 (tile-21) and for `mlse_top` (top-35, with tile-21 inside), in runs
 recorded with `--record` on the layouts built from commit `065b22a`.
-The project's own checks pass on the same layouts. The design is signed
-off at those layouts; the release run from a clean checkout is described
-under Release 1.0.
+The project's own checks pass on the same layouts. The same layouts, rebuilt
+byte for byte by `make signoff` from a clean checkout, passed again with
+every own check (`runs/release.rst`). The design is signed off.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ unchanged since) and name the run that made them: rows of
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/signoff-mlse_top.rst` |
 | top clock, 680 ps | setup and hold met | +18.8 ps setup (SS), +10.7 ps hold (FF) | top sign-off |
 | port registers from the mean clock arrival | at most 5% of the period (34 ps) | 20.5 ps (SS) | top sign-off, clocks |
-| flat timing, top with eight tiles | met in every mode and corner | see Release 1.0 | `make flat-timing` |
+| flat timing, top with eight tiles | met in every mode and corner | +19.36 ps setup (func SS), +8.01 ps hold (func FF) | `make flat-timing`, `runs/release.rst` |
 | tile utilization | 68% | 68.2% | tile-21 |
 | top utilization | 62% | 61.8% after the tree, 62.9% routed | top-35 |
 | outline | 2:1, wider east-west | 434.646 x 217.350 um (94,470 um2, goal 94,471) | top-35, goals check |
@@ -43,8 +43,8 @@ unchanged since) and name the run that made them: rows of
 | keep-out, 25 x 25 um | no cells, no routing below M5 | held | floorplan check |
 | static IR drop, tile | at most 1% | 0.30% VDD, 0.35% VSS | tile sign-off |
 | static IR drop, top | at most 2% | 1.16% VDD, 1.32% VSS | top sign-off, `runs/top-ir.rst` |
-| SLVT share of cells | at most 25% | tile 8.9%, top 6.4% | tile-21, top-35 |
-| flops behind clock gates | at least 92% | tile 99.9% at synthesis | `check-gating` (chip figure: see Release 1.0) |
+| SLVT share of cells | at most 25% | tile 9.2%, top 6.7%, chip 8.7% of logic cells | `check-vt`, `runs/release.rst` |
+| flops behind clock gates | at least 92% | tile 99.93%, top 92.03%, chip 97.45% | `check-gating`, `runs/release.rst` |
 | idle power / full load | at most 15% | 8.51% | `runs/power-ratios.rst` |
 | half load / full load, standard cells | at most 60% | 59.33% | `runs/power-ratios.rst` |
 | half load / full load, total | at most 60% | 58.95% (61.52% with the IR analysis's fixed SRAM power, not judged) | `runs/power-ratios.rst` |
@@ -122,7 +122,17 @@ registers), `doc/plan.rst` (floorplan, clocks, budgets, power grid),
 
 ## Release 1.0
 
-Release 1.0 is the design of commit `065b22a` with the records that
-follow it. The release run from a clean checkout (`make signoff` at a
-pinned eight threads, empty build folder) is recorded in
-`runs/release.rst`.
+Release 1.0 is the design of commit `dc9fd07`, whose RTL, constraints
+and flow are those of `065b22a`; later commits add records and documents
+only.
+
+- `make signoff` from a clean clone of `dc9fd07` at eight threads: both
+  levels `SIGNOFF PASS` with every figure matching `runs/signoff.csv`,
+  and every own check passing (`runs/release.rst`).
+- `signoff run signoff/NAME.toml --release` on the same layouts:
+  `SIGNOFF PASS` at both levels (tile 28 checks, top 30 checks, each with
+  its record check matching).
+- `make ci` on a clean clone of `dc9fd07` with an empty `HOME`: 13 steps
+  passed.
+- Hand-off: `make handoff` builds the views, `doc/integration.rst` is the
+  integration note.
