@@ -262,3 +262,4 @@ FORCE:
 
 include checks.mk ci.mk equiv.mk power.mk
 include handoff.mk
+include prerequisites.mk

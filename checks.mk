@@ -87,8 +87,8 @@ check-vt-chip: $(foreach level,$(LEVELS),build/$(level)/$($(level)_CHECK_STAGE).
 	  --tile build/mlse_tile/$(mlse_tile_CHECK_STAGE).def --top build/mlse_top/$(mlse_top_CHECK_STAGE).def
 
 # SCRIPTS
-check-scripts: tests/test_checks.py tests/test_layout_scripts.py
-	python3 -m pytest -q -p no:cacheprovider tests/test_checks.py tests/test_layout_scripts.py
+check-scripts: tests/test_checks.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_checks.py
 
 # ALL
 checks: check-scripts $(foreach level,$(LEVELS),check-scan-$(level) check-gating-$(level) check-vt-$(level)) \

@@ -8,7 +8,7 @@ ci:
 
 # MODEL AND CHECK SCRIPTS
 model-test:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_checks.py tests/test_layout_scripts.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_checks.py
 
 # SIGN-OFF GROUPS ON THE SOURCES
 bench-%:

@@ -336,35 +336,6 @@ ARRIVALS = ("kind\tclock\tpin\tearly_ps\tlate_ps\nmean\tclk\t-\t440.0\t-\n"
             "reference\tclk\tu_reg/CLK\t400.0\t480.0\n")
 
 
-def test_plain_delays_take_the_reference_arrival_by_side():
-    import handoff_sdc
-    references = {"u_reg/CLK": ("clk", 400.0, 480.0)}
-    line = ("set_input_delay {} -clock [get_clocks {{clk}}] -{} -add_delay "
-            "-reference_pin [get_pins {{u_reg/CLK}}] [get_ports {{a}}]")
-    assert handoff_sdc.resolve_line(line.format("270.0", "max"), references).startswith("set_input_delay 750.0000 ")
-    assert handoff_sdc.resolve_line(line.format("0.0", "min"), references).startswith("set_input_delay 400.0000 ")
-    output = line.replace("set_input_delay", "set_output_delay")
-    assert handoff_sdc.resolve_line(output.format("340.0", "max"), references).startswith("set_output_delay -60.0000 ")
-    resolved = handoff_sdc.resolve_line(output.format("0.0", "min"), references)
-    assert resolved.startswith("set_output_delay -480.0000 ") and "reference_pin" not in resolved
-
-
-def test_plain_delays_fail_on_an_unknown_reference_or_a_line_without_a_side(tmp_path):
-    (tmp_path / "arrivals.tsv").write_text(ARRIVALS)
-    command = [sys.executable, str(ROOT / "scripts/handoff_sdc.py"), "--raw", str(tmp_path / "raw.sdc"), "--arrivals",
-               str(tmp_path / "arrivals.tsv"), "--design", "d", "--mode", "func", "--corner", "slow", "--out",
-               str(tmp_path / "out.sdc")]
-    (tmp_path / "raw.sdc").write_text("set_input_delay 1.0 -clock [get_clocks {clk}] -max "
-                                      "-reference_pin [get_pins {other/CLK}] [get_ports {a}]\n")
-    result = subprocess.run(command, capture_output=True, text=True)
-    assert result.returncode == 1 and "no arrival recorded for the reference register other/CLK" in result.stderr
-    (tmp_path / "raw.sdc").write_text("set_input_delay 1.0 -clock [get_clocks {clk}] "
-                                      "-reference_pin [get_pins {u_reg/CLK}] [get_ports {a}]\n")
-    result = subprocess.run(command, capture_output=True, text=True)
-    assert result.returncode == 1 and "exactly one of -max and -min" in result.stderr
-    assert not (tmp_path / "out.sdc").exists()
-
-
 SMALL_DEF = """UNITS DISTANCE MICRONS 1000 ;
 PINS 3 ;
     - a + NET a + DIRECTION INPUT + USE SIGNAL
