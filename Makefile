@@ -262,4 +262,5 @@ FORCE:
 
 include checks.mk ci.mk equiv.mk power.mk
 include handoff.mk
+include eco.mk
 include prerequisites.mk
