@@ -151,10 +151,16 @@ Control port
 
 The slave follows AHB-Lite. A transfer is taken in the address phase
 where ``hsel``, ``hready`` and ``htrans[1]`` are high. Only word
-transfers (``hsize = 2``) at word-aligned addresses are served. Any
-other size or an address with ``haddr[1:0]`` not zero gets the
-two-cycle ERROR response and has no effect. Addresses that are not in
-the map read as zero, ignore writes and respond OKAY.
+transfers (``hsize = 2``) at word-aligned addresses in the register
+map are served. Any other size, an address with ``haddr[1:0]`` not
+zero, or an address outside the map (0x01C to 0x7FC) gets the
+two-cycle ERROR response and has no effect, and ``hrdata`` keeps the
+data of the last completed read. This holds while the core is in reset
+as well.
+
+Release 1.0 answered an access outside the map with OKAY, read it as
+zero and ignored the write. Release 1.1 changes only this decode, so
+that software that strays outside the map is stopped by the bus fabric.
 
 Accesses to the core registers and the table cross into the ``clk``
 domain and insert wait states (``hreadyout`` low) until the core has

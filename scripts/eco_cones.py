@@ -287,12 +287,10 @@ def changed_cones(released, revised, functions, seed):
         if point.startswith("port ") or point.endswith(" CLK"):
             raise NetlistError(f"{point} changed: the patch handles data and enable pins only")
 
-    # Signals that the released netlist holds already, with the same structure.
-    existing = {}
-    for net in list(released.connect.driver):
-        net = released.resolve(net)
-        if released.boundary(net) is None:
-            existing.setdefault(released.signature(net), plain(net))
+    # A new cone is copied whole, back to registers, clock gates, macros and
+    # ports. Released gates are never shared with it: timing repair rebuffers
+    # with inverters and moves loads, so a released net's name no longer tells
+    # its function in the routed database.
 
     def source_of(net):
         net = revised.resolve(net)
@@ -301,8 +299,6 @@ def changed_cones(released, revised, functions, seed):
             return signature
         if signature.startswith(("const", "undriven")):
             raise NetlistError(f"{net} in a changed cone is {signature}")
-        if signature in existing:
-            return f"net {existing[signature]}"
         if net not in nets:
             nets[net] = f"eco_net_{len(nets)}"
             work.append(net)

@@ -14,26 +14,26 @@ gds = "build/mlse_top_eco/final.gds"
 [frozen]
 start = "build/mlse_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_056825_", "_063772_", "_063774_", "_063775_", "_063776_", "_063777_", "_063827_", "_069664_",
-  "_069665_", "_069666_", "_069667_", "rebuffer6946"]
-reason = "these twelve gates fed only the released decode of the three changed registers and six clock gates, and nothing reads them after the ECO"
+except = ["_056825_", "_063772_", "_063773_", "_063774_", "_063775_", "_063776_", "_063777_", "_063827_",
+  "_069664_", "_069665_", "_069666_", "_069667_", "rebuffer6946"]
+reason = "these thirteen gates fed only the released decode of the three changed registers and six clock gates, and nothing reads them after the ECO"
 
 # ECO TARGETS
-# The revised netlist's cones of the nine changed endpoints hold 29 gates that
-# the released netlist lacks, and the released cones that only they read hold
-# 12. Those cones touch 73 nets; the router may move a few neighbours as well,
-# so the bound on rerouted nets is half as much again.
+# The revised netlist's cones of the nine changed endpoints hold 44 gates back
+# to registers, clock gates and ports, and the released cones that only they
+# read hold 13. Those cones touch 84 nets; the router may move a few
+# neighbours as well, so the bound on rerouted nets is half as much again.
 [[goal]]
 figure = "cells_added"
-max = 29
+max = 44
 
 [[goal]]
 figure = "cells_removed"
-max = 12
+max = 13
 
 [[goal]]
 figure = "nets_rerouted"
-max = 110
+max = 126
 
 [[mode]]
 name = "func"
