@@ -83,7 +83,7 @@ Survivors:
   the chunks still reach the ports inside the window that the tile bench
   allows, and the interface fixes no exact chunk latency. The sign-off
   rtl and equiv checks prove each register's clock and edge and fail on
-  it, as does timing. No bench test was added.
+  it, as does timing. The tile bench now catches it (next section).
 - Tile, bit 5 of the 4095 saturation constant in ``intensity_sum``, and
   ``start_write`` stuck at 1 (twice in the control draw): argued above.
 - Top, the model's ``start_write`` term stuck at 0 in tiles 0 and 7: the
@@ -97,3 +97,64 @@ Survivors:
 
 Coverage over all runs is 100% of lines and 94.7% of branches at the
 tile, and 99.6% and 98.4% at the top.
+
+Tile campaign with the chunk latency check
+------------------------------------------
+
+With the root gate's clock inverted, every register behind the gate
+loads on the falling edge of ``clk``. The port registers stay on the
+rising edge of the ungated clock, so the outputs still change only just
+after a rising edge. A scratch copy of the tile bench that compared the
+outputs at each falling edge with their value just after the rising
+edge passed all four tile runs on the mutant. What does change is the
+latency. The hand-over from the input registers into the ring and the
+one from stage 10 into the output registers each take half a cycle
+instead of a whole one, so every chunk leaves one edge early. The data
+stay bit exact.
+
+The tile bench therefore now requires every chunk to be loaded into the
+output register exactly eleven edges after the input register took the
+sample that completes it, one for each of the ten ring stages and one
+for the output register. The count follows from the tile's ports being
+registered on the ungated clock (interface specification, Tile ports)
+and from the ring of exactly ten register stages (detector
+specification, Tile). The real RTL gave 11 for every chunk of the four
+tile runs, also with ``OPERAND_ISOLATION`` defined, and on simulation
+copies of the current build's synthesized and routed tile netlists. The
+sign-off gate-level check runs only the top bench, so it does not cover
+this. A copy of the RTL with the root gate's clock inverted gave 10 and
+failed all four runs (480, 661, 634 and 630 failures, one for each
+chunk), for example::
+
+  BENCH FAIL at 384.540 ns: chunk 0 of reorder slot 21 loaded at edge 565, 10 edges after its last sample, expected 11
+
+We then ran the campaign again on the unchanged RTL, with ``$OUT`` a build
+folder of its own. It drew the same 50 mutants as tile-21's sign-off
+run:
+
+::
+
+  signoff run signoff/mlse_tile.toml --only bench,mutants --out $OUT/so_tile_mutants -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+   * - tile-21 sign-off
+     - 28 of 30 (2 more proved equivalent)
+     - 18 of 20 (2 more proved equivalent)
+   * - with the latency check
+     - 29 of 30 (2 more proved equivalent)
+     - 18 of 20 (2 more proved equivalent)
+
+Mutant 7, the root gate's clock, is now caught by the tile bench run
+``test=full,set=0,seed=1``. The tile bench is an extra bench, which
+counts for the bench and mutant checks but not at a release. By the top
+bench alone the campaign still reaches 86.7% and 85.0%, as in tile-21's
+sign-off run.
+
+The survivors are the three argued above: bit 5 of the 4095 saturation
+constant in ``intensity_sum``, and ``start_write`` stuck at 1, drawn
+twice in the control logic.

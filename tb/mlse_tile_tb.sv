@@ -6,6 +6,7 @@ module mlse_tile_tb;
 
   localparam int SLOTS = 10;
   localparam int STEPS = 160;
+  localparam int CHUNK_EDGES = 11;   // ten ring stages and the output register
 
   // PORTS
   logic        clk = 0;
@@ -112,9 +113,6 @@ module mlse_tile_tb;
   end
 
   longint cycle = 0;
-
-  always @(posedge clk)
-    cycle++;
 
   // SLOTS
   // A slot runs its own list of windows; the driver gives each slot its
@@ -265,10 +263,18 @@ module mlse_tile_tb;
   end
 
   // MONITOR
+  // The cycle count advances in this block, so the checks always see the
+  // number of the edge they judge. A chunk sampled here was loaded into the
+  // output register at the edge before.
+  int chunk_edges_low = 1000;
+  int chunk_edges_high = -1;
+
   always @(posedge clk) begin
     int id;
     int chunk;
-    longint due;
+    int edges;
+    longint taken;
+    cycle++;
     if (!rst_n || cycle < ignore_until) begin
     end else if (dec_valid) begin
       id = int'(dec_addr[10:4]);
@@ -284,10 +290,14 @@ module mlse_tile_tb;
         if (dec_data != result_chunk(expect_set[id], expect_window[id], chunk))
           fail($sformatf("set %0d window %0d chunk %0d: got %04h expected %04h", expect_set[id], expect_window[id],
                          chunk, dec_data, result_chunk(expect_set[id], expect_window[id], chunk)));
-        due = start_cycle[id] + SLOTS * (chunk == CHUNKS - 1 ? STEPS - 1 : 46 + 8 * chunk);
-        if (cycle <= due || cycle > due + 40)
-          fail($sformatf("chunk %0d of reorder slot %0d at cycle %0d, its last step entered at cycle %0d", chunk, id,
-                         cycle, due));
+        // The input register takes the last sample of the chunk at edge taken
+        taken = start_cycle[id] + 1 + SLOTS * (chunk == CHUNKS - 1 ? STEPS - 1 : 46 + 8 * chunk);
+        edges = int'(cycle - 1 - taken);
+        chunk_edges_low = edges < chunk_edges_low ? edges : chunk_edges_low;
+        chunk_edges_high = edges > chunk_edges_high ? edges : chunk_edges_high;
+        if (edges != CHUNK_EDGES)
+          fail($sformatf("chunk %0d of reorder slot %0d loaded at edge %0d, %0d edges after its last sample, expected %0d",
+                         chunk, id, cycle - 1, edges, CHUNK_EDGES));
         next_chunk[id]++;
         if (next_chunk[id] > last_chunk[id]) begin
           expecting[id] = 0;
@@ -509,6 +519,7 @@ module mlse_tile_tb;
   // RUN
   function automatic void finish();
     $display("windows %0d started, %0d done, %0d chunks", windows_started, windows_done, chunks_seen);
+    $display("chunks loaded %0d to %0d edges after their last sample", chunk_edges_low, chunk_edges_high);
 `ifdef OPERAND_ISOLATION
     isolation_summary();
 `endif
