@@ -178,3 +178,21 @@ medium (a target or a test is at risk) or low.
        with stage 10's flags moved to the stage clock; equivalence of
        the new netlist with the old RTL; the power ratios of the
        sign-off run
+   * - 16
+     - Release 1.1 answers an access outside the register map
+       (0x01C to 0x7FC) with ERROR. The decode adds the unmapped case to
+       the existing ERROR branch, so it takes the wrong-size path through
+       the state machine: no handshake request rises, ``hrdata`` loads
+       nothing, and the access is refused the same way whether or not
+       the core is in reset. ``STATUS_H`` stays the only address served
+       without the core. Nine endpoints change in the netlist: the state
+       register's low bit, ``hreadyout`` and ``hresp``, and the six
+       clock gates of ``hrdata``.
+     - low
+     - RTL and bench as patches in ``eco/``, applied to a copy; a
+       functional ECO on the 1.0 top's routed database, with the tile,
+       the SRAMs, the pins and the clock tree left in place.
+     - ``+test=unmapped`` fails on the 1.0 RTL and passes on the copy
+       with the other eleven top runs; equivalence of the changed top's
+       routed netlist with the patched RTL; the changed top's own
+       sign-off run with its frozen table

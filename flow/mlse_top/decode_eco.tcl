@@ -38,7 +38,16 @@ proc find_net_of {kind args} {
       set net [[$inst findITerm $pin] getNet]
     }
     port {
+      # A port reaches the logic through its input buffer: the new cells read
+      # the buffer's output, so that the port still drives the buffer alone.
       set net [[$block findBTerm [lindex $args 0]] getNet]
+      foreach iterm [$net getITerms] {
+        set reader [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match {BUF*} [[$reader getMaster] getName]]} {
+          set net [[$reader findITerm Y] getNet]
+          break
+        }
+      }
     }
     default {
       error "ECO: unknown source $kind"
