@@ -67,7 +67,7 @@ detailed routing then route them.
    * - cells added, removed, resized
      - 44, 13, 0 (all RVT, from the revised netlist)
    * - fillers removed and placed again
-     - 909 removed in the windows, gaps refilled
+     - 977 removed in the windows, gaps refilled
    * - nets whose wires were removed and routed again
      - 84
    * - setup WNS (func SS, flow extraction), before and after
@@ -78,6 +78,12 @@ detailed routing then route them.
      - 0
    * - run time of the stage, 8 threads
      - 0.3 minutes (53 s for ``make eco-layout`` with the GDS merge)
+
+The first database from this patch (eco-01) connected the new gates
+straight to the control input ports. Sign-off failed it at
+``electrical:port_buffers`` (16 ports meet logic with no buffer). A new
+cell that reads a port now reads the output of the port's input buffer
+(eco-02, the figures above), and each port drives its buffer alone.
 
 No repair was needed: the changed cones are on ``hclk`` (2.5 ns), and no
 slew, capacitance or fanout limit was broken on the changed nets, so

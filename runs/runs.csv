@@ -56,4 +56,5 @@ top-33,mlse_top,final,10.5,0.0,9.4,0,0,12778,70152,0.636,M6 straps at 5.4 um; st
 top-34,mlse_top,final,6.4,0.0,11.3,0,0,12641,68543,0.629,tile-20 with its supply straps in segments; SRAM clock gates ICGx5 and moved up the tree: 5304 hold buffers against 6865 in top-33
 tile-21,mlse_tile,final,16.5,0.0,8.6,0,0,5201,34200,0.682,stage and model clock gates; sorter pair array packed; 890 register gates
 top-35,mlse_top,final,14.2,0.0,10.8,0,0,12636,68013,0.629,tile-21 inside; 4971 hold buffers
-eco-01,mlse_top,decode ECO on top-35,14.1,0.0,10.8,0,0,12638,68044,0.629,release 1.1 decode: 9 changed endpoints; 44 cells added and 13 removed; 84 nets routed again
+eco-01,mlse_top,decode ECO on top-35,14.1,0.0,10.8,0,0,12638,68044,0.629,release 1.1 decode: 9 changed endpoints; 44 cells added and 13 removed; 84 nets routed again; new gates read control ports directly (failed port_buffers at sign-off)
+eco-02,mlse_top,decode ECO on top-35,14.1,0.0,10.8,0,0,12638,68044,0.629,as eco-01 with the new gates reading the control ports' input buffers

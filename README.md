@@ -14,45 +14,66 @@ table behind an AHB-Lite port. It is built in ASAP7 for 1.47 GHz at SS
 
 ## Status
 
-Both levels pass their whole sign-off: `SIGNOFF PASS` for `mlse_tile`
-(tile-21) and for `mlse_top` (top-35, with tile-21 inside), in runs
-recorded with `--record` on the layouts built from commit `065b22a`.
-The project's own checks pass on the same layouts. The same layouts, rebuilt
-byte for byte by `make signoff` from a clean checkout, passed again with
-every own check (`runs/release.rst`). The design is signed off.
+Release 1.0 is signed off: `SIGNOFF PASS` for `mlse_tile` (tile-21) and
+for `mlse_top` (top-35, with tile-21 inside), in runs recorded with
+`--record` on the layouts built from commit `065b22a`, and again on this
+machine on the layouts that the flow of commit `77da974` rebuilt byte for
+byte (tile 28 checks, top 30).
+
+Release 1.1 is in progress and not released. It changes the control
+port's decode: an access outside the register map (0x01C to 0x7FC) now
+gets the two-cycle ERROR response, where 1.0 answered OKAY. The change is
+a functional ECO on the 1.0 top's routed database (`eco/`,
+`flow/mlse_top/decode_eco.tcl`, `runs/eco-decode.rst`); the tile does not
+change. The changed top has its own sign-off configuration
+(`signoff/mlse_top_eco.toml`), whose whole run with `--record` gave
+`SIGNOFF PASS` (30 checks) on the changed top built by commit `4a713c5`
+(`runs/signoff-mlse_top_eco.rst`). The release steps (`--release` on the
+ECO configuration and one clean `make signoff` of the release commit)
+have not been run.
 
 ## Targets and results
 
-Figures come from the layouts built from commit `065b22a` (flow inputs
-unchanged since) and name the run that made them: rows of
-`runs/runs.csv`, records in `runs/`, or the sign-off report of a level.
+Release 1.0 figures come from the layouts built from commit `065b22a`
+(flow inputs unchanged since, and rebuilt byte for byte by commit
+`77da974`). Release 1.1 figures come from the changed top that commit `4a713c5`'s
+ECO stage built on that layout (eco-02). Each names the run that made it:
+rows of `runs/runs.csv`, records in `runs/`, or the sign-off report of a
+level.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| decided symbols per 1000 cycles | at least 6400 | 6400 | bench `test=workload`, both sign-off runs |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/signoff-mlse_tile.rst` |
-| tile clock, 680 ps | setup and hold met | +19.4 ps setup (SS), +8.0 ps hold (FF) | tile sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/signoff-mlse_top.rst` |
-| top clock, 680 ps | setup and hold met | +18.8 ps setup (SS), +10.7 ps hold (FF) | top sign-off |
-| port registers from the mean clock arrival | at most 5% of the period (34 ps) | 20.5 ps (SS) | top sign-off, clocks |
-| flat timing, top with eight tiles | met in every mode and corner | +19.36 ps setup (func SS), +8.01 ps hold (func FF) | `make flat-timing`, `runs/release.rst` |
-| tile utilization | 68% | 68.2% | tile-21 |
-| top utilization | 62% | 61.8% after the tree, 62.9% routed | top-35 |
-| outline | 2:1, wider east-west | 434.646 x 217.350 um (94,470 um2, goal 94,471) | top-35, goals check |
-| channels between tiles | at most 12 um | 2 um in rows, 6.21 um central channel | floorplan check |
-| keep-out, 25 x 25 um | no cells, no routing below M5 | held | floorplan check |
-| static IR drop, tile | at most 1% | 0.30% VDD, 0.35% VSS | tile sign-off |
-| static IR drop, top | at most 2% | 1.16% VDD, 1.32% VSS | top sign-off, `runs/top-ir.rst` |
-| SLVT share of cells | at most 25% | tile 9.2%, top 6.7%, chip 8.7% of logic cells | `check-vt`, `runs/release.rst` |
-| flops behind clock gates | at least 92% | tile 99.93%, top 92.03%, chip 97.45% | `check-gating`, `runs/release.rst` |
-| idle power / full load | at most 15% | 8.51% | `runs/power-ratios.rst` |
-| half load / full load, standard cells | at most 60% | 59.33% | `runs/power-ratios.rst` |
-| half load / full load, total | at most 60% | 58.95% (61.52% with the IR analysis's fixed SRAM power, not judged) | `runs/power-ratios.rst` |
-| operand isolation | multipliers held for an invalid slot or candidate | checked in every cycle by `make bench-isolation` | `runs/operand-isolation.rst` |
-| chunk queue worst case | 20 entries | reached (tile 7), fails with 19 | `make bench-queue` |
-| mutants caught | 85% and 70% | top 27 of 30 and 17 of 20, tile 28 of 30 and 18 of 20 | `runs/mutants.rst` |
-| coverage, lines and branches | 90% | top 99.6% and 98.4%, tile 100% and 94.7% | sign-off coverage check |
-| placed cells | about 334,000 | 8 x 34,200 + 68,013 = 341,613 | tile-21, top-35 |
+| target | specification | measured | release | run |
+|---|---|---|---|---|
+| decided symbols per 1000 cycles | at least 6400 | 6400 | 1.0 | bench `test=workload`, both sign-off runs |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | 1.0 | `runs/signoff-mlse_tile.rst` |
+| tile clock, 680 ps | setup and hold met | +19.4 ps setup (SS), +8.0 ps hold (FF) | 1.0 | tile sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 1.0 | `runs/signoff-mlse_top.rst` |
+| top clock, 680 ps | setup and hold met | +18.8 ps setup (SS), +10.7 ps hold (FF) | 1.0 | top sign-off |
+| port registers from the mean clock arrival | at most 5% of the period (34 ps) | 20.5 ps (SS) | 1.0 | top sign-off, clocks |
+| flat timing, top with eight tiles | met in every mode and corner | +19.36 ps setup (func SS), +8.01 ps hold (func FF) | 1.0 | `make flat-timing`, `runs/release.rst` |
+| tile utilization | 68% | 68.2% | 1.0 | tile-21 |
+| top utilization | 62% | 61.8% after the tree, 62.9% routed | 1.0 | top-35 |
+| outline | 2:1, wider east-west | 434.646 x 217.350 um (94,470 um2, goal 94,471) | 1.0 | top-35, goals check |
+| channels between tiles | at most 12 um | 2 um in rows, 6.21 um central channel | 1.0 | floorplan check |
+| keep-out, 25 x 25 um | no cells, no routing below M5 | held | 1.0 | floorplan check |
+| static IR drop, tile | at most 1% | 0.30% VDD, 0.35% VSS | 1.0 | tile sign-off |
+| static IR drop, top | at most 2% | 1.16% VDD, 1.32% VSS | 1.0 | top sign-off, `runs/top-ir.rst` |
+| SLVT share of cells | at most 25% | tile 9.2%, top 6.7%, chip 8.7% of logic cells | 1.0 | `check-vt`, `runs/release.rst` |
+| flops behind clock gates | at least 92% | tile 99.93%, top 92.03%, chip 97.45% | 1.0 | `check-gating`, `runs/release.rst` |
+| idle power / full load | at most 15% | 8.51% | 1.0 | `runs/power-ratios.rst` |
+| half load / full load, standard cells | at most 60% | 59.33% | 1.0 | `runs/power-ratios.rst` |
+| half load / full load, total | at most 60% | 58.95% (61.52% with the IR analysis's fixed SRAM power, not judged) | 1.0 | `runs/power-ratios.rst` |
+| operand isolation | multipliers held for an invalid slot or candidate | checked in every cycle by `make bench-isolation` | 1.0 | `runs/operand-isolation.rst` |
+| chunk queue worst case | 20 entries | reached (tile 7), fails with 19 | 1.0 | `make bench-queue` |
+| mutants caught | 85% and 70% | top 27 of 30 and 17 of 20, tile 29 of 30 and 18 of 20 | 1.0 | `runs/mutants.rst` (tile campaign repeated with the chunk latency check) |
+| coverage, lines and branches | 90% | top 99.6% and 98.4%, tile 100% and 94.7% | 1.0 | sign-off coverage check |
+| placed cells | about 334,000 | 8 x 34,200 + 68,013 = 341,613 | 1.0 | tile-21, top-35 |
+| changed top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen table and ECO goals met | 1.1 | `runs/signoff-mlse_top_eco.rst` |
+| changed top clock, 680 ps | setup and hold met | +18.7 ps setup (SS), +10.6 ps hold (FF) | 1.1 | changed top sign-off |
+| ECO size | cone bounds: 44 added, 13 removed, 126 nets | 44 added, 13 removed, 0 resized, 0 moved, 100 nets rerouted | 1.1 | changed top sign-off, `runs/eco-decode.rst` |
+| unmapped addresses | ERROR in two cycles, no effect | `+test=unmapped` passes; fails on the 1.0 RTL | 1.1 | `runs/eco-bench.rst` |
+| static IR drop, changed top | at most 2% | 1.32% worst rail | 1.1 | changed top sign-off |
+| flops behind clock gates, SLVT share | at least 92%, at most 25% | changed top 92.03% and 6.7%, chip 97.45% and 8.7% | 1.1 | `make eco-checks` on eco-02 |
+| changed top equal to the patched RTL | proof | equivalent | 1.1 | `make equiv-mlse_top_eco` |
 
 ## Closed and open
 
@@ -74,6 +95,17 @@ Closed:
 - Hand-off views (`make handoff`) and the check of the top's timing model
   against flat timing (`make handoff-check`, `runs/handoff-model-check.rst`).
 - Integration notes for the chip's top-level owner (`doc/integration.rst`).
+- Release 1.1's decode change: the RTL and bench patches in `eco/`, the
+  bench test `+test=unmapped` (fails on the 1.0 RTL, passes on the
+  patched copy, `runs/eco-bench.rst`), the ECO stage on the released top
+  (44 cells added, 13 removed, `runs/eco-decode.rst`), its whole
+  sign-off (`SIGNOFF PASS`, `runs/signoff-mlse_top_eco.rst`), the changed
+  top's equivalence to the patched RTL (`make equiv-mlse_top_eco`) and
+  its own checks (`make eco-checks`).
+- `make prerequisites` lists every missing program, Python module and kit
+  folder before `make signoff` starts (`runs/prerequisites.rst`).
+- The tile bench catches the root gate's inverted clock by its exact chunk
+  latency (`runs/mutants.rst`).
 
 Open or noted (nothing is in `signoff/pending`):
 
@@ -86,8 +118,17 @@ Open or noted (nothing is in `signoff/pending`):
   unit's metric and multiplier registers and the model's start state) to
   20,000 random cycles, not a full proof. The equivalence check of the
   routed netlist against the synthesized one is a full proof.
-- One tile mutant survives in the bench (the root gate's clock inverted)
-  and is caught only by the rtl and equivalence checks (`runs/mutants.rst`).
+- The tile's latency check counts only through the tile bench, an extra
+  bench that does not count at a release; counting the top bench alone
+  the tile campaign stays at 28 of 30 and 18 of 20 (`runs/mutants.rst`).
+- Release 1.1: `signoff run --release` on the ECO configuration and one
+  clean `make signoff` of the release commit have not been run, so 1.1 is
+  not released. The hand-off SPEF from sign-off's extraction with its
+  1 ps check, the reset ports in the model check, and `make handoff` for
+  the changed top are not done. The tile's whole sign-off run on this machine predates the
+  tile bench's latency check, which passed its own `--only bench,mutants`
+  run. The ECO's flat timing, power ratios and hand-off views are built by
+  `make signoff` and `make handoff` and were not run for this record.
 - Crosstalk is not analysed. The SRAM views are typical only, so timing
   and power figures that rest on them are estimates.
 - The hand-off model check leaves the two reset ports unjudged, and the
@@ -97,7 +138,13 @@ Open or noted (nothing is in `signoff/pending`):
 RTL freeze was declared at commit `6ff9329`. The one RTL change since,
 commit `91e6d4d`, answers the power-ratio report (stage clock gates) and
 the sign-off rtl report (the sorter's array), with its review in the
-design review, row 15.
+design review, row 15. Release 1.1's decode change leaves `rtl/` as
+frozen and stands as a patch in `eco/`, reviewed in row 16.
+
+`make ci` ran on a clean clone of commit `68c2576` with an empty `HOME`:
+16 steps passed, none failed, in 29 minutes. The ECO's port-buffer fix
+came after; its layout gate and equivalence steps were run again on it
+and passed.
 
 ## Use
 
@@ -105,12 +152,27 @@ The tools are named in `tools/README.rst`, which says which tool runs each
 step and gives their versions. The sign-off command `signoff` is needed
 as well.
 
+Install the Python packages and check the rest before a first run:
+
+```
+python3 -m pip install numpy pytest
+"$PYTHON_EXE" -c "import klayout.db" || "$PYTHON_EXE" -m pip install klayout==0.30.12
+make prerequisites # lists anything still missing, and fails
+```
+
+The flow needs GNU Make 4.3 or later, the tools in `tools/README.rst`,
+OpenROAD (`openroad` and `sta`) with `FLOW_HOME` set to the
+OpenROAD-flow-scripts flow folder, and the sign-off command `signoff`.
+
 ```
 make ci            # the test command: model tests, sign-off bench and mutants,
                    # directed runs, flow to GDS, gates, equivalence, early sign-off
 make flow          # both levels to GDS, the tile's views, floorplan checks
-make signoff       # flow, both sign-off levels, own checks, flat timing,
-                   # power runs and ratios, hand-off model check
+make signoff       # 1.0 flow, the 1.1 ECO, sign-off of the tile, the 1.0 top
+                   # and the changed top, own checks, flat timing and power
+                   # on the changed top, hand-off model check
+make eco-layout    # the 1.1 ECO on the 1.0 top: build/mlse_top_eco
+make eco-checks    # own checks on the changed top
 make handoff       # GDS, LEF, netlists, SPEF, SDC and Liberty for each level
 make handoff-check # the top's model against flat timing
 ```
@@ -136,3 +198,18 @@ only.
   passed.
 - Hand-off: `make handoff` builds the views, `doc/integration.rst` is the
   integration note.
+- A later `make signoff` from a clean clone of `4987adb` on another
+  machine passed every sign-off and check and then exited 1, because
+  pytest was not installed. `make prerequisites` now stops such a run at
+  the start.
+
+## Release 1.1 (in progress)
+
+Release 1.1 changes only the control port's decode, as a functional ECO
+on the 1.0 top; the tile and the frozen RTL and constraints are those of
+1.0, and `make flow` still rebuilds the 1.0 databases byte for byte.
+`make eco-layout` applies `eco/` to a copy of the sources, synthesizes
+it with the 1.0 settings and patches the 1.0 top's routed database into
+`build/mlse_top_eco`. `make handoff` is to build the changed top's views
+as release 1.1. The release run (`--release` on the ECO configuration and
+a clean `make signoff` of the release commit) has not been made.
