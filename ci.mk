@@ -75,7 +75,8 @@ signoff: prerequisites
 	$(MAKE) signoff-mlse_top_eco || status=1; \
 	$(MAKE) -k -j3 check-scripts check-scan-mlse_tile check-gating-mlse_tile check-vt-mlse_tile eco-checks \
 	  eco-flat-timing eco-power-runs || status=1; \
-	$(MAKE) -k eco-power-ratios handoff-check handoff-check-bad || status=1; \
+	$(MAKE) -k -j3 eco-power-ratios handoff-check handoff-check-1.1 handoff-spef-check handoff-check-bad \
+	  handoff-spef-check-bad || status=1; \
 	exit $$status
 
 signoff-%:

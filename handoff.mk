@@ -1,11 +1,20 @@
 # HAND-OFF VIEWS
-# Each level's views for integration, written from its final database into
-# build/handoff/LEVEL. The layout sessions take four threads and run one after
+# Each set of views is written from one build folder's final database into
+# build/handoff/SET. Release 1.1 is the changed top (build/mlse_top_eco, whose
+# module is still mlse_top) beside the unchanged tile, and the release 1.0 top
+# stays buildable. The layout sessions take four threads and run one after
 # another.
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+
+HANDOFF_SETS := mlse_tile mlse_top mlse_top_eco
+mlse_tile_DESIGN := mlse_tile
+mlse_top_DESIGN := mlse_top
+mlse_top_eco_DESIGN := mlse_top
+HANDOFF_RELEASE_1.0 := mlse_top mlse_tile
+HANDOFF_RELEASE_1.1 := mlse_top_eco mlse_tile
 
 handoff_libs_slow = $(SLOW_LIBS)
 handoff_libs_typical = $(TYPICAL_LIBS)
@@ -22,164 +31,270 @@ mlse_top_SUPPLY_PIN_LAYERS := M8 M9
 mlse_tile_STRAP_LAYERS := M5
 mlse_tile_SUPPLY_PIN_LAYERS := M1 M2 M5
 
-handoff_session = LEVEL=$(1) BUILD_DIR=build/$(1) MACRO_LEFS="$($(1)_MACRO_LEFS)" \
-  MACRO_LIBS="$($(1)_MACRO_LIBS)" $(handoff_views_$(1)) THREADS=$(HANDOFF_THREADS) HANDOFF_STEP=$(2) \
+handoff_design = $($(1)_DESIGN)
+handoff_session = LEVEL=$(call handoff_design,$(1)) BUILD_DIR=build/$(1) \
+  MACRO_LEFS="$($(call handoff_design,$(1))_MACRO_LEFS)" MACRO_LIBS="$($(call handoff_design,$(1))_MACRO_LIBS)" \
+  $(handoff_views_$(call handoff_design,$(1))) THREADS=$(HANDOFF_THREADS) HANDOFF_STEP=$(2) \
   $(LAYOUT_RUN) flow/handoff.tcl
-handoff_inputs = build/$(1)/final.odb flow/handoff.tcl flow/handoff_ports.tcl $(FLOW_COMMON) flow/$(1)/config.tcl
+handoff_inputs = build/$(1)/final.odb flow/handoff.tcl flow/handoff_ports.tcl $(FLOW_COMMON) \
+  flow/$(call handoff_design,$(1))/config.tcl
 
 # A stem MODE_CORNER names one constraint session.
 handoff_stems := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 stem_mode = $(firstword $(subst _, ,$(1)))
 stem_corner = $(lastword $(subst _, ,$(1)))
 
-define handoff_level
-$(1)_HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
-$(1)_HANDOFF_SDCS := $(foreach stem,$(handoff_stems),$(HANDOFF_DIR)/$(1)/$(1)_$(stem).sdc)
-$(1)_HANDOFF_FILES := $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef \
-  $(HANDOFF_DIR)/$(1)/reports/abstract.txt $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v \
-  $$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SDCS) \
-  $(foreach stem,$(handoff_stems),$(HANDOFF_DIR)/$(1)/reports/sdc_$(stem).txt) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib)
+# SIGN-OFF'S PARASITICS AND TIMER
+# The SPEF is sign-off's own extraction, from the set's whole sign-off run in
+# build/signoff/SET. The hand-off files are then timed in the open timer that
+# sign-off runs, with the settings of its own timing runs, and each mode and
+# corner must give sign-off's worst setup and hold slack within 1 ps.
+HANDOFF_SIGNOFF_DIR := build/signoff
+HANDOFF_SPEF_TOLERANCE_PS := 1
+HANDOFF_STA := sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_OPENROAD := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
-$(HANDOFF_DIR)/$(1)/$(1).gds: build/$(1)/final.gds
+# Liberty of one corner: the kit's cells and SRAMs, and at the top the tile's hand-off views.
+handoff_liberty = $(handoff_libs_$(2)) $($(call handoff_design,$(1))_MACRO_LIBS) \
+  $(if $(filter mlse_top,$(call handoff_design,$(1))),$(HANDOFF_DIR)/mlse_tile/mlse_tile_$(2).lib)
+handoff_liberty_files = $(HANDOFF_DIR)/$(1)/liberty/files.tsv $(if $(filter mlse_top,$(call handoff_design,$(1))), \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mlse_tile/mlse_tile_$(corner).lib))
+handoff_spef = $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(2).spef
+handoff_timer = LIBERTY_FILES="$(call handoff_liberty,$(1),$(2))" LIBERTY_DIR=$(HANDOFF_DIR)/$(1)/liberty \
+  NETLIST=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).v DESIGN=$(call handoff_design,$(1)) \
+  SPEF=$(or $(5),$(call handoff_spef,$(1),$(2))) SDC_FILE=$(3) $(4)
+handoff_sta = $(handoff_timer) $(HANDOFF_STA) scripts/handoff_spef_check.tcl
+handoff_openroad = $(handoff_timer) LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $($(call handoff_design,$(1))_MACRO_LEFS)" \
+  $(HANDOFF_OPENROAD) scripts/handoff_spef_check.tcl
+
+define handoff_level
+$(1)_HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).spef)
+$(1)_HANDOFF_SDCS := $(foreach stem,$(handoff_stems),$(HANDOFF_DIR)/$(1)/$(2)_$(stem).sdc)
+$(1)_HANDOFF_FILES := $(HANDOFF_DIR)/$(1)/$(2).gds $(HANDOFF_DIR)/$(1)/$(2).lef \
+  $(HANDOFF_DIR)/$(1)/reports/abstract.txt $(HANDOFF_DIR)/$(1)/$(2).v $(HANDOFF_DIR)/$(1)/$(2).pg.v \
+  $$($(1)_HANDOFF_SPEFS) $(HANDOFF_DIR)/$(1)/liberty/files.tsv $$($(1)_HANDOFF_SDCS) \
+  $(foreach stem,$(handoff_stems),$(HANDOFF_DIR)/$(1)/reports/sdc_$(stem).txt) \
+  $(HANDOFF_DIR)/$(1)/reports/spef_check.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).lib)
+
+$(HANDOFF_DIR)/$(1)/$(2).gds: build/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/reports/abstract.txt: $(HANDOFF_DIR)/$(1)/$(1).lef build/$(1)/final.def scripts/handoff_lef.py
+$(HANDOFF_DIR)/$(1)/reports/abstract.txt: $(HANDOFF_DIR)/$(1)/$(2).lef build/$(1)/final.def scripts/handoff_lef.py
 	@mkdir -p $$(@D)
-	python3 scripts/handoff_lef.py check $$< --def build/$(1)/final.def --strap-layers $($(1)_STRAP_LAYERS) \
-	  --supply-layers $($(1)_SUPPLY_PIN_LAYERS) | tee $$@
+	python3 scripts/handoff_lef.py check $$< --def build/$(1)/final.def --strap-layers $($(2)_STRAP_LAYERS) \
+	  --supply-layers $($(2)_SUPPLY_PIN_LAYERS) | tee $$@
 
 # NETLISTS
 # The netlist that equivalence reads, and one with supply pins for layout comparison.
-$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v &: $(call handoff_inputs,$(1))
+$(HANDOFF_DIR)/$(1)/$(2).v $(HANDOFF_DIR)/$(1)/$(2).pg.v &: $(call handoff_inputs,$(1))
 	@mkdir -p $(HANDOFF_DIR)/$(1)/logs
-	NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v POWER_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).pg.v \
+	NETLIST=$(HANDOFF_DIR)/$(1)/$(2).v POWER_NETLIST=$(HANDOFF_DIR)/$(1)/$(2).pg.v \
 	  $(call handoff_session,$(1),netlist) > $(HANDOFF_DIR)/$(1)/logs/netlist.log 2>&1
 
-# PARASITICS
-$$($(1)_HANDOFF_SPEFS) &: $(call handoff_inputs,$(1)) $(handoff_view_files_$(1))
-	@mkdir -p $(HANDOFF_DIR)/$(1)/logs
-	SPEF_FILES="$$($(1)_HANDOFF_SPEFS)" $(call handoff_session,$(1),parasitics) \
-	  > $(HANDOFF_DIR)/$(1)/logs/parasitics.log 2>&1
+# PARASITICS AND LIBERTY AS SIGN-OFF READS THEM
+# Copied from sign-off's run, which must be whole and must have judged this
+# very layout. Sign-off reads its own copies of the kit's sequential cells, in
+# which the clock gates' clock arcs have no condition, and they go with the views.
+$$($(1)_HANDOFF_SPEFS) $(HANDOFF_DIR)/$(1)/liberty/files.tsv &: $(HANDOFF_SIGNOFF_DIR)/$(1)/report.json \
+  build/$(1)/final.def scripts/handoff_spef_check.py
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	python3 scripts/handoff_spef_check.py source --run $(HANDOFF_SIGNOFF_DIR)/$(1) --def build/$(1)/final.def \
+	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$(1)/$(2)_$(corner).spef) \
+	  --liberty-dir $(HANDOFF_DIR)/$(1)/liberty
 
 # CONSTRAINTS
-# Sign-off's constraints are read on the final layout for each mode and corner,
-# and written again with the port delays as plain numbers. The same layout is
-# then timed with the plain copy, and every port must time as before.
-$(HANDOFF_DIR)/$(1)/work/$(1)_%.raw.sdc $(HANDOFF_DIR)/$(1)/work/$(1)_%.arrivals \
-  $(HANDOFF_DIR)/$(1)/work/$(1)_%.signoff.slacks: $(call handoff_inputs,$(1)) $$($(1)_HANDOFF_SPEFS) \
-  constraints/$(1).sdc $(handoff_view_files_$(1))
+# Sign-off's constraints are read on the hand-off netlist and parasitics for
+# each mode and corner, in the tool that sign-off runs, and written again with
+# the port delays as plain numbers. Both copies are timed there, and every port
+# must time as before.
+$(HANDOFF_DIR)/$(1)/work/$(2)_%.raw.sdc $(HANDOFF_DIR)/$(1)/work/$(2)_%.arrivals \
+  $(HANDOFF_DIR)/$(1)/work/$(2)_%.signoff.slacks &: $(HANDOFF_DIR)/$(1)/$(2).v $$($(1)_HANDOFF_SPEFS) \
+  constraints/$(2).sdc $(call handoff_liberty_files,$(1)) scripts/handoff_spef_check.tcl flow/handoff_ports.tcl
 	@mkdir -p $(HANDOFF_DIR)/$(1)/work $(HANDOFF_DIR)/$(1)/logs
-	CORNER=$$(call stem_corner,$$*) SIGNOFF_MODE=$$(call stem_mode,$$*) SDC_FILE=constraints/$(1).sdc \
-	  SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$$(call stem_corner,$$*).spef RAW_SDC=$(HANDOFF_DIR)/$(1)/work/$(1)_$$*.raw.sdc \
-	  ARRIVALS=$(HANDOFF_DIR)/$(1)/work/$(1)_$$*.arrivals PORT_SLACKS=$(HANDOFF_DIR)/$(1)/work/$(1)_$$*.signoff.slacks \
-	  $(call handoff_session,$(1),constraints) > $(HANDOFF_DIR)/$(1)/logs/constraints_$$*.log 2>&1
+	$$(call handoff_openroad,$(1),$$(call stem_corner,$$*),constraints/$(2).sdc,HANDOFF_STEP=constraints \
+	  SIGNOFF_MODE=$$(call stem_mode,$$*) RAW_SDC=$(HANDOFF_DIR)/$(1)/work/$(2)_$$*.raw.sdc \
+	  ARRIVALS=$(HANDOFF_DIR)/$(1)/work/$(2)_$$*.arrivals PORT_SLACKS=$(HANDOFF_DIR)/$(1)/work/$(2)_$$*.signoff.slacks) \
+	  > $(HANDOFF_DIR)/$(1)/logs/constraints_$$*.log 2>&1
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_DIR)/$(1)/work/$(1)_%.raw.sdc $(HANDOFF_DIR)/$(1)/work/$(1)_%.arrivals \
+$(HANDOFF_DIR)/$(1)/$(2)_%.sdc: $(HANDOFF_DIR)/$(1)/work/$(2)_%.raw.sdc $(HANDOFF_DIR)/$(1)/work/$(2)_%.arrivals \
   scripts/handoff_sdc.py
-	python3 scripts/handoff_sdc.py --raw $$< --arrivals $(HANDOFF_DIR)/$(1)/work/$(1)_$$*.arrivals --design $(1) \
+	python3 scripts/handoff_sdc.py --raw $$< --arrivals $(HANDOFF_DIR)/$(1)/work/$(2)_$$*.arrivals --design $(2) \
 	  --mode $$(call stem_mode,$$*) --corner $$(call stem_corner,$$*) --out $$@
 
-$(HANDOFF_DIR)/$(1)/work/$(1)_%.handoff.slacks: $(HANDOFF_DIR)/$(1)/$(1)_%.sdc $(call handoff_inputs,$(1)) \
-  $$($(1)_HANDOFF_SPEFS) $(handoff_view_files_$(1))
-	CORNER=$$(call stem_corner,$$*) SDC_FILE=$$< SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$$(call stem_corner,$$*).spef \
-	  PORT_SLACKS=$$@ $(call handoff_session,$(1),check_constraints) > $(HANDOFF_DIR)/$(1)/logs/check_$$*.log 2>&1
+$(HANDOFF_DIR)/$(1)/work/$(2)_%.sta.slacks $(HANDOFF_DIR)/$(1)/work/$(2)_%.worst &: $(HANDOFF_DIR)/$(1)/$(2)_%.sdc \
+  $(HANDOFF_DIR)/$(1)/$(2).v $$($(1)_HANDOFF_SPEFS) $(call handoff_liberty_files,$(1)) scripts/handoff_spef_check.tcl \
+  flow/handoff_ports.tcl
+	$$(call handoff_sta,$(1),$$(call stem_corner,$$*),$$<,HANDOFF_STEP=timing \
+	  PORT_SLACKS=$(HANDOFF_DIR)/$(1)/work/$(2)_$$*.sta.slacks WORST_SLACKS=$(HANDOFF_DIR)/$(1)/work/$(2)_$$*.worst) \
+	  > $(HANDOFF_DIR)/$(1)/logs/sta_$$*.log 2>&1
 
-$(HANDOFF_DIR)/$(1)/reports/sdc_%.txt: $(HANDOFF_DIR)/$(1)/work/$(1)_%.signoff.slacks \
-  $(HANDOFF_DIR)/$(1)/work/$(1)_%.handoff.slacks scripts/handoff_check.py
+$(HANDOFF_DIR)/$(1)/reports/sdc_%.txt: $(HANDOFF_DIR)/$(1)/work/$(2)_%.signoff.slacks \
+  $(HANDOFF_DIR)/$(1)/work/$(2)_%.sta.slacks scripts/handoff_check.py
 	@mkdir -p $$(@D)
-	python3 scripts/handoff_check.py sdc --signoff $$< --handoff $(HANDOFF_DIR)/$(1)/work/$(1)_$$*.handoff.slacks \
+	python3 scripts/handoff_check.py sdc --signoff $$< --handoff $(HANDOFF_DIR)/$(1)/work/$(2)_$$*.sta.slacks \
 	  --label "$(1) $$*" | tee $$@
+
+$(HANDOFF_DIR)/$(1)/reports/spef_check.txt: $(foreach stem,$(handoff_stems),$(HANDOFF_DIR)/$(1)/work/$(2)_$(stem).worst) \
+  $(HANDOFF_SIGNOFF_DIR)/$(1)/report.json scripts/handoff_spef_check.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_spef_check.py compare --run $(HANDOFF_SIGNOFF_DIR)/$(1) --label $(1) \
+	  --tolerance $(HANDOFF_SPEF_TOLERANCE_PS) \
+	  $(foreach stem,$(handoff_stems),--worst $(stem)=$(HANDOFF_DIR)/$(1)/work/$(2)_$(stem).worst) | tee $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_level,$(set),$(call handoff_design,$(set)))))
 
 # ABSTRACTS
 # The top's abstract is written anew. Its supply pins from the writer are the
 # terminals at the die edge, so they are replaced by the straps on M8 and M9,
 # and the obstructions are opened over every pin. The tile's is the one the
 # top was built with.
-$(HANDOFF_DIR)/mlse_top/mlse_top.lef: $(call handoff_inputs,mlse_top) scripts/handoff_lef.py \
-  scripts/cut_pin_obstructions.py
-	@mkdir -p $(HANDOFF_DIR)/mlse_top/work $(HANDOFF_DIR)/mlse_top/logs
-	ABSTRACT=$@ STRAPS=$(HANDOFF_DIR)/mlse_top/work/mlse_top.straps SUPPLY_PIN_LAYERS="$(mlse_top_STRAP_LAYERS)" \
-	  $(call handoff_session,mlse_top,abstract) > $(HANDOFF_DIR)/mlse_top/logs/abstract.log 2>&1
-	python3 scripts/handoff_lef.py supply $@ --straps $(HANDOFF_DIR)/mlse_top/work/mlse_top.straps
-	python3 scripts/handoff_lef.py open $@ --tech $(TECH_LEF)
+define handoff_top
+$(HANDOFF_DIR)/$(1)/mlse_top.lef: $(call handoff_inputs,$(1)) scripts/handoff_lef.py scripts/cut_pin_obstructions.py
+	@mkdir -p $(HANDOFF_DIR)/$(1)/work $(HANDOFF_DIR)/$(1)/logs
+	ABSTRACT=$$@ STRAPS=$(HANDOFF_DIR)/$(1)/work/mlse_top.straps SUPPLY_PIN_LAYERS="$(mlse_top_STRAP_LAYERS)" \
+	  $(call handoff_session,$(1),abstract) > $(HANDOFF_DIR)/$(1)/logs/abstract.log 2>&1
+	python3 scripts/handoff_lef.py supply $$@ --straps $(HANDOFF_DIR)/$(1)/work/mlse_top.straps
+	python3 scripts/handoff_lef.py open $$@ --tech $(TECH_LEF)
+
+# TIMING MODELS
+$(HANDOFF_DIR)/$(1)/mlse_top_%.lib: $(call handoff_inputs,$(1)) $$($(1)_HANDOFF_SPEFS) constraints/mlse_top.sdc \
+  $(handoff_view_files_mlse_top)
+	@mkdir -p $(HANDOFF_DIR)/$(1)/work $(HANDOFF_DIR)/$(1)/logs
+	CORNER=$$* SIGNOFF_MODE=func SDC_FILE=constraints/mlse_top.sdc SPEF=$(HANDOFF_DIR)/$(1)/mlse_top_$$*.spef \
+	  MODEL_SDC=$(HANDOFF_DIR)/$(1)/work/model_$$*.sdc MODEL=$$@ \
+	  $(call handoff_session,$(1),model) > $(HANDOFF_DIR)/$(1)/logs/model_$$*.log 2>&1
+endef
+$(foreach set,mlse_top mlse_top_eco,$(eval $(call handoff_top,$(set))))
 
 $(HANDOFF_DIR)/mlse_tile/mlse_tile.lef: build/mlse_tile/mlse_tile.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# TIMING MODELS
-$(HANDOFF_DIR)/mlse_top/mlse_top_%.lib: $(call handoff_inputs,mlse_top) $(mlse_top_HANDOFF_SPEFS) \
-  constraints/mlse_top.sdc $(handoff_view_files_mlse_top)
-	@mkdir -p $(HANDOFF_DIR)/mlse_top/work $(HANDOFF_DIR)/mlse_top/logs
-	CORNER=$* SIGNOFF_MODE=func SDC_FILE=constraints/mlse_top.sdc SPEF=$(HANDOFF_DIR)/mlse_top/mlse_top_$*.spef \
-	  MODEL_SDC=$(HANDOFF_DIR)/mlse_top/work/model_$*.sdc MODEL=$@ \
-	  $(call handoff_session,mlse_top,model) > $(HANDOFF_DIR)/mlse_top/logs/model_$*.log 2>&1
-
 $(HANDOFF_DIR)/mlse_tile/mlse_tile_%.lib: build/mlse_tile/mlse_tile_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(mlse_top_HANDOFF_FILES) $(mlse_tile_HANDOFF_FILES)
-	@ls -l $(HANDOFF_DIR)/mlse_top $(HANDOFF_DIR)/mlse_tile | grep -v "^d"
+handoff_release = $(foreach set,$(HANDOFF_RELEASE_$(1)),$($(set)_HANDOFF_FILES))
+handoff_list = ls -l $(foreach set,$(HANDOFF_RELEASE_$(1)),$(HANDOFF_DIR)/$(set)) | grep -v "^d"
+
+handoff: $(call handoff_release,1.1)
+	@$(call handoff_list,1.1)
+
+handoff-1.0: $(call handoff_release,1.0)
+	@$(call handoff_list,1.0)
+
+handoff-spef-check: $(foreach set,$(HANDOFF_RELEASE_1.1),$(HANDOFF_DIR)/$(set)/reports/spef_check.txt)
+
+handoff-spef-check-1.0: $(foreach set,$(HANDOFF_RELEASE_1.0),$(HANDOFF_DIR)/$(set)/reports/spef_check.txt)
+
+# SELF-CHECK ON BAD PARASITICS
+# The tile's slow corner timed with a copy of sign-off's SPEF in which every
+# capacitance is 10% higher, about as far as the layout tool's extraction
+# stood from sign-off's, must fail the comparison.
+HANDOFF_SPEF_BAD_DIR := $(HANDOFF_DIR)/check/spef_bad
+
+$(HANDOFF_SPEF_BAD_DIR)/mlse_tile_slow.spef: $(HANDOFF_DIR)/mlse_tile/mlse_tile_slow.spef scripts/handoff_spef_check.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_spef_check.py scale $< --factor 1.1 --out $@
+
+$(HANDOFF_SPEF_BAD_DIR)/mlse_tile_%_slow.worst: $(HANDOFF_SPEF_BAD_DIR)/mlse_tile_slow.spef \
+  $(HANDOFF_DIR)/mlse_tile/mlse_tile_%_slow.sdc $(HANDOFF_DIR)/mlse_tile/mlse_tile.v scripts/handoff_spef_check.tcl
+	$(call handoff_sta,mlse_tile,slow,$(HANDOFF_DIR)/mlse_tile/mlse_tile_$*_slow.sdc,HANDOFF_STEP=timing WORST_SLACKS=$@,$<) \
+	  > $(HANDOFF_SPEF_BAD_DIR)/sta_$*_slow.log 2>&1
+
+handoff-spef-check-bad: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SPEF_BAD_DIR)/mlse_tile_$(mode)_slow.worst) \
+  $(HANDOFF_SIGNOFF_DIR)/mlse_tile/report.json scripts/handoff_spef_check.py
+	status=0; python3 scripts/handoff_spef_check.py compare --run $(HANDOFF_SIGNOFF_DIR)/mlse_tile \
+	  --label "mlse_tile, capacitance +10%" --tolerance $(HANDOFF_SPEF_TOLERANCE_PS) --corners slow \
+	  $(foreach mode,$(HANDOFF_MODES),--worst $(mode)_slow=$(HANDOFF_SPEF_BAD_DIR)/mlse_tile_$(mode)_slow.worst) \
+	  > $(HANDOFF_SPEF_BAD_DIR)/spef_check.txt || status=$$?; \
+	cat $(HANDOFF_SPEF_BAD_DIR)/spef_check.txt; \
+	if [ $$status -eq 0 ] || ! grep -q "^SPEF CHECK FAIL" $(HANDOFF_SPEF_BAD_DIR)/spef_check.txt; then \
+	  echo "the scaled parasitics passed the SPEF check"; exit 1; fi; \
+	echo "the scaled parasitics fail the SPEF check, as they must"
 
 # MODEL CHECK
 # A parent holds one instance of the top's abstract and model and reads the
 # top's plain constraints of the corner, so its ports carry the top's budgets,
 # drivers and loads. Each port's worst setup and hold slack must match the
 # final layout of the top timed with the same constraints.
-HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 HANDOFF_CHECK_CORNERS := slow typical fast
 HANDOFF_TOLERANCE_PS := 5
-# The resets are bounded with set_max_delay -ignore_clock_latency, which a
-# model cannot hold: its arcs count from the clock pin, so the reset ports come
-# out optimistic by the clock insertion delay. They are printed and not judged.
 HANDOFF_PORT_CLASSES := --class "resets=rst_n,hresetn" --class "input stream=in_*" --class "output stream=out_*" \
-  --class "control port=h*" --class "scan=scan_*" --unjudged resets
+  --class "control port=h*" --class "scan=scan_*"
+# Sign-off bounds the resets with set_max_delay -ignore_clock_latency, which a
+# model cannot hold: its arcs count from the clock pin. Both sides of the check
+# therefore time each reset as an input of its synchronizer's clock, with no
+# outside delay, in place of the bound, so that the model's reset arcs are
+# judged like the others. The hold exception stays, and the model has no hold
+# arc for the resets.
+HANDOFF_RESET_CLOCKS := rst_n=clk hresetn=hclk
 
-handoff_parent = PARENT=mlse_parent BLOCK=mlse_top PARENT_NETLIST=$(HANDOFF_CHECK_DIR)/parent.v \
-  ABSTRACT=$(HANDOFF_DIR)/mlse_top/mlse_top.lef MODEL=$(1) CORNER_LIBS="$(handoff_libs_$(2))" \
-  MACRO_LIBS="$(SRAM_LIBS)" SDC_FILE=$(HANDOFF_DIR)/mlse_top/mlse_top_func_$(2).sdc PORT_SLACKS=$(3) \
+# The 1.0 top is checked in build/handoff/check, the 1.1 top in build/handoff/check-1.1.
+mlse_top_CHECK_DIR := $(HANDOFF_DIR)/check
+mlse_top_eco_CHECK_DIR := $(HANDOFF_DIR)/check-1.1
+
+handoff_parent = PARENT=mlse_parent BLOCK=mlse_top PARENT_NETLIST=$($(1)_CHECK_DIR)/parent.v \
+  ABSTRACT=$(HANDOFF_DIR)/$(1)/mlse_top.lef MODEL=$(2) CORNER_LIBS="$(handoff_libs_$(3))" \
+  MACRO_LIBS="$(SRAM_LIBS)" SDC_FILE=$($(1)_CHECK_DIR)/model_$(3).sdc PORT_SLACKS=$(4) \
   THREADS=$(HANDOFF_THREADS) $(LAYOUT_RUN) flow/handoff_parent.tcl
-handoff_parent_inputs = $(HANDOFF_CHECK_DIR)/parent.v $(HANDOFF_DIR)/mlse_top/mlse_top.lef \
-  $(HANDOFF_DIR)/mlse_top/mlse_top_func_$(1).sdc flow/handoff_parent.tcl flow/handoff_ports.tcl
-handoff_compare = python3 scripts/handoff_check.py model \
-  --flat $(HANDOFF_DIR)/mlse_top/work/mlse_top_func_$(1).handoff.slacks --model $(2) --label "mlse_top func $(1)" \
-  --tolerance $(HANDOFF_TOLERANCE_PS) $(HANDOFF_PORT_CLASSES)
+handoff_parent_inputs = $($(1)_CHECK_DIR)/parent.v $(HANDOFF_DIR)/$(1)/mlse_top.lef \
+  $($(1)_CHECK_DIR)/model_$(2).sdc flow/handoff_parent.tcl flow/handoff_ports.tcl
+handoff_compare = python3 scripts/handoff_check.py model --flat $($(1)_CHECK_DIR)/flat_$(2).slacks --model $(3) \
+  --label "$(1) func $(2)" --tolerance $(HANDOFF_TOLERANCE_PS) $(HANDOFF_PORT_CLASSES)
 
-$(HANDOFF_CHECK_DIR)/parent.v: $(HANDOFF_DIR)/mlse_top/mlse_top.v scripts/handoff_parent.py
-	@mkdir -p $(@D)/logs
-	python3 scripts/handoff_parent.py --netlist $< --module mlse_top --parent mlse_parent --out $@
+define handoff_model_check
+$($(1)_CHECK_DIR)/parent.v: $(HANDOFF_DIR)/$(1)/mlse_top.v scripts/handoff_parent.py
+	@mkdir -p $$(@D)/logs
+	python3 scripts/handoff_parent.py --netlist $$< --module mlse_top --parent mlse_parent --out $$@
 
-$(HANDOFF_CHECK_DIR)/budgets_%.txt: $(HANDOFF_DIR)/mlse_top/mlse_top_func_%.sdc \
-  $(HANDOFF_DIR)/mlse_top/work/mlse_top_func_%.arrivals signoff/mlse_top.toml signoff/mlse_top.limits.toml \
-  scripts/handoff_check.py
-	@mkdir -p $(@D)
-	python3 scripts/handoff_check.py budgets --config signoff/mlse_top.toml --mode func --sdc $< \
-	  --arrivals $(HANDOFF_DIR)/mlse_top/work/mlse_top_func_$*.arrivals | tee $@
+$($(1)_CHECK_DIR)/budgets_%.txt: $(HANDOFF_DIR)/$(1)/mlse_top_func_%.sdc $(HANDOFF_DIR)/$(1)/work/mlse_top_func_%.arrivals \
+  signoff/$(1).toml signoff/mlse_top.limits.toml scripts/handoff_check.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_check.py budgets --config signoff/$(1).toml --mode func --sdc $$< \
+	  --arrivals $(HANDOFF_DIR)/$(1)/work/mlse_top_func_$$*.arrivals | tee $$@
 
-$(HANDOFF_CHECK_DIR)/parent_%.slacks: $(HANDOFF_DIR)/mlse_top/mlse_top_%.lib $$(call handoff_parent_inputs,$$*)
-	$(call handoff_parent,$<,$*,$@) > $(HANDOFF_CHECK_DIR)/logs/parent_$*.log 2>&1
+$($(1)_CHECK_DIR)/model_%.sdc: $(HANDOFF_DIR)/$(1)/mlse_top_func_%.sdc scripts/handoff_resets.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_resets.py $$< $(HANDOFF_RESET_CLOCKS) --out $$@
 
-$(HANDOFF_CHECK_DIR)/model_%.txt: $(HANDOFF_CHECK_DIR)/parent_%.slacks \
-  $(HANDOFF_DIR)/mlse_top/work/mlse_top_func_%.handoff.slacks scripts/handoff_check.py
-	$(call handoff_compare,$*,$<) | tee $@
+$($(1)_CHECK_DIR)/flat_%.slacks: $($(1)_CHECK_DIR)/model_%.sdc $(call handoff_inputs,$(1)) $$($(1)_HANDOFF_SPEFS) \
+  $(handoff_view_files_mlse_top)
+	@mkdir -p $$(@D)/logs
+	CORNER=$$* SDC_FILE=$$< SPEF=$(HANDOFF_DIR)/$(1)/mlse_top_$$*.spef PORT_SLACKS=$$@ \
+	  $(call handoff_session,$(1),check_constraints) > $$(@D)/logs/flat_$$*.log 2>&1
 
-handoff-check: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/budgets_$(corner).txt \
-  $(HANDOFF_CHECK_DIR)/model_$(corner).txt)
+$($(1)_CHECK_DIR)/parent_%.slacks: $(HANDOFF_DIR)/$(1)/mlse_top_%.lib $$$$(call handoff_parent_inputs,$(1),$$$$*)
+	$$(call handoff_parent,$(1),$$<,$$*,$$@) > $$(@D)/logs/parent_$$*.log 2>&1
+
+$($(1)_CHECK_DIR)/model_%.txt: $($(1)_CHECK_DIR)/parent_%.slacks $($(1)_CHECK_DIR)/flat_%.slacks scripts/handoff_check.py
+	$$(call handoff_compare,$(1),$$*,$$<) | tee $$@
+
+$(1)_CHECK_FILES := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$($(1)_CHECK_DIR)/budgets_$(corner).txt \
+  $($(1)_CHECK_DIR)/model_$(corner).txt)
+endef
+$(foreach set,mlse_top mlse_top_eco,$(eval $(call handoff_model_check,$(set))))
+
+handoff-check: $(mlse_top_CHECK_FILES)
+
+handoff-check-1.1: $(mlse_top_eco_CHECK_FILES)
 
 # SELF-CHECK ON A BAD MODEL
 # A copy of the slow model with 30 ps more on the clock arcs of out_valid must
-# fail the comparison. A model written with the driving cells left in can be
-# checked the same way (handoff-check-bad-driven); the layout tool writes it
-# identical to the proper one, so it passes.
-HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
+# fail the comparison, and so must one with 30 ps more on the setup constraint
+# of rst_n. A model written with the driving cells left in can be checked the
+# same way (handoff-check-bad-driven); the layout tool writes it identical to
+# the proper one, so it passes.
+HANDOFF_BAD_DIR := $(mlse_top_CHECK_DIR)/bad
 
 $(HANDOFF_BAD_DIR)/skewed_slow.lib: $(HANDOFF_DIR)/mlse_top/mlse_top_slow.lib scripts/handoff_skew_arc.py
 	python3 scripts/handoff_skew_arc.py $< --pin out_valid --related clk --add 30 --out $@
+
+$(HANDOFF_BAD_DIR)/reset_slow.lib: $(HANDOFF_DIR)/mlse_top/mlse_top_slow.lib scripts/handoff_skew_arc.py
+	python3 scripts/handoff_skew_arc.py $< --pin rst_n --related clk --add 30 --tables rise_constraint,fall_constraint \
+	  --out $@
 
 $(HANDOFF_BAD_DIR)/driven_slow.lib: $(call handoff_inputs,mlse_top) $(mlse_top_HANDOFF_SPEFS) \
   constraints/mlse_top.sdc $(handoff_view_files_mlse_top)
@@ -188,23 +303,29 @@ $(HANDOFF_BAD_DIR)/driven_slow.lib: $(call handoff_inputs,mlse_top) $(mlse_top_H
 	  SPEF=$(HANDOFF_DIR)/mlse_top/mlse_top_slow.spef MODEL_SDC=$(HANDOFF_BAD_DIR)/driven_slow.sdc MODEL=$@ \
 	  $(call handoff_session,mlse_top,model) > $(HANDOFF_BAD_DIR)/driven_slow.log 2>&1
 
-handoff-check-bad-%: $(HANDOFF_BAD_DIR)/%_slow.lib $(call handoff_parent_inputs,slow) \
-  $(HANDOFF_DIR)/mlse_top/work/mlse_top_func_slow.handoff.slacks scripts/handoff_check.py
-	$(call handoff_parent,$<,slow,$(HANDOFF_BAD_DIR)/$*.slacks) > $(HANDOFF_BAD_DIR)/parent_$*.log 2>&1
-	status=0; $(call handoff_compare,slow,$(HANDOFF_BAD_DIR)/$*.slacks) > $(HANDOFF_BAD_DIR)/$*.txt || status=$$?; \
+handoff-check-bad-%: $(HANDOFF_BAD_DIR)/%_slow.lib $(call handoff_parent_inputs,mlse_top,slow) \
+  $(mlse_top_CHECK_DIR)/flat_slow.slacks scripts/handoff_check.py
+	$(call handoff_parent,mlse_top,$<,slow,$(HANDOFF_BAD_DIR)/$*.slacks) > $(HANDOFF_BAD_DIR)/parent_$*.log 2>&1
+	status=0; $(call handoff_compare,mlse_top,slow,$(HANDOFF_BAD_DIR)/$*.slacks) > $(HANDOFF_BAD_DIR)/$*.txt \
+	  || status=$$?; \
 	  cat $(HANDOFF_BAD_DIR)/$*.txt; \
 	  if [ $$status -eq 0 ] || ! grep -q "^MODEL CHECK FAIL" $(HANDOFF_BAD_DIR)/$*.txt; then \
 	    echo "the $* model passed the model check"; exit 1; fi; \
 	  echo "the $* model fails the model check, as it must"
 
-handoff-check-bad: handoff-check-bad-skewed
+handoff-check-bad: handoff-check-bad-skewed handoff-check-bad-reset
 
 # Session outputs stay for inspection.
-handoff_work_kinds := raw.sdc arrivals signoff.slacks handoff.slacks
-.SECONDARY: $(foreach level,$(LEVELS),$(foreach stem,$(handoff_stems),$(foreach kind,$(handoff_work_kinds), \
-  $(HANDOFF_DIR)/$(level)/work/$(level)_$(stem).$(kind)))) \
-  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/parent_$(corner).slacks) \
-  $(HANDOFF_BAD_DIR)/skewed_slow.lib $(HANDOFF_BAD_DIR)/driven_slow.lib
+handoff_work_kinds := raw.sdc arrivals signoff.slacks sta.slacks worst
+.SECONDARY: $(foreach set,$(HANDOFF_SETS),$(foreach stem,$(handoff_stems),$(foreach kind,$(handoff_work_kinds), \
+  $(HANDOFF_DIR)/$(set)/work/$(call handoff_design,$(set))_$(stem).$(kind)))) \
+  $(foreach set,mlse_top mlse_top_eco,$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+  $($(set)_CHECK_DIR)/parent_$(corner).slacks $($(set)_CHECK_DIR)/flat_$(corner).slacks \
+  $($(set)_CHECK_DIR)/model_$(corner).sdc)) \
+  $(HANDOFF_BAD_DIR)/skewed_slow.lib $(HANDOFF_BAD_DIR)/reset_slow.lib $(HANDOFF_BAD_DIR)/driven_slow.lib \
+  $(HANDOFF_SPEF_BAD_DIR)/mlse_tile_slow.spef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SPEF_BAD_DIR)/mlse_tile_$(mode)_slow.worst)
 
-.NOTPARALLEL: handoff handoff-check handoff-check-bad
-.PHONY: handoff handoff-check handoff-check-bad
+.NOTPARALLEL: handoff handoff-1.0 handoff-check handoff-check-1.1 handoff-check-bad handoff-spef-check \
+  handoff-spef-check-1.0 handoff-spef-check-bad
+.PHONY: handoff handoff-1.0 handoff-check handoff-check-1.1 handoff-check-bad handoff-spef-check \
+  handoff-spef-check-1.0 handoff-spef-check-bad

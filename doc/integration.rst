@@ -17,8 +17,19 @@ layout top-35 with the tile layout tile-21 inside it, and from the
 sign-off runs of both levels on those layouts. Both runs ended in
 ``SIGNOFF PASS`` (the run records Top sign-off (top-35 layout) and Tile
 sign-off (tile-21 layout)), and the sign-off pending list is empty.
-Figures that we read from the layouts or the hand-off views outside
+Figures read from the layouts or the hand-off views outside
 sign-off say so.
+
+Release 1.1 changes only the decode of the control port. An access to
+0x01C to 0x7FC, outside the register map, now gets the two-cycle ERROR
+response, where release 1.0 answered OKAY and read zero (the interface
+specification, section Control port). Software that relied on reading
+zero there must change. The change was made as an ECO on the routed
+top-35 (layout eco-01, the run record Release 1.1 decode ECO on
+top-35), with the tile, the SRAMs, the pins and the clock tree left in
+place, and the sign-off run of eco-01 ended in ``SIGNOFF PASS``. The
+sections below hold for both releases, and their timing figures are of
+release 1.0 unless the section Hand-off views gives them for 1.1.
 
 Pins
 ----
@@ -242,7 +253,8 @@ top).
 
 The hand-off Liberty model of the top gives the insertion delay as its
 minimum and maximum clock tree path. For a rising edge with a 20 ps
-transition at the pin these are:
+transition at the pin, the models of release 1.1 (eco-01, on sign-off's
+parasitics) give:
 
 .. list-table::
    :header-rows: 1
@@ -251,14 +263,14 @@ transition at the pin these are:
      - ``clk``
      - ``hclk``
    * - slow
-     - 440.4 to 550.0 ps
-     - 177.0 to 188.3 ps
+     - 445.3 to 554.4 ps
+     - 178.7 to 189.9 ps
    * - typical
-     - 318.3 to 384.9 ps
-     - 131.0 to 140.0 ps
+     - 322.4 to 388.7 ps
+     - 132.8 to 141.6 ps
    * - fast
-     - 244.6 to 293.8 ps
-     - 102.9 to 111.6 ps
+     - 248.3 to 300.8 ps
+     - 103.8 to 113.2 ps
 
 Port budgets count from the mean clock arrival at the registers, not
 from the clock pin (the sign-off command's timing help, and the top's
@@ -478,10 +490,15 @@ are reached only through their functional ports.
 Hand-off views
 --------------
 
-``make handoff`` writes each level's views from its final database into
-``build/handoff/mlse_top`` and ``build/handoff/mlse_tile``. It only
-reads the final databases and takes about two minutes. The views of
-top-35 and tile-21 are:
+``make handoff`` writes the views of release 1.1: the changed top into
+``build/handoff/mlse_top_eco`` (its module and files are still named
+``mlse_top``) and the tile into ``build/handoff/mlse_tile``.
+``make handoff-1.0`` writes the release 1.0 top into
+``build/handoff/mlse_top`` beside the same tile views. Each set is
+written from the level's final database and from its whole sign-off run
+(``build/signoff/mlse_top_eco``, ``mlse_top`` or ``mlse_tile``), which
+must have read the same final DEF. The views of eco-01, top-35 and
+tile-21 are:
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +519,8 @@ top-35 and tile-21 are:
      - the one that equivalence reads, and a copy with supply pins
      - the same two
    * - SPEF
-     - one file per corner, all three of one extraction
+     - sign-off's own extraction, one file per corner, all three of one
+       extraction (``slow`` is sign-off's SS, ``typical`` TT, ``fast`` FF)
      - the same
    * - SDC
      - func and shift at slow, typical and fast, port delays as plain numbers
@@ -512,37 +530,112 @@ top-35 and tile-21 are:
        clock-to-output arcs, and the clock insertion delay of ``clk`` and
        ``hclk``
      - the tile's own three views
+   * - kit Liberty
+     - ``liberty/``: the kit's nine sequential cell files as sign-off reads
+       them, with ``files.tsv`` listing what each changes
+     - the same
+   * - reports
+     - ``reports/``: the LEF against the DEF, each plain SDC against the
+       constraints as sign-off reads them, and the hand-off files against
+       sign-off's worst slacks
+     - the same
 
-The make rules check each LEF against the level's final DEF, and each
-plain SDC on the layout it came from against sign-off's constraints.
-Inputs time exactly as at sign-off. Outputs come out lower, by up to
-38.0 ps at the top and 20.0 ps in the tile (``scan_out``), because no
-plain number carries the credit for the clock path that the launching
-register shares with the register nearest the mean. The plain SDC is
-pessimistic there.
+Up to release 1.0 the SPEF came from the layout tool's extraction, about
+10% above the capacitance that sign-off timed (22.91 against 20.57 pF in
+the tile, 84.6 against 76.8 pF at the top). The views now carry
+sign-off's own files, so the chip is timed on the wires that were signed
+off.
 
-``make handoff-check`` times the top's Liberty model in a parent that
-holds one instance of it with the top's functional hand-off SDC, and
-compares each port's worst setup and hold slack with the top's final
-layout timed with the same SDC and SPEF. The method is in the run record
-Hand-off views and the top's timing model, where the model agreed
-within 0.99 ps on top-33. Run on the top-35 views outside sign-off,
-it passes at all three corners with a tolerance of 5 ps, and the largest judged difference is
-0.84 ps (``out_data[15]``, hold at the slow corner).
+Sign-off reads the kit's sequential cells from copies in which the
+``CLK`` to ``GCLK`` arcs of the ICG clock gates have no ``when``
+condition, ten timing groups in each file. With the kit's files as they
+are, an open timer stops the clock at the clock gates in the shift mode,
+where ``scan_en`` is held at 1, and most registers are left unclocked
+(in the tile only 4 of 89 data ports had a timed path). The chip must read
+the copies in ``liberty/`` in place of the kit's files of the same
+names. The functional mode timed the same with either in the runs of the record
+"Hand-off parasitics and constraints from sign-off".
 
-The reset ports are not judged by the model check. Sign-off bounds
-``rst_n`` and ``hresetn`` with ``set_max_delay -ignore_clock_latency``,
-while the model's arcs count from its clock pin, so through the model
-the reset ports come out optimistic by the clock insertion delay
-(+435 ps at the slow corner). A parent must bound ``rst_n`` and
-``hresetn`` to the top's pins itself and must not rely on the model's
-reset arcs.
+Each plain SDC is sign-off's constraint file read on the hand-off
+netlist and SPEF in openroad, as sign-off reads it, and written again.
+A port budget counts from the mean clock arrival at the block's
+registers, which sign-off's timer takes from a reference register (the
+late arrival for ``-max``, the early one for ``-min``, at inputs and
+outputs alike). The plain copy adds that arrival to each input delay
+and subtracts it from each output delay, and its header gives the
+clock's mean and the reference register's arrivals. Timed with the
+plain copy, every port of both levels, in both modes and at all three
+corners, keeps its slack under sign-off's file to within 0.005 ps. The plain
+SDC of release 1.0 followed the layout tool's timer at outputs, which
+takes the early arrival for ``-max``, and was pessimistic there by the
+reference register's early to late spread (52 ps at SS in the tile).
 
-The hand-off SPEF comes from the layout tool's extraction, not from
-sign-off's. Its capacitance is about 10% higher (84.6 against 76.8 pF
-at the top, 22.9 against 20.6 pF in the tile), and the hand-off timing
-sessions put the mean ``clk`` arrival of the top up to 2.3% below
-sign-off's (487.4 against 496.3 ps at SS, 274.3 against 280.8 ps at FF).
+``make handoff`` checks the views as the chip would time them. Each
+mode and corner is timed in OpenSTA with the netlist, the SPEF, the
+plain SDC, the kit's Liberty with the copies in ``liberty/`` and, at the
+top, the tile's views, on chip variation with the SDC's derates, the
+clocks propagated, recovery and removal checks on, and the SPEF read
+after the SDC. The worst setup and hold slack must equal sign-off's
+within 1 ps (``reports/spef_check.txt``). On the views of both
+releases every one of the 12 slacks of each level agreed to 0.00 ps
+(the run record Hand-off parasitics and constraints from sign-off).
+The sign-off run of eco-01 gives these slacks for release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - SS
+     - +18.73 ps
+     - +23.19 ps
+   * - func
+     - TT
+     - +100.04 ps
+     - +20.77 ps
+   * - func
+     - FF
+     - +139.97 ps
+     - +10.62 ps
+   * - shift
+     - SS
+     - +353.81 ps
+     - +23.19 ps
+   * - shift
+     - TT
+     - +468.98 ps
+     - +20.77 ps
+   * - shift
+     - FF
+     - +528.35 ps
+     - +10.62 ps
+
+``make handoff-check`` times the release 1.0 top's Liberty model in a
+parent that holds one instance of it with the top's functional hand-off
+SDC, and compares each port's worst setup and hold slack with the top's
+final layout timed with the same SDC and SPEF. ``make handoff-check-1.1``
+does the same for release 1.1. The method is in the run record Hand-off
+views and the top's timing model. With sign-off's parasitics the model
+agreed with flat timing within 0.83 ps on both eco-01 and top-35,
+against a tolerance of 5 ps.
+
+The reset ports are judged as well. The model carries a setup arc for
+``rst_n`` to ``clk`` and for ``hresetn`` to ``hclk``, counted from the
+clock pin like every other arc, and no hold arc, because the hold
+check on the resets is cut in sign-off's constraints. The model check
+times both resets as inputs of those clocks with no outside delay, in
+place of sign-off's bound, in the parent and on the layout, and the
+model agreed within 0.02 ps at every corner. A parent that times the
+resets so gets the block's answer. A parent must not bound them with
+``set_max_delay -ignore_clock_latency`` through the model, as the
+block's own constraints do from its pins, because the model then reads
+optimistic by the synchronizer's clock latency (435 ps at SS in the
+release 1.0 check). The block meets its own 680 ps bound from each
+reset pin to its synchronizer, so the chip needs to bound only its reset
+distribution up to the pins.
 
 Not analysed, and estimates
 ---------------------------
@@ -633,4 +726,7 @@ again. The model check's parent has ideal wires and no floorplan, and
 the top's LEF was checked against its own DEF only, not placed and
 routed in a parent. Only the functional mode has a Liberty model, at
 both levels, and the SDC is written per mode and corner because its
-resolved delays depend on the corner.
+resolved delays depend on the corner. The check of the hand-off files
+compares the worst slack of each mode and corner, not every path, and
+uses the open timer that sign-off runs. Another timer may read
+reference registers or ``when`` conditions otherwise.

@@ -4,8 +4,9 @@ source flow/handoff_ports.tcl
 set step $::env(HANDOFF_STEP)
 
 # Timing sessions read one corner's libraries, the final database and the
-# hand-off parasitics of that corner, with the clock trees built. Every driver
-# with a load must have its wires; open outputs of adders and SRAMs have none.
+# hand-off parasitics of that corner, which are sign-off's, with the clock trees
+# built. Every driver with a load must have its wires; open outputs of adders
+# and SRAMs, and input ports that nothing reads, have none.
 proc load_final_timing {corner} {
   read_timing_views $corner
   read_db $::build_dir/final.odb
@@ -20,7 +21,14 @@ proc load_final_timing {corner} {
   foreach name [split $report "\n"] {
     set name [string trim $name]
     if {$name eq "" || [string match "Found *" $name]} continue
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {[get_pins -quiet $name] ne ""} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+      if {$net eq ""} continue
+    } else {
+      error "unreadable line in the annotation report: $name"
+    }
     if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       lappend loaded $name
     }
@@ -60,58 +68,7 @@ if {$step eq "abstract"} {
   close $straps
 }
 
-# PARASITICS
-# The kit's rules hold a single model, so every corner's file carries the same
-# extraction, as sign-off's files do. The libraries are read before the layer
-# values of setRC.tcl, as in the flow: without them those values halved the
-# extracted resistance of the top.
-if {$step eq "parasitics"} {
-  read_timing_views slow
-  read_db $build_dir/final.odb
-  source $platform_dir/setRC.tcl
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  foreach spef $::env(SPEF_FILES) {
-    write_spef $spef
-  }
-}
-
-# CONSTRAINTS AS SIGN-OFF READS THEM
-# The mode's constraints are written out with their reference registers, and
-# the early and late clock arrival at each of those registers is recorded with
-# the mean arrival of its clock, for the plain hand-off copy.
-if {$step eq "constraints"} {
-  load_final_timing $::env(CORNER)
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  write_sdc -digits 4 $::env(RAW_SDC)
-
-  set source [open $::env(RAW_SDC)]
-  set references {}
-  foreach line [split [read $source] "\n"] {
-    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
-      dict set references $pin $clock
-    }
-  }
-  close $source
-
-  set arrivals [open $::env(ARRIVALS) w]
-  puts $arrivals "kind\tclock\tpin\tearly_ps\tlate_ps"
-  foreach clock [lsort -unique [dict values $references]] {
-    puts $arrivals "mean\t$clock\t-\t[format %.4f [mean_clock_arrival $clock]]\t-"
-  }
-  dict for {pin clock} $references {
-    with_output_to_variable text {report_arrival -digits 4 [get_pins $pin]}
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      error "no rising arrival of $clock at the reference register $pin"
-    }
-    puts $arrivals "reference\t$clock\t$pin\t$early\t$late"
-  }
-  close $arrivals
-
-  write_port_slacks $::env(PORT_SLACKS)
-}
-
-# HAND-OFF CONSTRAINTS ON THE SAME LAYOUT
+# FLAT TIMING OF THE LAYOUT
 if {$step eq "check_constraints"} {
   load_final_timing $::env(CORNER)
   read_sdc $::env(SDC_FILE)

@@ -52,7 +52,7 @@ Abstract supply pins
 
 The abstract writer gives the top's supply pins as its block terminals,
 short stubs at the die edge on M1, M2, M6 and M8, and it blocks the pins'
-own layers over them. Its output failed our check against the final DEF:
+own layers over them. Its output failed the project's check against the final DEF:
 
 ::
 
@@ -354,3 +354,71 @@ with flat timing of the real top, by at most 0.84 ps
 (``out_data[15]``, hold, slow corner), and the skewed model failed the
 check. The reset ports differ by 436, 322 and 256 ps at the slow,
 typical and fast corners and are not judged, for the reason above.
+
+Reset ports judged (top-35, eco-01)
+-----------------------------------
+
+The model's arc for a reset counts from the clock pin, like every other
+arc, while sign-off bounds ``rst_n`` and ``hresetn`` to 680 ps from the
+pin with the clock latency ignored. Compared under that bound, the
+model is optimistic by the clock latency of the synchronizer, which is
+why the resets were left unjudged. They are now judged under a constraint
+that the model can hold. ``scripts/handoff_resets.py`` writes the plain
+functional SDC of each corner again with the bound on the two resets
+replaced by an input delay of 0 on the synchronizer's clock (``rst_n``
+on ``clk``, ``hresetn`` on ``hclk``). The hold exception on the resets
+stays, and the model has no hold arc for them. Both sides of the model
+check read this copy (``check/model_CORNER.sdc``), so the data ports
+are timed exactly as before and the resets are held to the same 5 ps.
+
+The views now carry sign-off's SPEF (run record Hand-off parasitics and
+constraints from sign-off), so the model and the flat reference were
+both rebuilt on it. ``make handoff-check`` on the top-35 views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - largest difference, model less flat (ps)
+     - slow
+     - typical
+     - fast
+   * - data ports, setup
+     - -0.76 (``hrdata[10]``)
+     - -0.59 (``hrdata[28]``)
+     - -0.46 (``out_data[7]``)
+   * - data ports, hold
+     - -0.83 (``scan_out[1]``)
+     - -0.43 (``out_data[1]``)
+     - -0.49 (``out_data[1]``)
+   * - resets, setup
+     - +0.02 (``hresetn``, 2587.89 flat)
+     - -0.02 (``rst_n``, 957.71 flat)
+     - +0.02 (``rst_n``, 897.05 flat)
+
+``PORT BUDGETS PASS`` and ``MODEL CHECK PASS`` at all three corners.
+``make handoff-check-bad`` now also adds 30 ps to the setup constraint
+of ``rst_n`` in a copy of the slow model, and the check fails on it::
+
+  rst_n setup: 1024.01 ps through the model, 1054.02 flat, -30.01 ps against a tolerance of 5
+  MODEL CHECK FAIL
+  the reset model fails the model check, as it must
+
+The skewed ``out_valid`` model failed as before (-31.78 ps setup,
++27.78 ps hold).
+
+``make handoff-check-1.1`` on the views of release 1.1 (eco-01) gave
+the same picture: data ports within 0.76 ps at setup (``hrdata[10]``,
+slow) and 0.83 ps at hold (``scan_out[1]``, slow), the resets within
+0.02 ps (``rst_n``, typical), and ``PORT BUDGETS PASS`` and
+``MODEL CHECK PASS`` at all three corners.
+
+Through the model, a parent gets the block's answer for the resets when
+it times them as inputs of ``clk`` and ``hclk`` at the block's pins.
+Bounded with ``-ignore_clock_latency``, as inside the block, they read
+optimistic by the synchronizer's clock latency. The block meets its own
+680 ps bound from each reset pin to its synchronizer, so the parent
+needs to bound only its own reset distribution up to the pins, and the
+reset hold is not modelled. The integration notes, section Hand-off
+views, give the same rule. These runs held the final databases and the
+tile's views as they stood (``make -o``), and wrote to a folder of
+their own (``HANDOFF_DIR``).

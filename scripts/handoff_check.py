@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Checks of the hand-off views against the layout:
-handoff_check.py sdc --signoff A.tsv --handoff B.tsv --label L
+handoff_check.py sdc --signoff A.tsv --handoff B.tsv --label L [--tolerance PS]
 handoff_check.py budgets --config signoff/LEVEL.toml --mode M --sdc HANDOFF.sdc --arrivals ARRIVALS.tsv
 handoff_check.py model --flat A.tsv --model B.tsv --label L --tolerance PS [--class NAME=PATTERN,...]"""
 
@@ -85,14 +85,10 @@ def compare_constraints(args):
         key = (direction, check)
         if key not in worst or abs(difference) > abs(worst[key][1]):
             worst[key] = (port, difference)
-        # Inputs must time exactly as with the reference register. Outputs lose
-        # only the common clock path credit, so they may come out lower, never higher.
-        if direction == "input" and abs(difference) > args.input_tolerance:
-            faults.append(f"{port} {check}: {handoff:.2f} ps with the hand-off constraints, {signoff:.2f} at sign-off")
-        if direction == "output" and difference > args.input_tolerance:
-            faults.append(f"{port} {check}: {handoff:.2f} ps with the hand-off constraints, "
-                          f"above {signoff:.2f} at sign-off")
-    print(f"{args.label}: {len(rows)} port slacks, hand-off less sign-off constraints")
+        if abs(difference) > args.tolerance:
+            faults.append(f"{port} {check}: {handoff:.2f} ps with the hand-off constraints, {signoff:.2f} with "
+                          f"the constraints as sign-off reads them")
+    print(f"{args.label}: {len(rows)} port slacks, hand-off less sign-off constraints, tolerance {args.tolerance:g} ps")
     for (direction, check), (port, difference) in sorted(worst.items()):
         print(f"  {direction:6} {check:5} largest difference {difference:+7.2f} ps at {port}")
     return report(faults, "HAND-OFF CONSTRAINTS")
@@ -142,12 +138,13 @@ def sdc_ports(path, references):
             if not clock or not side or len(ports) != 1 or clock.group(1) not in means:
                 raise CheckError(f"{path}:{number}: unreadable port delay '{line}'")
             early, late = means[clock.group(1)]
+            arrival = late if side == "max" else early
             value = float(words[1])
             if words[0] == "set_input_delay":
-                budget = value - (late if side == "max" else early)
+                budget = value - arrival
                 kind = "input"
             else:
-                budget = value + (early if side == "max" else late)
+                budget = value + arrival
                 kind = "output"
             budgets.setdefault(ports[0], {})[(kind, side)] = budget
         elif line.startswith("set_driving_cell"):
@@ -214,7 +211,7 @@ def compare_model(args):
         group["count"] += 1
         if group["worst"] is None or abs(difference) > abs(group["worst"][1]):
             group["worst"] = (port, difference, flat, model)
-        if key[0] not in args.unjudged and abs(difference) > args.tolerance:
+        if abs(difference) > args.tolerance:
             faults.append(f"{port} {check}: {model:.2f} ps through the model, {flat:.2f} flat, "
                           f"{difference:+.2f} ps against a tolerance of {args.tolerance:g}")
 
@@ -222,12 +219,8 @@ def compare_model(args):
     print(f"  {'class':16} {'dir':6} {'check':5} {'ports':>5} {'largest ps':>10}  port (flat, model ps)")
     for (name, direction, check), group in sorted(groups.items()):
         port, difference, flat, model = group["worst"]
-        note = "  not judged" if name in args.unjudged else ""
         print(f"  {name:16} {direction:6} {check:5} {group['count']:5} {difference:+10.2f}  "
-              f"{port} ({flat:.2f}, {model:.2f}){note}")
-    missing = [name for name in args.unjudged if name not in {key[0] for key in groups}]
-    if missing:
-        faults.append(f"no port of the class {', '.join(missing)}, which is left unjudged")
+              f"{port} ({flat:.2f}, {model:.2f})")
     return report(faults, "MODEL CHECK")
 
 
@@ -247,7 +240,7 @@ def main():
     constraints.add_argument("--signoff", required=True, type=Path)
     constraints.add_argument("--handoff", required=True, type=Path)
     constraints.add_argument("--label", required=True)
-    constraints.add_argument("--input-tolerance", type=float, default=0.5)
+    constraints.add_argument("--tolerance", type=float, default=0.5)
     budgets = commands.add_parser("budgets")
     budgets.add_argument("--config", required=True, type=Path)
     budgets.add_argument("--mode", required=True)
@@ -259,8 +252,6 @@ def main():
     model.add_argument("--label", required=True)
     model.add_argument("--tolerance", required=True, type=float)
     model.add_argument("--class", dest="port_class", action="append", default=[])
-    model.add_argument("--unjudged", action="append", default=[],
-                       help="a class whose differences are printed and not judged")
     args = parser.parse_args()
     action = {"sdc": compare_constraints, "budgets": check_budgets, "model": compare_model}[args.command]
     try:

@@ -41,9 +41,9 @@ def read_arrivals(path):
 
 def resolve_line(line, references):
     """The line with its reference pin taken out and the pin's clock arrival
-    folded into the value. The timer launches an input at the late arrival
-    for -max and the early one for -min, and captures an output at the early
-    arrival for -max and the late one for -min."""
+    folded into the value. Sign-off's timer takes the late arrival for -max
+    and the early one for -min, at inputs and outputs alike, and gives an
+    output no credit for a clock path shared with the reference register."""
     found = REFERENCE.search(line)
     if not found:
         return line
@@ -72,9 +72,10 @@ def resolve_line(line, references):
 
 
 def resolved(command, side, value, early, late):
+    arrival = late if side == "-max" else early
     if command == "set_input_delay":
-        return value + (late if side == "-max" else early)
-    return value - (early if side == "-max" else late)
+        return value + arrival
+    return value - arrival
 
 
 def header(design, mode, corner, means, references):
@@ -84,12 +85,10 @@ def header(design, mode, corner, means, references):
         "#",
         "# Port budgets count from the mean clock arrival at the registers. Each delay",
         "# below is its budget moved to the clock edge at the port, by the arrival at the",
-        "# register nearest that mean: inputs add it and outputs subtract it, late for",
-        "# input -max and output -min, early for input -min and output -max, which is",
-        "# what the timer does with -reference_pin. Output checks lose the credit for the",
-        "# clock path that the launching register shares with that register, so their",
-        "# slack comes out lower than at sign-off; reports/sdc_MODE_CORNER.txt beside",
-        "# this file gives the largest difference.",
+        "# register nearest that mean: inputs add it and outputs subtract it, the late",
+        "# arrival for -max and the early one for -min, as sign-off's timer takes a",
+        "# -reference_pin. Parasitics are sign-off's, and reports/spef_check.txt beside",
+        "# this file compares the worst slacks with sign-off's.",
         "#",
         f"# {'clock':8} {'mean_ps':>9} {'early_ps':>9} {'late_ps':>9}  register",
     ]

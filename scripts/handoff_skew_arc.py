@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Copies a Liberty model with one pin's clock arcs made slower, to see the
-model check fail: handoff_skew_arc.py MODEL.lib --pin P --related CLK --add PS --out BAD.lib"""
+model check fail: handoff_skew_arc.py MODEL.lib --pin P --related CLK --add PS --out BAD.lib
+[--tables cell_rise,cell_fall]"""
 
 import argparse
 import re
@@ -12,12 +13,10 @@ class LibertyError(Exception):
     pass
 
 
-DELAY_TABLES = ("cell_rise", "cell_fall")
-
-
-def skew(text, pin, related, added):
-    """Adds a number to every value of the pin's cell_rise and cell_fall
-    tables in the timing groups related to the clock."""
+def skew(text, pin, related, added, kinds):
+    """Adds a number to every value of the pin's tables of the given kinds in
+    the timing groups related to the clock: delays for an output, setup and
+    hold constraints for an input."""
     related_line = rf'related_pin\s*:\s*"?{re.escape(related)}"?\s*;'
     output = []
     groups = []
@@ -35,7 +34,7 @@ def skew(text, pin, related, added):
             related_found = True
         names = [name for name, _ in groups]
         target = (len(groups) >= 3 and groups[-3] == ("pin", pin) and names[-2] == "timing"
-                  and names[-1] in DELAY_TABLES and related_found)
+                  and names[-1] in kinds and related_found)
         if target and stripped.startswith("values("):
             in_values = True
             tables += 1
@@ -52,7 +51,7 @@ def skew(text, pin, related, added):
     if groups:
         raise LibertyError(f"{len(groups)} groups stay open at the end")
     if not tables:
-        raise LibertyError(f"no cell_rise or cell_fall table of pin {pin} related to {related}")
+        raise LibertyError(f"no {' or '.join(kinds)} table of pin {pin} related to {related}")
     return "\n".join(output) + "\n", tables
 
 
@@ -63,9 +62,10 @@ def main():
     parser.add_argument("--related", required=True)
     parser.add_argument("--add", required=True, type=float, help="ps")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--tables", default="cell_rise,cell_fall", help="kinds of table, with commas between them")
     args = parser.parse_args()
     try:
-        text, tables = skew(args.model.read_text(), args.pin, args.related, args.add)
+        text, tables = skew(args.model.read_text(), args.pin, args.related, args.add, args.tables.split(","))
     except (LibertyError, OSError) as error:
         print(f"handoff_skew_arc.py: {error}", file=sys.stderr)
         return 1

@@ -265,8 +265,7 @@ def slack_table(path, rows):
 
 FLAT_PORTS = [("in_valid", "input", 55.2, 122.4), ("out_valid", "output", 45.9, 94.4), ("hsel", "input", 870.3, 92.3),
               ("rst_n", "input", 623.2, "none")]
-MODEL_CLASSES = ["--class", "resets=rst_n", "--class", "input stream=in_*", "--class", "output stream=out_*",
-                 "--unjudged", "resets"]
+MODEL_CLASSES = ["--class", "resets=rst_n", "--class", "input stream=in_*", "--class", "output stream=out_*"]
 
 
 def run_model_check(tmp_path, model_rows, extra=()):
@@ -277,13 +276,22 @@ def run_model_check(tmp_path, model_rows, extra=()):
     return subprocess.run(command, capture_output=True, text=True)
 
 
-def test_model_check_passes_within_the_tolerance_and_prints_unjudged_resets(tmp_path):
+def test_model_check_passes_within_the_tolerance_and_prints_each_class(tmp_path):
+    rows = [("in_valid", "input", 55.1, 122.5), ("out_valid", "output", 45.0, 94.0), ("hsel", "input", 870.0, 92.0),
+            ("rst_n", "input", 621.2, "none")]
+    result = run_model_check(tmp_path, rows)
+    assert result.returncode == 0, result.stdout
+    assert "-2.00  rst_n (623.20, 621.20)" in result.stdout
+    assert "MODEL CHECK PASS" in result.stdout
+
+
+def test_model_check_judges_the_reset_ports(tmp_path):
     rows = [("in_valid", "input", 55.1, 122.5), ("out_valid", "output", 45.0, 94.0), ("hsel", "input", 870.0, 92.0),
             ("rst_n", "input", 1025.2, "none")]
     result = run_model_check(tmp_path, rows)
-    assert result.returncode == 0, result.stdout
-    assert "+402.00  rst_n (623.20, 1025.20)  not judged" in result.stdout
-    assert "MODEL CHECK PASS" in result.stdout
+    assert result.returncode == 1
+    assert "rst_n setup: 1025.20 ps through the model, 623.20 flat, +402.00 ps" in result.stdout
+    assert "MODEL CHECK FAIL" in result.stdout
 
 
 @pytest.mark.parametrize("rows, message", [
@@ -309,27 +317,26 @@ def test_model_check_refuses_an_unreadable_table(tmp_path):
     assert "unreadable slack 'fast'" in result.stderr
 
 
-def test_model_check_fails_on_an_unjudged_class_that_matches_nothing(tmp_path):
-    result = run_model_check(tmp_path, FLAT_PORTS, extra=["--unjudged", "scan"])
-    assert result.returncode == 1
-    assert "no port of the class scan" in result.stdout
-
-
-def test_constraint_check_takes_lower_outputs_and_refuses_other_inputs(tmp_path):
+def test_constraint_check_passes_within_the_tolerance_and_refuses_a_moved_slack(tmp_path):
     signoff = slack_table(tmp_path / "signoff.tsv", FLAT_PORTS)
     command = [sys.executable, str(ROOT / "scripts/handoff_check.py"), "sdc", "--signoff", str(signoff),
                "--label", "test", "--handoff"]
-    lower = slack_table(tmp_path / "lower.tsv", [("in_valid", "input", 55.2, 122.4),
-                                                 ("out_valid", "output", 20.1, 70.0),
+    close = slack_table(tmp_path / "close.tsv", [("in_valid", "input", 55.5, 122.4),
+                                                 ("out_valid", "output", 45.6, 94.4),
                                                  ("hsel", "input", 870.3, 92.3), ("rst_n", "input", 623.2, "none")])
-    assert subprocess.run(command + [str(lower)], capture_output=True, text=True).returncode == 0
+    result = subprocess.run(command + [str(close)], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert "tolerance 0.5 ps" in result.stdout
     moved = slack_table(tmp_path / "moved.tsv", [("in_valid", "input", 54.0, 122.4),
-                                                 ("out_valid", "output", 46.9, 94.4),
+                                                 ("out_valid", "output", 20.1, 70.0),
                                                  ("hsel", "input", 870.3, 92.3), ("rst_n", "input", 623.2, "none")])
     result = subprocess.run(command + [str(moved)], capture_output=True, text=True)
     assert result.returncode == 1
-    assert "in_valid setup: 54.00 ps with the hand-off constraints, 55.20 at sign-off" in result.stdout
-    assert "out_valid setup: 46.90 ps with the hand-off constraints, above 45.90 at sign-off" in result.stdout
+    assert ("in_valid setup: 54.00 ps with the hand-off constraints, 55.20 with the constraints as sign-off "
+            "reads them") in result.stdout
+    assert ("out_valid setup: 20.10 ps with the hand-off constraints, 45.90 with the constraints as sign-off "
+            "reads them") in result.stdout
+    assert "HAND-OFF CONSTRAINTS FAIL" in result.stdout
 
 
 ARRIVALS = ("kind\tclock\tpin\tearly_ps\tlate_ps\nmean\tclk\t-\t440.0\t-\n"

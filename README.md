@@ -92,8 +92,15 @@ Closed:
   (`runs/top-hold.rst`).
 - The sorter's pair array is coded so that the sign-off RTL reader and
   synthesis name its bits alike; the rtl check pairs every register.
-- Hand-off views (`make handoff`) and the check of the top's timing model
-  against flat timing (`make handoff-check`, `runs/handoff-model-check.rst`).
+- Hand-off views (`make handoff` for release 1.1, `make handoff-1.0`) and
+  the check of the top's timing model against flat timing, reset ports
+  included (`make handoff-check`, `make handoff-check-1.1`,
+  `runs/handoff-model-check.rst`).
+- The hand-off SPEF is sign-off's own extraction for each corner, and the
+  hand-off netlist, SPEF, SDC and Liberty time to sign-off's worst setup
+  and hold slack within 1 ps at every mode and corner (0.00 ps at the
+  tile, the 1.0 top and the changed top; a SPEF 10% high fails;
+  `make handoff-spef-check`, `runs/handoff-spef.rst`).
 - Integration notes for the chip's top-level owner (`doc/integration.rst`).
 - Release 1.1's decode change: the RTL and bench patches in `eco/`, the
   bench test `+test=unmapped` (fails on the 1.0 RTL, passes on the
@@ -112,7 +119,7 @@ Open or noted (nothing is in `signoff/pending`):
 - The total half-load ratio counts the SRAMs by their views' power. The
   sign-off power figure adds the 1.5 mW per SRAM that the requirements
   give for the IR analysis at every load; with it counted as fixed power
-  the ratio is 61.52%. We read that allowance as belonging to the IR
+  the ratio is 61.52%. That allowance is taken as belonging to the IR
   analysis alone.
 - The sign-off rtl check leaves 523 of 17,683 compare points (the branch
   unit's metric and multiplier registers and the model's start state) to
@@ -123,17 +130,17 @@ Open or noted (nothing is in `signoff/pending`):
   the tile campaign stays at 28 of 30 and 18 of 20 (`runs/mutants.rst`).
 - Release 1.1: `signoff run --release` on the ECO configuration and one
   clean `make signoff` of the release commit have not been run, so 1.1 is
-  not released. The hand-off SPEF from sign-off's extraction with its
-  1 ps check, the reset ports in the model check, and `make handoff` for
-  the changed top are not done. The tile's whole sign-off run on this machine predates the
+  not released. The tile's whole sign-off run on this machine predates the
   tile bench's latency check, which passed its own `--only bench,mutants`
-  run. The ECO's flat timing, power ratios and hand-off views are built by
-  `make signoff` and `make handoff` and were not run for this record.
+  run. The ECO's flat timing and power ratios are built by `make signoff`
+  and were not run for this record. The SPEF check of the 1.1 views was
+  run on the changed top's first layout (eco-01), not on eco-02.
 - Crosstalk is not analysed. The SRAM views are typical only, so timing
   and power figures that rest on them are estimates.
-- The hand-off model check leaves the two reset ports unjudged, and the
-  hand-off SPEF comes from the layout tool's extraction, about 10% above
-  sign-off's capacitance.
+- The SPEF check compares the worst slack of each mode and corner, not
+  every path; the hand-off Liberty of the kit's sequential cells are
+  sign-off's copies without the clock gates' `when` conditions, whose
+  effect in the shift mode was not traced (`runs/handoff-spef.rst`).
 
 RTL freeze was declared at commit `6ff9329`. The one RTL change since,
 commit `91e6d4d`, answers the power-ratio report (stage clock gates) and
@@ -170,11 +177,14 @@ make ci            # the test command: model tests, sign-off bench and mutants,
 make flow          # both levels to GDS, the tile's views, floorplan checks
 make signoff       # 1.0 flow, the 1.1 ECO, sign-off of the tile, the 1.0 top
                    # and the changed top, own checks, flat timing and power
-                   # on the changed top, hand-off model check
+                   # on the changed top, hand-off checks of both releases
 make eco-layout    # the 1.1 ECO on the 1.0 top: build/mlse_top_eco
 make eco-checks    # own checks on the changed top
-make handoff       # GDS, LEF, netlists, SPEF, SDC and Liberty for each level
-make handoff-check # the top's model against flat timing
+make handoff       # release 1.1: GDS, LEF, netlists, SPEF, SDC and Liberty
+                   # of the changed top and the tile, with the SPEF check
+make handoff-1.0   # the same views of release 1.0
+make handoff-check-1.1 # the changed top's model against flat timing
+make handoff-check # the 1.0 top's model against flat timing
 ```
 
 Documents: `doc/spec.rst` (detector), `doc/interface.rst` (ports and
@@ -210,6 +220,6 @@ on the 1.0 top; the tile and the frozen RTL and constraints are those of
 1.0, and `make flow` still rebuilds the 1.0 databases byte for byte.
 `make eco-layout` applies `eco/` to a copy of the sources, synthesizes
 it with the 1.0 settings and patches the 1.0 top's routed database into
-`build/mlse_top_eco`. `make handoff` is to build the changed top's views
-as release 1.1. The release run (`--release` on the ECO configuration and
+`build/mlse_top_eco`. `make handoff` builds the changed top's views as
+release 1.1; `make handoff-1.0` builds those of release 1.0. The release run (`--release` on the ECO configuration and
 a clean `make signoff` of the release commit) has not been made.
