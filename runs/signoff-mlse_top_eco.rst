@@ -73,3 +73,30 @@ tile's own 1.0 run stands for the eight copies (``levels``). Not run on
 the changed top here: flat timing, the power ratios, the hand-off views
 and the model check, which ``make signoff`` and ``make handoff`` run, and
 ``--release``.
+
+Release bars
+------------
+
+``signoff run signoff/mlse_top_eco.toml --release`` ran on the eco-02
+layout (final DEF md5 ``ca765fa0``, built from ``build/mlse_top/final.def``
+md5 ``af266725`` and the tile's ``6d892ab2``), with the project's files of
+commit ``3b2a2d9`` and the hand-off work beside them, from 18:48 to 19:17
+(29 minutes, all cores, peak 15 GB). The layouts are those that
+commit ``b64fd40`` builds; the clean ``make signoff`` of that commit is
+recorded in Release 1.1, clean sign-off run. Excerpt::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  slack        36 of 36 items passed, 261 s
+  PASS  frozen       7 of 7 items passed, 288 s
+  PASS  mutants      2 of 2 items passed, 1691 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mlse_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Beside the 30 checks of the whole run, the release run judged
+``record``: the 21 figures that the ``--record`` run of eco-02 wrote
+came out again within their bounds.
