@@ -25,9 +25,10 @@ Release 1.1 changes only the decode of the control port. An access to
 response, where release 1.0 answered OKAY and read zero (the interface
 specification, section Control port). Software that relied on reading
 zero there must change. The change was made as an ECO on the routed
-top-35 (layout eco-01, the run record Release 1.1 decode ECO on
+top-35 (layout eco-02, the run record Release 1.1 decode ECO on
 top-35), with the tile, the SRAMs, the pins and the clock tree left in
-place, and the sign-off run of eco-01 ended in ``SIGNOFF PASS``. The
+place, and the sign-off runs of eco-02 (whole with ``--record``, and
+``--release``) ended in ``SIGNOFF PASS``. The
 sections below hold for both releases, and their timing figures are of
 release 1.0 unless the section Hand-off views gives them for 1.1.
 
@@ -253,8 +254,8 @@ top).
 
 The hand-off Liberty model of the top gives the insertion delay as its
 minimum and maximum clock tree path. For a rising edge with a 20 ps
-transition at the pin, the models of release 1.1 (eco-01, on sign-off's
-parasitics) give:
+transition at the pin, the models of release 1.1 (eco-02 in the clean ``make signoff`` of
+release 1.1, as eco-01, on sign-off's parasitics) give:
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +498,7 @@ Hand-off views
 ``build/handoff/mlse_top`` beside the same tile views. Each set is
 written from the level's final database and from its whole sign-off run
 (``build/signoff/mlse_top_eco``, ``mlse_top`` or ``mlse_tile``), which
-must have read the same final DEF. The views of eco-01, top-35 and
+must have read the same final DEF. The views of eco-02, top-35 and
 tile-21 are:
 
 .. list-table::
@@ -579,7 +580,9 @@ after the SDC. The worst setup and hold slack must equal sign-off's
 within 1 ps (``reports/spef_check.txt``). On the views of both
 releases every one of the 12 slacks of each level agreed to 0.00 ps
 (the run record Hand-off parasitics and constraints from sign-off).
-The sign-off run of eco-01 gives these slacks for release 1.1:
+The sign-off run of eco-02 in the clean ``make signoff`` of release 1.1
+(the run record Release 1.1: make signoff from a clean clone) gives
+these slacks for release 1.1, equal to those of eco-01:
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +622,8 @@ SDC, and compares each port's worst setup and hold slack with the top's
 final layout timed with the same SDC and SPEF. ``make handoff-check-1.1``
 does the same for release 1.1. The method is in the run record Hand-off
 views and the top's timing model. With sign-off's parasitics the model
-agreed with flat timing within 0.83 ps on both eco-01 and top-35,
+agreed with flat timing within 0.83 ps on both eco-02 and top-35
+(the clean ``make signoff`` of release 1.1), reset ports included,
 against a tolerance of 5 ps.
 
 The reset ports are judged as well. The model carries a setup arc for

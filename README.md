@@ -20,24 +20,25 @@ for `mlse_top` (top-35, with tile-21 inside), in runs recorded with
 machine on the layouts that the flow of commit `77da974` rebuilt byte for
 byte (tile 28 checks, top 30).
 
-Release 1.1 is in progress and not released. It changes the control
-port's decode: an access outside the register map (0x01C to 0x7FC) now
-gets the two-cycle ERROR response, where 1.0 answered OKAY. The change is
-a functional ECO on the 1.0 top's routed database (`eco/`,
+Release 1.1 is signed off: the design of commit `b64fd40`. It changes
+the control port's decode: an access outside the register map (0x01C to
+0x7FC) now gets the two-cycle ERROR response, where 1.0 answered OKAY.
+The change is a functional ECO on the 1.0 top's routed database (`eco/`,
 `flow/mlse_top/decode_eco.tcl`, `runs/eco-decode.rst`); the tile does not
 change. The changed top has its own sign-off configuration
-(`signoff/mlse_top_eco.toml`), whose whole run with `--record` gave
-`SIGNOFF PASS` (30 checks) on the changed top built by commit `4a713c5`
-(`runs/signoff-mlse_top_eco.rst`). The release steps (`--release` on the
-ECO configuration and one clean `make signoff` of the release commit)
-have not been run.
+(`signoff/mlse_top_eco.toml`): `SIGNOFF PASS` with `--record` (30
+checks) and with `--release` (31 checks) on the changed top eco-02, and
+`make signoff` from a clean clone of `b64fd40` gave `SIGNOFF PASS` at
+the tile, the 1.0 top and the changed top with every own check passing
+(`runs/release-1.1.rst`).
 
 ## Targets and results
 
 Release 1.0 figures come from the layouts built from commit `065b22a`
 (flow inputs unchanged since, and rebuilt byte for byte by commit
-`77da974`). Release 1.1 figures come from the changed top that commit `4a713c5`'s
-ECO stage built on that layout (eco-02). Each names the run that made it:
+`77da974`). Release 1.1 figures come from the changed top that the ECO stage of
+commit `4a713c5` built on that layout (eco-02), which commit `b64fd40`
+rebuilds byte for byte (`runs/release-1.1.rst`). Each names the run that made it:
 rows of `runs/runs.csv`, records in `runs/`, or the sign-off report of a
 level.
 
@@ -64,15 +65,20 @@ level.
 | half load / full load, total | at most 60% | 58.95% (61.52% with the IR analysis's fixed SRAM power, not judged) | 1.0 | `runs/power-ratios.rst` |
 | operand isolation | multipliers held for an invalid slot or candidate | checked in every cycle by `make bench-isolation` | 1.0 | `runs/operand-isolation.rst` |
 | chunk queue worst case | 20 entries | reached (tile 7), fails with 19 | 1.0 | `make bench-queue` |
-| mutants caught | 85% and 70% | top 27 of 30 and 17 of 20, tile 29 of 30 and 18 of 20 | 1.0 | `runs/mutants.rst` (tile campaign repeated with the chunk latency check) |
+| mutants caught | 85% and 70% | top 27 of 30 and 17 of 20, tile 29 of 30 and 18 of 20 | 1.0 | `runs/mutants.rst` (tile campaign repeated with the chunk latency check; the tile's whole sign-off in `runs/release-1.1.rst`) |
 | coverage, lines and branches | 90% | top 99.6% and 98.4%, tile 100% and 94.7% | 1.0 | sign-off coverage check |
 | placed cells | about 334,000 | 8 x 34,200 + 68,013 = 341,613 | 1.0 | tile-21, top-35 |
-| changed top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen table and ECO goals met | 1.1 | `runs/signoff-mlse_top_eco.rst` |
+| changed top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen table and ECO goals met; 31 with `--release` | 1.1 | `runs/signoff-mlse_top_eco.rst`, `runs/release-1.1.rst` |
 | changed top clock, 680 ps | setup and hold met | +18.7 ps setup (SS), +10.6 ps hold (FF) | 1.1 | changed top sign-off |
 | ECO size | cone bounds: 44 added, 13 removed, 126 nets | 44 added, 13 removed, 0 resized, 0 moved, 100 nets rerouted | 1.1 | changed top sign-off, `runs/eco-decode.rst` |
 | unmapped addresses | ERROR in two cycles, no effect | `+test=unmapped` passes; fails on the 1.0 RTL | 1.1 | `runs/eco-bench.rst` |
 | static IR drop, changed top | at most 2% | 1.32% worst rail | 1.1 | changed top sign-off |
-| flops behind clock gates, SLVT share | at least 92%, at most 25% | changed top 92.03% and 6.7%, chip 97.45% and 8.7% | 1.1 | `make eco-checks` on eco-02 |
+| flops behind clock gates, SLVT share | at least 92%, at most 25% | changed top 92.03% and 6.7%, chip 97.45% and 8.7% | 1.1 | `make eco-checks` on eco-02, `runs/release-1.1.rst` |
+| flat timing, changed top with eight tiles | met in every mode and corner | +19.36 ps setup (func SS), +8.01 ps hold (func FF) | 1.1 | `make eco-flat-timing`, `runs/release-1.1.rst` |
+| power ratios, changed top | idle at most 15%, half load at most 60% | 8.51%, 59.33% (cells), 58.95% (total) | 1.1 | `make eco-power-ratios`, `runs/release-1.1.rst` |
+| mutants caught, changed top | 85% and 70% | 27 of 30 and 18 of 20 | 1.1 | changed top sign-off, `runs/release-1.1.rst` |
+| hand-off files against sign-off's worst slacks | within 1 ps | 0.00 ps, tile and changed top, 12 slacks each | 1.1 | `make handoff-spef-check`, `runs/release-1.1.rst` |
+| changed top's model against flat timing | within 5 ps | 0.83 ps, reset ports 0.02 ps | 1.1 | `make handoff-check-1.1`, `runs/release-1.1.rst` |
 | changed top equal to the patched RTL | proof | equivalent | 1.1 | `make equiv-mlse_top_eco` |
 
 ## Closed and open
@@ -112,7 +118,11 @@ Closed:
 - `make prerequisites` lists every missing program, Python module and kit
   folder before `make signoff` starts (`runs/prerequisites.rst`).
 - The tile bench catches the root gate's inverted clock by its exact chunk
-  latency (`runs/mutants.rst`).
+  latency (`runs/mutants.rst`); the tile's whole sign-off in the release
+  1.1 run caught 29 of 30 and 18 of 20 with it.
+- Release 1.1: `--release` on the changed top and a clean `make signoff`
+  of `b64fd40`, all `SIGNOFF PASS` and every own check passing
+  (`runs/release-1.1.rst`).
 
 Open or noted (nothing is in `signoff/pending`):
 
@@ -128,13 +138,10 @@ Open or noted (nothing is in `signoff/pending`):
 - The tile's latency check counts only through the tile bench, an extra
   bench that does not count at a release; counting the top bench alone
   the tile campaign stays at 28 of 30 and 18 of 20 (`runs/mutants.rst`).
-- Release 1.1: `signoff run --release` on the ECO configuration and one
-  clean `make signoff` of the release commit have not been run, so 1.1 is
-  not released. The tile's whole sign-off run on this machine predates the
-  tile bench's latency check, which passed its own `--only bench,mutants`
-  run. The ECO's flat timing and power ratios are built by `make signoff`
-  and were not run for this record. The SPEF check of the 1.1 views was
-  run on the changed top's first layout (eco-01), not on eco-02.
+- The unmapped-address test covers 20 of the 505 unmapped words, no SEQ
+  transfers and no unmapped access behind another slave's wait states.
+  The ECO's random simulation only separates changed from restructured
+  endpoints; the proof is the equivalence checks.
 - Crosstalk is not analysed. The SRAM views are typical only, so timing
   and power figures that rest on them are estimates.
 - The SPEF check compares the worst slack of each mode and corner, not
@@ -148,10 +155,9 @@ the sign-off rtl report (the sorter's array), with its review in the
 design review, row 15. Release 1.1's decode change leaves `rtl/` as
 frozen and stands as a patch in `eco/`, reviewed in row 16.
 
-`make ci` ran on a clean clone of commit `68c2576` with an empty `HOME`:
-16 steps passed, none failed, in 29 minutes. The ECO's port-buffer fix
-came after; its layout gate and equivalence steps were run again on it
-and passed.
+`make ci` ran on a clean clone of commit `b64fd40` with an empty `HOME`:
+16 steps passed, none failed, in 30 minutes. CI includes the ECO's
+layout stage (`eco-gate`) and the changed top's equivalence.
 
 ## Use
 
@@ -213,13 +219,34 @@ only.
   pytest was not installed. `make prerequisites` now stops such a run at
   the start.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 changes only the control port's decode, as a functional ECO
-on the 1.0 top; the tile and the frozen RTL and constraints are those of
-1.0, and `make flow` still rebuilds the 1.0 databases byte for byte.
+Release 1.1 is the design of commit `b64fd40`; later commits add records
+and documents only. It changes only the control port's decode, as a
+functional ECO on the 1.0 top; the tile and the frozen RTL and
+constraints are those of 1.0, and `make flow` still rebuilds the 1.0
+databases byte for byte, so 1.0 is still built by `make flow` (its views
+by `make handoff-1.0`).
 `make eco-layout` applies `eco/` to a copy of the sources, synthesizes
 it with the 1.0 settings and patches the 1.0 top's routed database into
 `build/mlse_top_eco`. `make handoff` builds the changed top's views as
-release 1.1; `make handoff-1.0` builds those of release 1.0. The release run (`--release` on the ECO configuration and
-a clean `make signoff` of the release commit) has not been made.
+release 1.1.
+
+- `make signoff THREADS=8` from a clean clone of `b64fd40`, with the
+  locked files beside it: `SIGNOFF PASS` for the tile (28 checks), the
+  1.0 top (30) and the changed top (31), each record check matching, and
+  floorplan, scan shift (9 chains), four-state, gating, SLVT, flat timing,
+  power ratios, model checks with the reset ports, the SPEF check and the
+  checks' bad inputs passing, in 145 minutes, exit 0
+  (`runs/release-1.1.rst`).
+- `signoff run signoff/mlse_top_eco.toml --release` on the same changed
+  top: `SIGNOFF PASS`, 31 checks (`runs/signoff-mlse_top_eco.rst`).
+- `make handoff` in the same clone: the views of the tile and the
+  changed top, every constraint comparison passing.
+- The change for software: see `doc/interface.rst` (Control port) and
+  `doc/integration.rst`.
+
+![Changed top after the decode ECO, routed](doc/images/mlse_top_eco_final.png)
+
+The picture is written by `flow/picture.tcl` in `make eco-layout`
+(`build/mlse_top_eco/final.png`, copied here from the clean run).
