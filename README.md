@@ -77,8 +77,8 @@ level.
 | flat timing, changed top with eight tiles | met in every mode and corner | +19.36 ps setup (func SS), +8.01 ps hold (func FF) | 1.1 | `make eco-flat-timing`, `runs/release-1.1.rst` |
 | power ratios, changed top | idle at most 15%, half load at most 60% | 8.51%, 59.33% (cells), 58.95% (total) | 1.1 | `make eco-power-ratios`, `runs/release-1.1.rst` |
 | mutants caught, changed top | 85% and 70% | 27 of 30 and 18 of 20 | 1.1 | changed top sign-off, `runs/release-1.1.rst` |
-| hand-off files against sign-off's worst slacks | within 1 ps | 0.00 ps, tile and changed top, 12 slacks each | 1.1 | `make handoff-spef-check`, `runs/release-1.1.rst` |
-| changed top's model against flat timing | within 5 ps | 0.83 ps, reset ports 0.02 ps | 1.1 | `make handoff-check-1.1`, `runs/release-1.1.rst` |
+| hand-off files against sign-off's worst slacks | no limit; release 1.1 target 1 ps | 0.00 ps, tile and changed top, 12 slacks each | 1.1 | `make handoff-spef-check`, `runs/release-1.1.rst` |
+| changed top's model against flat timing | no limit; project tolerance 5 ps | 0.83 ps, reset ports 0.02 ps | 1.1 | `make handoff-check-1.1`, `runs/release-1.1.rst` |
 | changed top equal to the patched RTL | proof | equivalent | 1.1 | `make equiv-mlse_top_eco` |
 
 ## Closed and open
