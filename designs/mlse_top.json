@@ -76,7 +76,8 @@
       "+test=framing +seed=8",
       "+test=gaps +seed=9",
       "+test=resets +seed=10",
-      "+test=setchange +seed=11"
+      "+test=setchange +seed=11",
+      "+test=unmapped +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
