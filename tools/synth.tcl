@@ -31,12 +31,17 @@ set_design_rules -same_polarity
 
 # Enables become integrated clock gates; the explicit gates of the source stay as written.
 # Registers that the Makefile lists keep their enable multiplexer.
+# A level may bound the register bits behind one inferred gate; the layout then
+# builds a tree behind each gate.
+set gating_options [list -cells $::env(CLOCK_GATE_CELL)]
 set ungated [expr {[info exists ::env(UNGATED_REGISTERS)] ? $::env(UNGATED_REGISTERS) : ""}]
 if {[llength $ungated]} {
-  set_clock_gating -cells $::env(CLOCK_GATE_CELL) -except $ungated
-} else {
-  set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+  lappend gating_options -except $ungated
 }
+if {[info exists ::env(CLOCK_GATE_MAX_BITS)] && $::env(CLOCK_GATE_MAX_BITS) ne ""} {
+  lappend gating_options -max_bits $::env(CLOCK_GATE_MAX_BITS)
+}
+set_clock_gating {*}$gating_options
 
 # DESIGN
 set read_options [list -top $design]
