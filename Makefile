@@ -60,6 +60,7 @@ mlse_tile_MACRO_LEFS :=
 mlse_tile_MACRO_LIBS :=
 mlse_tile_PLACE_VIEWS :=
 mlse_tile_UNGATED_REGISTERS :=
+mlse_tile_CLOCK_GATE_MAX_BITS ?=
 mlse_tile_FAST_VIEWS :=
 mlse_tile_PICTURE_WIDTH := 1600
 mlse_tile_FINAL_PICTURE_WIDTH := 600
@@ -75,6 +76,7 @@ mlse_top_PLACE_VIEWS := build/mlse_tile/mlse_tile_slow.lib
 # a gate and a subtree ahead of the registers, which the port's budget can't
 # spare, so the register keeps its enable multiplexer.
 mlse_top_UNGATED_REGISTERS := u_reorder.out_data_q*
+mlse_top_CLOCK_GATE_MAX_BITS ?=
 mlse_top_FAST_VIEWS := build/mlse_tile/mlse_tile_fast.lib
 mlse_top_PICTURE_WIDTH := 4000
 mlse_top_FINAL_PICTURE_WIDTH := 1200
@@ -83,14 +85,15 @@ FLOW_COMMON := flow/common.tcl flow/scan.tcl tools/layout_hooks.tcl tools/tools.
 
 # SYNTHESIS
 build/%/synth.stamp: FORCE
-	@$(STAMP) $@ THREADS=$(THREADS) "DONT_USE=$(DONT_USE_CELLS)" "UNGATED=$($*_UNGATED_REGISTERS)" $($*_RTL) $($*_MACRO_LIBS) \
+	@$(STAMP) $@ THREADS=$(THREADS) "DONT_USE=$(DONT_USE_CELLS)" "UNGATED=$($*_UNGATED_REGISTERS)" \
+	  "GATE_MAX_BITS=$($*_CLOCK_GATE_MAX_BITS)" $($*_RTL) $($*_MACRO_LIBS) \
 	  constraints/$*.sdc $(SYNTH_SCRIPT) tools/tools.mk
 
 build/%/synth.v: build/%/synth.stamp
 	@mkdir -p build/$*/logs
 	DESIGN=$* OUT_DIR=build/$* RTL_FILES="$($*_RTL)" SDC_FILE=constraints/$*.sdc \
 	  BLACK_BOXES="$($*_BLACK_BOXES)" UNGATED_REGISTERS="$($*_UNGATED_REGISTERS)" MACRO_LIBS="$($*_MACRO_LIBS)" MACRO_LEFS="$($*_MACRO_LEFS:build/%=)" \
-	  $(SYNTH_RUN) > build/$*/logs/synth.log 2>&1
+	  CLOCK_GATE_MAX_BITS="$($*_CLOCK_GATE_MAX_BITS)" $(SYNTH_RUN) > build/$*/logs/synth.log 2>&1
 	@grep -E "^(cells|registers|area) " build/$*/synth.results
 
 # LAYOUT STAGES
