@@ -248,6 +248,14 @@ top-final-check: check-final-mlse_top
 # top reads the finished tile's abstract and views, so the tile goes to the end.
 # It goes as far as it can: with -k a failing stage leaves the others running,
 # and the target still fails.
+# CLOCK NETWORK LOAD
+# The clock network's load ahead of the clock gates and behind them, on the
+# clock tree stage's placed wires, to judge a tree before routing.
+clock-load-%: build/%/cts.odb flow/clock_load.tcl
+	$(layout_env) PLACE_VIEWS="$($*_PLACE_VIEWS)" FAST_VIEWS="$($*_FAST_VIEWS)" STAGE=cts \
+	  $(LAYOUT_RUN) flow/clock_load.tcl > build/$*/logs/clock_load.log 2>&1
+	@cat build/$*/reports/cts.clock_load
+
 flow:
 	$(MAKE) -k tile-check tile-final tile-views top-check top-final top-final-check
 
