@@ -165,10 +165,13 @@ def main():
     parser.add_argument("--top-cell", default="mlse_top")
     parser.add_argument("--tile-count", type=int, default=8)
     parser.add_argument("--top-config", required=True, help="the top's sign-off configuration that the top runs used")
+    parser.add_argument("--target", action="append", default=[], metavar="NAME=VALUE",
+                        help="a release target: a ratio (idle_cells, half_cells, half_total, half_allowance) or full_cells_mw")
     args = parser.parse_args()
 
     names = {"tile": args.tile_cell, "top": args.top_cell}
     try:
+        targets = parse_targets(args.target)
         runs = {(level, load): read_run(getattr(args, f"{level}_{load}"), level, load, names[level])
                 for level in LEVELS for load in LOADS}
         for level in LEVELS:
@@ -188,9 +191,8 @@ def main():
             if top_own < top["cell"] - 1e-6:
                 raise Missing(f"{top['folder']}: the top's own power, {top_own:.4g} mW without its tiles, is below its "
                               f"standard-cell power of {top['cell']:.4g} mW")
-            # The SRAMs count with the power of their views in this run. The fixed
-            # power.macro_mw that the run adds for each SRAM is the IR analysis's
-            # allowance, so the total with it is printed but not judged.
+            # The total counts the SRAMs by the power of their views in this run;
+            # the allowance total by the fixed power.macro_mw that the run adds.
             chip[load] = {
                 "cell": args.tile_count * tile["cell"] + top["cell"],
                 "total": args.tile_count * tile["power"] + top["cell"] + sram_views,
@@ -223,24 +225,62 @@ def main():
               f"{row['top_cell']:10.3f} {row['sram_views']:11.3f} {row['top_own']:8.3f} {row['counted_each']:12.4g} "
               f"{row['allowance']:15.3f}")
 
-    # TARGETS
-    full = chip["workload"]
-    ratios = [
-        ("idle / full, standard cells", chip["idle"]["cell"] / full["cell"], IDLE_LIMIT),
-        ("half / full, standard cells", chip["half"]["cell"] / full["cell"], HALF_LIMIT),
-        ("half / full, total", chip["half"]["total"] / full["total"], HALF_LIMIT),
-    ]
+    lines, failed = judge(chip, targets)
     print()
-    failed = False
-    for name, ratio, limit in ratios:
-        verdict = "PASS" if ratio <= limit else "FAIL"
-        failed |= verdict == "FAIL"
-        print(f"{verdict}  {name:28} {100 * ratio:6.2f} % (at most {100 * limit:g} %)")
-    allowance = chip["half"]["allowance"] / full["allowance"]
-    print(f"NOTE  half / full, total with the IR analysis's fixed SRAM power {100 * allowance:6.2f} % (not judged)")
-    print("POWER RATIOS " + ("FAIL" if failed else "PASS"))
+    print("\n".join(lines))
     return 1 if failed else 0
 
+
+# LIMITS AND TARGETS
+# Every ratio is over full load. The total with the fixed SRAM power counts each
+# SRAM at the IR analysis's allowance at every load.
+RATIOS = {
+    "idle_cells": ("idle / full, standard cells", "idle", "cell", IDLE_LIMIT),
+    "half_cells": ("half / full, standard cells", "half", "cell", HALF_LIMIT),
+    "half_total": ("half / full, total with the SRAMs by their views", "half", "total", HALF_LIMIT),
+    "half_allowance": ("half / full, total with every SRAM at the fixed power", "half", "allowance", HALF_LIMIT),
+}
+FIGURES = {"full_cells_mw": ("full load, standard cells (mW)", "workload", "cell")}
+
+
+def parse_targets(texts):
+    targets = {}
+    for text in texts:
+        name, _, value = text.partition("=")
+        if name not in RATIOS and name not in FIGURES:
+            raise Missing(f"unknown target {name}; known: {', '.join(sorted(RATIOS) + sorted(FIGURES))}")
+        try:
+            targets[name] = float(value)
+        except ValueError:
+            raise Missing(f"target {name} has no number: {text}") from None
+    return targets
+
+
+def judge(chip, targets):
+    """The verdict lines and whether anything failed: every ratio against the
+    specification's limit, then each release target."""
+    full = chip["workload"]
+    lines, failed = [], False
+    for name, (label, load, key, limit) in RATIOS.items():
+        ratio = chip[load][key] / full[key]
+        verdict = "PASS" if ratio <= limit else "FAIL"
+        failed |= verdict == "FAIL"
+        lines.append(f"{verdict}  {label:53} {100 * ratio:6.2f} % (at most {100 * limit:g} %)")
+    missed = 0
+    for name, value in targets.items():
+        if name in RATIOS:
+            label, load, key, _ = RATIOS[name]
+            seen, shown, wanted = chip[load][key] / full[key], f"{100 * chip[load][key] / full[key]:6.2f} %", f"{100 * value:g} %"
+        else:
+            label, load, key = FIGURES[name]
+            seen, shown, wanted = chip[load][key], f"{chip[load][key]:8.3f}", f"{value:g}"
+        verdict = "MET   " if seen <= value else "MISSED"
+        missed += verdict == "MISSED"
+        lines.append(f"TARGET {verdict} {label:53} {shown} (target at most {wanted})")
+    lines.append("POWER RATIOS " + ("FAIL" if failed else "PASS"))
+    if targets:
+        lines.append("POWER TARGETS " + (f"MISSED {missed}" if missed else "MET"))
+    return lines, failed or missed > 0
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -10,6 +10,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 
 import clock_gating  # noqa: E402
 import netlist  # noqa: E402
+import power_ratios  # noqa: E402
 import scan_shift  # noqa: E402
 import vt_share  # noqa: E402
 import xcheck  # noqa: E402
@@ -438,3 +439,38 @@ def test_budget_check_fails_on_a_short_budget_and_a_wrong_load(tmp_path):
     assert "in_valid: input -max budget 260.0 ps, at least 270 needed" in result.stdout
     assert "out_valid: load 2.0 fF, the entry gives 4.0" in result.stdout
     assert "PORT BUDGETS FAIL" in result.stdout
+
+
+# POWER RATIOS
+def chip_power(half_cells=140.0, half_allowance=160.0):
+    return {
+        "workload": {"cell": 250.0, "total": 262.0, "allowance": 268.0},
+        "half": {"cell": half_cells, "total": half_cells + 6.0, "allowance": half_allowance},
+        "idle": {"cell": 20.0, "total": 21.5, "allowance": 39.5},
+    }
+
+
+def test_power_ratios_pass_and_meet_targets():
+    targets = power_ratios.parse_targets(["half_cells=0.57", "full_cells_mw=250.5"])
+    lines, failed = power_ratios.judge(chip_power(), targets)
+    assert not failed
+    assert lines[-2:] == ["POWER RATIOS PASS", "POWER TARGETS MET"]
+
+
+def test_power_ratios_judge_the_fixed_sram_power():
+    lines, failed = power_ratios.judge(chip_power(half_allowance=161.5), {})
+    assert failed
+    assert any(line.startswith("FAIL") and "fixed power" in line for line in lines)
+
+
+def test_power_ratios_fail_on_a_missed_target():
+    targets = power_ratios.parse_targets(["half_cells=0.55", "full_cells_mw=249.0"])
+    lines, failed = power_ratios.judge(chip_power(), targets)
+    assert failed
+    assert lines[-1] == "POWER TARGETS MISSED 2"
+
+
+@pytest.mark.parametrize("text", ["half=0.57", "half_cells=", "full_cells_mw=lots"])
+def test_power_ratios_refuse_an_unreadable_target(text):
+    with pytest.raises(power_ratios.Missing):
+        power_ratios.parse_targets([text])
