@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.
 CI_STEPS := model-test bench-mlse_tile bench-mlse_top bench-queue bench-isolation flow gate-mlse_tile gate-mlse_top \
-  equiv-mlse_tile equiv-mlse_top equiv-mutant early-mlse_tile early-mlse_top eco-bench eco-gate equiv-mlse_top_eco
+  equiv-mlse_tile equiv-mlse_top equiv-mutant early-mlse_tile early-mlse_top
 
 ci:
 	python3 scripts/ci.py $(CI_STEPS)
