@@ -61,22 +61,19 @@ gate-%: build/%/final.odb scripts/flow_gate.py
 .PHONY: ci model-test
 
 # WHOLE SIGN-OFF
-# Release 1.0 from the sources to GDS, the ECO of release 1.1 on its top, the
-# sign-off command on the tile, the released top and the changed top, then the
-# project's own checks on the tile and the changed top. Outside CI.
-# The tops' runs read the tile's, so the three run in turn. The own checks and
-# the six power runs then share the cores, three at a time.
+# Both levels from the sources to GDS, the sign-off command on the tile and
+# the top, then the project's own checks on both, flat timing, power and the
+# hand-off checks. Outside CI.
+# The top's run reads the tile's, so the two run in turn. The own checks and
+# the six power runs then share the cores, three at a time. The floorplan
+# checks run inside the flow.
 signoff: prerequisites
 	@status=0; \
 	$(MAKE) flow || status=1; \
-	$(MAKE) eco-layout || status=1; \
 	$(MAKE) signoff-mlse_tile || status=1; \
 	$(MAKE) signoff-mlse_top || status=1; \
-	$(MAKE) signoff-mlse_top_eco || status=1; \
-	$(MAKE) -k -j3 check-scripts check-scan-mlse_tile check-gating-mlse_tile check-vt-mlse_tile eco-checks \
-	  eco-flat-timing eco-power-runs || status=1; \
-	$(MAKE) -k -j3 eco-power-ratios handoff-check handoff-check-1.1 handoff-spef-check handoff-check-bad \
-	  handoff-spef-check-bad || status=1; \
+	$(MAKE) -k -j3 checks flat-timing power-runs || status=1; \
+	$(MAKE) -k -j3 power-ratios handoff-check handoff-spef-check handoff-check-bad handoff-spef-check-bad || status=1; \
 	exit $$status
 
 signoff-%:

@@ -1,20 +1,15 @@
 # HAND-OFF VIEWS
-# Each set of views is written from one build folder's final database into
-# build/handoff/SET. Release 1.1 is the changed top (build/mlse_top_eco, whose
-# module is still mlse_top) beside the unchanged tile, and the release 1.0 top
-# stays buildable. The layout sessions take four threads and run one after
+# Each set of views is written from one level's final database into
+# build/handoff/SET. The layout sessions take four threads and run one after
 # another.
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-HANDOFF_SETS := mlse_tile mlse_top mlse_top_eco
+HANDOFF_SETS := mlse_top mlse_tile
 mlse_tile_DESIGN := mlse_tile
 mlse_top_DESIGN := mlse_top
-mlse_top_eco_DESIGN := mlse_top
-HANDOFF_RELEASE_1.0 := mlse_top mlse_tile
-HANDOFF_RELEASE_1.1 := mlse_top_eco mlse_tile
 
 handoff_libs_slow = $(SLOW_LIBS)
 handoff_libs_typical = $(TYPICAL_LIBS)
@@ -166,7 +161,7 @@ $(HANDOFF_DIR)/$(1)/mlse_top_%.lib: $(call handoff_inputs,$(1)) $$($(1)_HANDOFF_
 	  MODEL_SDC=$(HANDOFF_DIR)/$(1)/work/model_$$*.sdc MODEL=$$@ \
 	  $(call handoff_session,$(1),model) > $(HANDOFF_DIR)/$(1)/logs/model_$$*.log 2>&1
 endef
-$(foreach set,mlse_top mlse_top_eco,$(eval $(call handoff_top,$(set))))
+$(eval $(call handoff_top,mlse_top))
 
 $(HANDOFF_DIR)/mlse_tile/mlse_tile.lef: build/mlse_tile/mlse_tile.lef
 	@mkdir -p $(@D)
@@ -176,18 +171,10 @@ $(HANDOFF_DIR)/mlse_tile/mlse_tile_%.lib: build/mlse_tile/mlse_tile_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff_release = $(foreach set,$(HANDOFF_RELEASE_$(1)),$($(set)_HANDOFF_FILES))
-handoff_list = ls -l $(foreach set,$(HANDOFF_RELEASE_$(1)),$(HANDOFF_DIR)/$(set)) | grep -v "^d"
+handoff: $(foreach set,$(HANDOFF_SETS),$($(set)_HANDOFF_FILES))
+	@ls -l $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/$(set)) | grep -v "^d"
 
-handoff: $(call handoff_release,1.1)
-	@$(call handoff_list,1.1)
-
-handoff-1.0: $(call handoff_release,1.0)
-	@$(call handoff_list,1.0)
-
-handoff-spef-check: $(foreach set,$(HANDOFF_RELEASE_1.1),$(HANDOFF_DIR)/$(set)/reports/spef_check.txt)
-
-handoff-spef-check-1.0: $(foreach set,$(HANDOFF_RELEASE_1.0),$(HANDOFF_DIR)/$(set)/reports/spef_check.txt)
+handoff-spef-check: $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/$(set)/reports/spef_check.txt)
 
 # SELF-CHECK ON BAD PARASITICS
 # The tile's slow corner timed with a copy of sign-off's SPEF in which every
@@ -232,9 +219,7 @@ HANDOFF_PORT_CLASSES := --class "resets=rst_n,hresetn" --class "input stream=in_
 # arc for the resets.
 HANDOFF_RESET_CLOCKS := rst_n=clk hresetn=hclk
 
-# The 1.0 top is checked in build/handoff/check, the 1.1 top in build/handoff/check-1.1.
 mlse_top_CHECK_DIR := $(HANDOFF_DIR)/check
-mlse_top_eco_CHECK_DIR := $(HANDOFF_DIR)/check-1.1
 
 handoff_parent = PARENT=mlse_parent BLOCK=mlse_top PARENT_NETLIST=$($(1)_CHECK_DIR)/parent.v \
   ABSTRACT=$(HANDOFF_DIR)/$(1)/mlse_top.lef MODEL=$(2) CORNER_LIBS="$(handoff_libs_$(3))" \
@@ -275,11 +260,9 @@ $($(1)_CHECK_DIR)/model_%.txt: $($(1)_CHECK_DIR)/parent_%.slacks $($(1)_CHECK_DI
 $(1)_CHECK_FILES := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$($(1)_CHECK_DIR)/budgets_$(corner).txt \
   $($(1)_CHECK_DIR)/model_$(corner).txt)
 endef
-$(foreach set,mlse_top mlse_top_eco,$(eval $(call handoff_model_check,$(set))))
+$(eval $(call handoff_model_check,mlse_top))
 
 handoff-check: $(mlse_top_CHECK_FILES)
-
-handoff-check-1.1: $(mlse_top_eco_CHECK_FILES)
 
 # SELF-CHECK ON A BAD MODEL
 # A copy of the slow model with 30 ps more on the clock arcs of out_valid must
@@ -319,13 +302,10 @@ handoff-check-bad: handoff-check-bad-skewed handoff-check-bad-reset
 handoff_work_kinds := raw.sdc arrivals signoff.slacks sta.slacks worst
 .SECONDARY: $(foreach set,$(HANDOFF_SETS),$(foreach stem,$(handoff_stems),$(foreach kind,$(handoff_work_kinds), \
   $(HANDOFF_DIR)/$(set)/work/$(call handoff_design,$(set))_$(stem).$(kind)))) \
-  $(foreach set,mlse_top mlse_top_eco,$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
-  $($(set)_CHECK_DIR)/parent_$(corner).slacks $($(set)_CHECK_DIR)/flat_$(corner).slacks \
-  $($(set)_CHECK_DIR)/model_$(corner).sdc)) \
+  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(mlse_top_CHECK_DIR)/parent_$(corner).slacks \
+  $(mlse_top_CHECK_DIR)/flat_$(corner).slacks $(mlse_top_CHECK_DIR)/model_$(corner).sdc) \
   $(HANDOFF_BAD_DIR)/skewed_slow.lib $(HANDOFF_BAD_DIR)/reset_slow.lib $(HANDOFF_BAD_DIR)/driven_slow.lib \
   $(HANDOFF_SPEF_BAD_DIR)/mlse_tile_slow.spef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SPEF_BAD_DIR)/mlse_tile_$(mode)_slow.worst)
 
-.NOTPARALLEL: handoff handoff-1.0 handoff-check handoff-check-1.1 handoff-check-bad handoff-spef-check \
-  handoff-spef-check-1.0 handoff-spef-check-bad
-.PHONY: handoff handoff-1.0 handoff-check handoff-check-1.1 handoff-check-bad handoff-spef-check \
-  handoff-spef-check-1.0 handoff-spef-check-bad
+.NOTPARALLEL: handoff handoff-check handoff-check-bad handoff-spef-check handoff-spef-check-bad
+.PHONY: handoff handoff-check handoff-check-bad handoff-spef-check handoff-spef-check-bad
