@@ -41,14 +41,15 @@ mlse_top_eco_RTL = $(patsubst %,$(ECO_SOURCE)/%,$(mlse_top_RTL))
 
 $(ECO_BUILD)/synth.stamp: $(ECO_SOURCE)/copied FORCE
 	@$(STAMP) $@ THREADS=$(THREADS) "DONT_USE=$(DONT_USE_CELLS)" "UNGATED=$(mlse_top_UNGATED_REGISTERS)" \
-	  $(mlse_top_eco_RTL) $(mlse_top_MACRO_LIBS) constraints/mlse_top.sdc $(SYNTH_SCRIPT) tools/tools.mk
+	  "GATE_MAX_BITS=$(mlse_top_CLOCK_GATE_MAX_BITS)" $(mlse_top_eco_RTL) $(mlse_top_MACRO_LIBS) \
+	  constraints/mlse_top.sdc $(SYNTH_SCRIPT) tools/tools.mk
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
 	@mkdir -p $(ECO_BUILD)/logs
 	DESIGN=mlse_top OUT_DIR=$(ECO_BUILD) RTL_FILES="$(mlse_top_eco_RTL)" SDC_FILE=constraints/mlse_top.sdc \
 	  BLACK_BOXES="$(mlse_top_BLACK_BOXES)" UNGATED_REGISTERS="$(mlse_top_UNGATED_REGISTERS)" \
 	  MACRO_LIBS="$(mlse_top_MACRO_LIBS)" MACRO_LEFS="$(mlse_top_MACRO_LEFS:build/%=)" \
-	  $(SYNTH_RUN) > $(ECO_BUILD)/logs/synth.log 2>&1
+	  CLOCK_GATE_MAX_BITS="$(mlse_top_CLOCK_GATE_MAX_BITS)" $(SYNTH_RUN) > $(ECO_BUILD)/logs/synth.log 2>&1
 	@grep -E "^(cells|registers|area) " $(ECO_BUILD)/synth.results
 
 eco-synth: $(ECO_BUILD)/synth.v
