@@ -1,0 +1,347 @@
+Releases
+========
+
+Each release is a commit whose flow rebuilds the signed-off layouts. Later
+commits on a release add records and documents only. Every figure below
+names the run that made it, as a run record (by its title, shortened where
+clear) or as the sign-off report of a level.
+
+Release 1.0
+-----------
+
+Release 1.0 is the design of commit ``dc9fd07``. Its RTL, constraints and
+flow are those of commit ``065b22a``, which built the tile layout tile-21
+and the top layout top-35. Both levels are signed off with ``SIGNOFF PASS``
+in runs recorded with ``--record`` on those layouts (the run records Tile
+sign-off and Top sign-off). The layouts that the flow of commit ``77da974``
+rebuilt byte for byte passed again on this machine, the tile with 28 checks
+and the top with 30.
+
+- ``make signoff`` from a clean clone of ``dc9fd07`` at eight threads gave
+  ``SIGNOFF PASS`` at both levels with every figure matching the sign-off
+  record, and every own check passed (the run record Release run: make
+  signoff from a clean checkout).
+- ``signoff run signoff/NAME.toml --release`` on the same layouts gave
+  ``SIGNOFF PASS`` at both levels, the tile with 28 checks and the top with
+  30, each with its record check matching.
+- ``make ci`` on a clean clone of ``dc9fd07`` with an empty ``HOME`` passed
+  its 13 steps.
+- ``make handoff`` built the views, and the integration notes went with
+  them.
+- A later ``make signoff`` from a clean clone of ``4987adb`` on another
+  machine passed every sign-off and check and then exited 1, because pytest
+  was not installed. ``make prerequisites`` now stops such a run at the
+  start (the run record Prerequisites check).
+
+Closed by release 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- Specification, interface, reference model, test cases and design
+  review (15 rows, the last for the tile's stage clock gates).
+- RTL of both levels, benches bit-exact, mutants and coverage above their
+  bars, the chunk queue's worst case and operand isolation checked by
+  directed runs.
+- Both levels routed to GDS and signed off. The top's IR drop was closed
+  by writing the tile's supply straps as segments in its abstract (the run
+  record Top static IR drop), the half-load ratio by a clock gate for each
+  ring stage of the tile (Power ratios after the stage clock gates), and
+  the top's hold repair cut from 6,865 to 4,971 buffers by balancing the
+  SRAM clock pins (Hold repair at the top).
+- The sorter's pair array is coded so that the sign-off RTL reader and
+  synthesis name its bits alike, and the rtl check pairs every register.
+- Hand-off views and the check of the top's timing model against flat
+  timing, and the integration notes for the chip's top-level owner.
+
+RTL freeze was declared at commit ``6ff9329``. The one RTL change before
+release 1.0, commit ``91e6d4d``, answers the power-ratio report (stage
+clock gates) and the sign-off rtl report (the sorter's array). Its review
+is row 15 of the design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 34 24
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - decided symbols per 1000 cycles
+     - at least 6400
+     - 6400
+     - bench ``test=workload``, both sign-off runs
+   * - tile sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 checks
+     - Tile sign-off (tile-21 layout)
+   * - tile clock, 680 ps
+     - setup and hold met
+     - +19.4 ps setup (SS), +8.0 ps hold (FF)
+     - tile sign-off
+   * - top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks
+     - Top sign-off (top-35 layout)
+   * - top clock, 680 ps
+     - setup and hold met
+     - +18.8 ps setup (SS), +10.7 ps hold (FF)
+     - top sign-off
+   * - port registers from the mean clock arrival
+     - at most 5% of the period (34 ps)
+     - 20.5 ps (SS)
+     - top sign-off, clocks
+   * - flat timing, top with eight tiles
+     - met in every mode and corner
+     - +19.36 ps setup (func SS), +8.01 ps hold (func FF)
+     - ``make flat-timing``, Release run
+   * - tile utilization
+     - 68%
+     - 68.2%
+     - tile-21
+   * - top utilization
+     - 62%
+     - 61.8% after the tree, 62.9% routed
+     - top-35
+   * - outline
+     - 2:1, wider east-west
+     - 434.646 x 217.350 um (94,470 um2, goal 94,471)
+     - top-35, goals check
+   * - channels between tiles
+     - at most 12 um
+     - 2 um in rows, 6.21 um central channel
+     - floorplan check
+   * - keep-out, 25 x 25 um
+     - no cells, no routing below M5
+     - held
+     - floorplan check
+   * - static IR drop, tile
+     - at most 1%
+     - 0.30% VDD, 0.35% VSS
+     - tile sign-off
+   * - static IR drop, top
+     - at most 2%
+     - 1.16% VDD, 1.32% VSS
+     - top sign-off, Top static IR drop
+   * - SLVT share of cells
+     - at most 25%
+     - tile 9.2%, top 6.7%, chip 8.7% of logic cells
+     - ``check-vt``, Release run
+   * - flops behind clock gates
+     - at least 92%
+     - tile 99.93%, top 92.03%, chip 97.45%
+     - ``check-gating``, Release run
+   * - idle power / full load
+     - at most 15%
+     - 8.51%
+     - Power ratios after the stage clock gates
+   * - half load / full load, standard cells
+     - at most 60%
+     - 59.33%
+     - Power ratios after the stage clock gates
+   * - half load / full load, total
+     - at most 60%
+     - 58.95% (61.52% with the IR analysis's fixed SRAM power, not judged)
+     - Power ratios after the stage clock gates
+   * - operand isolation
+     - multipliers held for an invalid slot or candidate
+     - checked in every cycle by ``make bench-isolation``
+     - Operand isolation in the branch unit
+   * - chunk queue worst case
+     - 20 entries
+     - reached (tile 7), fails with 19
+     - ``make bench-queue``
+   * - mutants caught
+     - 85% and 70%
+     - top 27 of 30 and 17 of 20, tile 29 of 30 and 18 of 20
+     - Mutant campaigns (the tile campaign repeated with the chunk latency
+       check, and the tile's whole sign-off in the release 1.1 run)
+   * - coverage, lines and branches
+     - 90%
+     - top 99.6% and 98.4%, tile 100% and 94.7%
+     - sign-off coverage check
+   * - placed cells
+     - about 334,000
+     - 8 x 34,200 + 68,013 = 341,613
+     - tile-21, top-35
+
+Release 1.1
+-----------
+
+Release 1.1 is the design of commit ``b64fd40``. It changes only the
+control port's decode. An access outside the register map (0x01C to
+0x7FC) gets the two-cycle ERROR response, where 1.0 answered OKAY and read
+zero (the interface specification, section Control port). Software that
+relied on reading zero there must change.
+
+The change was made as a functional ECO on the routed top-35. The RTL and
+bench patches stood in ``eco/`` and left ``rtl/`` and ``tb/`` as frozen
+for 1.0 (design review, row 16). ``make eco-layout`` applied them to a
+copy of the sources, synthesized the copy with the 1.0 settings, and
+patched the changed cones into top-35's routed database as
+``build/mlse_top_eco``. The tile, the SRAMs, the pins and the clock tree
+stayed in place, and ``make flow`` still rebuilt the 1.0 databases byte
+for byte. The changed top (layout eco-02) had its own design file and
+sign-off configuration, and ``make handoff`` built its views with the
+tile's as release 1.1 (``make handoff-1.0`` built those of 1.0).
+
+- ``make signoff THREADS=8`` from a clean clone of ``b64fd40`` gave
+  ``SIGNOFF PASS`` for the tile (28 checks), the 1.0 top (30) and the
+  changed top (31), each record check matching. Floorplan, scan shift
+  (9 chains), four-state, gating, SLVT, flat timing, power ratios, the
+  model checks with the reset ports, the SPEF check and the checks' bad
+  inputs passed, in 145 minutes, exit 0 (the run record Release 1.1: make
+  signoff from a clean clone).
+- ``signoff run signoff/mlse_top_eco.toml --release`` on the same changed
+  top gave ``SIGNOFF PASS`` with 31 checks (the run record Changed top
+  sign-off, section Release bars).
+- ``make handoff`` in the same clone built the views of the tile and the
+  changed top, and every constraint comparison passed.
+- ``make ci`` on a clean clone of ``b64fd40`` with an empty ``HOME``
+  passed its 16 steps in 30 minutes. CI then included the ECO's layout
+  stage (``eco-gate``) and the changed top's equivalence.
+
+Figures that the ECO left unchanged (utilization, outline, channels,
+keep-out, operand isolation, chunk queue, coverage) are those of 1.0 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 34 24
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - changed top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks, frozen layout and ECO goals met, 31 with
+       ``--release``
+     - Changed top sign-off, Release 1.1 run
+   * - changed top clock, 680 ps
+     - setup and hold met
+     - +18.7 ps setup (SS), +10.6 ps hold (FF)
+     - changed top sign-off
+   * - port registers from the mean clock arrival
+     - at most 34 ps
+     - 20.5 ps (SS)
+     - changed top sign-off
+   * - ECO size
+     - cone bounds of 44 added, 13 removed, 126 nets
+     - 44 added, 13 removed, 0 resized, 0 moved, 100 nets rerouted
+     - changed top sign-off, Release 1.1 decode ECO on top-35
+   * - unmapped addresses
+     - ERROR in two cycles, no effect
+     - ``+test=unmapped`` passes, and fails on the 1.0 RTL
+     - Release 1.1 bench
+   * - static IR drop, changed top
+     - at most 2%
+     - 1.32% worst rail
+     - changed top sign-off
+   * - flops behind clock gates, SLVT share
+     - at least 92%, at most 25%
+     - changed top 92.03% and 6.7%, chip 97.45% and 8.7%
+     - ``make eco-checks`` on eco-02, Release 1.1 run
+   * - flat timing, changed top with eight tiles
+     - met in every mode and corner
+     - +19.36 ps setup (func SS), +8.01 ps hold (func FF)
+     - ``make eco-flat-timing``, Release 1.1 run
+   * - power ratios, changed top
+     - idle at most 15%, half load at most 60%
+     - 8.51%, 59.33% (cells), 58.95% (total)
+     - ``make eco-power-ratios``, Release 1.1 run
+   * - power at TT, workload run
+     - none
+     - tile 20.5 mW, changed top with its tiles 216.9 mW
+     - changed top sign-off
+   * - mutants caught, changed top
+     - 85% and 70%
+     - 27 of 30 and 18 of 20
+     - changed top sign-off, Release 1.1 run
+   * - hand-off files against sign-off's worst slacks
+     - no limit, project target 1 ps
+     - 0.00 ps, tile and changed top, 12 slacks each
+     - ``make handoff-spef-check``, Release 1.1 run
+   * - changed top's model against flat timing
+     - no limit, project tolerance 5 ps
+     - 0.83 ps, reset ports 0.02 ps
+     - ``make handoff-check-1.1``, Release 1.1 run
+   * - changed top equal to the patched RTL
+     - proof
+     - equivalent
+     - ``make equiv-mlse_top_eco``
+
+The worst slacks of the changed top from its sign-off run in the clean
+``make signoff`` of ``b64fd40``, equal to those of eco-01, are these. The
+hand-off files gave the same slacks within 0.00 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - SS
+     - +18.73 ps
+     - +23.19 ps
+   * - func
+     - TT
+     - +100.04 ps
+     - +20.77 ps
+   * - func
+     - FF
+     - +139.97 ps
+     - +10.62 ps
+   * - shift
+     - SS
+     - +353.81 ps
+     - +23.19 ps
+   * - shift
+     - TT
+     - +468.98 ps
+     - +20.77 ps
+   * - shift
+     - FF
+     - +528.35 ps
+     - +10.62 ps
+
+The changed top's views were written into ``build/handoff/mlse_top_eco``
+with their module and files still named ``mlse_top``, beside the tile's
+views of 1.0. The model check of the changed top ran in
+``build/handoff/check-1.1``.
+
+.. image:: images/mlse_top_eco_final.png
+   :alt: Changed top after the decode ECO, routed
+
+The picture was written by ``flow/picture.tcl`` in ``make eco-layout`` of
+the clean run.
+
+Closed by release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL and bench patches, the bench test ``+test=unmapped`` (fails on
+  the 1.0 RTL, passes on the patched copy), the ECO stage on the released
+  top (44 cells added, 13 removed), its whole sign-off, the changed top's
+  equivalence to the patched RTL and its own checks.
+- Hand-off views for 1.1 and 1.0, and the check of each top's timing model
+  against flat timing, reset ports included (the run record Hand-off views
+  and the top's timing model).
+- The hand-off SPEF is sign-off's own extraction for each corner. The
+  hand-off netlist, SPEF, SDC and Liberty time to sign-off's worst setup
+  and hold slack within 1 ps at every mode and corner, 0.00 ps at the
+  tile, the 1.0 top and the changed top, and a SPEF 10% high fails (the
+  run record Hand-off parasitics and constraints from sign-off).
+- The tile bench catches the root gate's inverted clock by its exact chunk
+  latency (the run record Mutant campaigns). The tile's whole sign-off in
+  the release 1.1 run caught 29 of 30 and 18 of 20 with it.
+
+Left open by release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open items of 1.1 are listed in the README, because 1.1 is the
+current release. Two more are noted here, because they concern the ECO.
+
+- The ECO's random simulation only separates changed from restructured
+  endpoints. The proof is the equivalence checks.
+- The own checks of the 1.0 top (scan, four-state, gating, SLVT, flat
+  timing, power ratios) were run in release 1.0's record and not in the
+  release 1.1 run, which checked the changed top.
