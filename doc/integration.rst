@@ -20,17 +20,14 @@ sign-off (tile-21 layout)), and the sign-off pending list is empty.
 Figures read from the layouts or the hand-off views outside
 sign-off say so.
 
-Release 1.1 changes only the decode of the control port. An access to
-0x01C to 0x7FC, outside the register map, now gets the two-cycle ERROR
-response, where release 1.0 answered OKAY and read zero (the interface
-specification, section Control port). Software that relied on reading
-zero there must change. The change was made as an ECO on the routed
-top-35 (layout eco-02, the run record Release 1.1 decode ECO on
-top-35), with the tile, the SRAMs, the pins and the clock tree left in
-place, and the sign-off runs of eco-02 (whole with ``--record``, and
-``--release``) ended in ``SIGNOFF PASS``. The
-sections below hold for both releases, and their timing figures are of
-release 1.0 unless the section Hand-off views gives them for 1.1.
+An access to 0x01C to 0x7FC, outside the register map, gets the
+two-cycle ERROR response (the interface specification, section Control
+port). Release 1.0 answered OKAY and read zero there. Release 1.1 made
+the change as an ECO on top-35 (layout eco-02), and the RTL of release
+1.2 carries it. The notes of each release, and the figures of the
+release 1.1 top, are in the release notes (Releases, section Release
+1.1). The figures below are of the release 1.0 layouts unless they name
+eco-02.
 
 Pins
 ----
@@ -254,8 +251,9 @@ top).
 
 The hand-off Liberty model of the top gives the insertion delay as its
 minimum and maximum clock tree path. For a rising edge with a 20 ps
-transition at the pin, the models of release 1.1 (eco-02 in the clean ``make signoff`` of
-release 1.1, as eco-01, on sign-off's parasitics) give:
+transition at the pin, the models of the release 1.1 top give the
+following (eco-02 in the run record Release 1.1: make signoff from a
+clean clone, the same as eco-01, on sign-off's parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -491,15 +489,13 @@ are reached only through their functional ports.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1: the changed top into
-``build/handoff/mlse_top_eco`` (its module and files are still named
-``mlse_top``) and the tile into ``build/handoff/mlse_tile``.
-``make handoff-1.0`` writes the release 1.0 top into
-``build/handoff/mlse_top`` beside the same tile views. Each set is
-written from the level's final database and from its whole sign-off run
-(``build/signoff/mlse_top_eco``, ``mlse_top`` or ``mlse_tile``), which
-must have read the same final DEF. The views of eco-02, top-35 and
-tile-21 are:
+``make handoff`` writes the views of the top into
+``build/handoff/mlse_top`` and those of the tile into
+``build/handoff/mlse_tile``. Each set is written from the level's final
+database and from its whole sign-off run (``build/signoff/mlse_top`` or
+``build/signoff/mlse_tile``), which must have read the same final DEF.
+The views of release 1.2 and its spare cells will be described here once
+1.2 is laid out. The views written from top-35 and tile-21 are:
 
 .. list-table::
    :header-rows: 1
@@ -577,54 +573,18 @@ plain SDC, the kit's Liberty with the copies in ``liberty/`` and, at the
 top, the tile's views, on chip variation with the SDC's derates, the
 clocks propagated, recovery and removal checks on, and the SPEF read
 after the SDC. The worst setup and hold slack must equal sign-off's
-within 1 ps (``reports/spef_check.txt``). On the views of both
-releases every one of the 12 slacks of each level agreed to 0.00 ps
+within 1 ps (``reports/spef_check.txt``). On the views of top-35,
+eco-02 and tile-21 every one of the 12 slacks of each level agreed to 0.00 ps
 (the run record Hand-off parasitics and constraints from sign-off).
-The sign-off run of eco-02 in the clean ``make signoff`` of release 1.1
-(the run record Release 1.1: make signoff from a clean clone) gives
-these slacks for release 1.1, equal to those of eco-01:
 
-.. list-table::
-   :header-rows: 1
-
-   * - mode
-     - corner
-     - setup
-     - hold
-   * - func
-     - SS
-     - +18.73 ps
-     - +23.19 ps
-   * - func
-     - TT
-     - +100.04 ps
-     - +20.77 ps
-   * - func
-     - FF
-     - +139.97 ps
-     - +10.62 ps
-   * - shift
-     - SS
-     - +353.81 ps
-     - +23.19 ps
-   * - shift
-     - TT
-     - +468.98 ps
-     - +20.77 ps
-   * - shift
-     - FF
-     - +528.35 ps
-     - +10.62 ps
-
-``make handoff-check`` times the release 1.0 top's Liberty model in a
-parent that holds one instance of it with the top's functional hand-off
-SDC, and compares each port's worst setup and hold slack with the top's
-final layout timed with the same SDC and SPEF. ``make handoff-check-1.1``
-does the same for release 1.1. The method is in the run record Hand-off
-views and the top's timing model. With sign-off's parasitics the model
-agreed with flat timing within 0.83 ps on both eco-02 and top-35
-(the clean ``make signoff`` of release 1.1), reset ports included,
-against a tolerance of 5 ps.
+``make handoff-check`` times the top's Liberty model in a parent that
+holds one instance of it with the top's functional hand-off SDC, and
+compares each port's worst setup and hold slack with the top's final
+layout timed with the same SDC and SPEF. The method is in the run record
+Hand-off views and the top's timing model. With sign-off's parasitics the
+model agreed with flat timing within 0.83 ps on both top-35 and eco-02
+(the run record Release 1.1: make signoff from a clean clone), reset
+ports included, against a tolerance of 5 ps.
 
 The reset ports are judged as well. The model carries a setup arc for
 ``rst_n`` to ``clk`` and for ``hresetn`` to ``hclk``, counted from the
