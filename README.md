@@ -26,9 +26,10 @@ in `doc/releases.rst`.
 
 Head is the base of release 1.2. The 1.1 decode change is in the RTL
 (commit `78a3666`), and the top's bench runs include `+test=unmapped`.
-Both levels are laid out and signed off again from the RTL, no longer by
-an ECO on the 1.0 top. Power recovery and spare cells are planned. No
-1.2 figure exists yet, so no figure in this file is of head.
+Release 1.2 lays out and signs off both levels again from the RTL, no
+longer by an ECO on the 1.0 top, and `make signoff` and `make handoff` on
+head serve the tile and the top. Power recovery and spare cells are
+planned. No 1.2 figure exists yet, so no figure in this file is of head.
 
 ## Targets and results (release 1.1)
 
