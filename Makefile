@@ -81,7 +81,7 @@ mlse_top_FAST_VIEWS := build/mlse_tile/mlse_tile_fast.lib
 mlse_top_PICTURE_WIDTH := 4000
 mlse_top_FINAL_PICTURE_WIDTH := 1200
 
-FLOW_COMMON := flow/common.tcl flow/scan.tcl tools/layout_hooks.tcl tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/spares.tcl tools/layout_hooks.tcl tools/tools.mk
 
 # SYNTHESIS
 build/%/synth.stamp: FORCE

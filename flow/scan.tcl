@@ -214,9 +214,11 @@ proc stitch_chain {name head_net flops tail_port} {
   puts "scan: chain $name, [llength $flops] flops, $tail_port"
 }
 
+# Spare flops stay off the chains: their inputs are tied for later metal fixes.
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "spare_*" [$inst getName]]} continue
     if {[string match "SDFH*" [[$inst getMaster] getName]]} {
       lappend flops $inst
     }

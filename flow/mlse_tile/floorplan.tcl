@@ -31,6 +31,10 @@ tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R
 
+# SPARE CELLS
+source flow/spares.tcl
+place_spare_groups $spare_pitch $spare_group $spare_tied_high 0.0 $build_dir/reports/spares.summary
+
 # SCAN FLOPS
 swap_scan_flops $scan_enable
 connect_gate_test_enables $scan_enable

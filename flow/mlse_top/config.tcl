@@ -73,6 +73,24 @@ set sram_gate_levels 4                ;# tree levels an SRAM clock gate may move
 # REPAIR
 set hold_margin 5                     ;# ps, at SS and FF
 
+# SPARE CELLS
+# One group of gates for metal-only fixes every pitch, in both directions. The
+# kit has no two-input mux, so AO22 with an inverter of the group stands in.
+set spare_pitch 23.0
+set spare_group {
+  TIEHIx1_ASAP7_75t_R 1
+  TIELOx1_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 1
+}
+set spare_tied_high {NAND2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R}
+
 # FILLERS
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 

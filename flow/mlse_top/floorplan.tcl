@@ -186,6 +186,10 @@ tapcell -distance $tap_distance \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $tile_halo -halo_width_y $tile_halo
 
+# SPARE CELLS
+source flow/spares.tcl
+place_spare_groups $spare_pitch $spare_group $spare_tied_high $macro_halo $build_dir/reports/spares.summary
+
 # SCAN FLOPS
 swap_scan_flops $scan_enable
 connect_gate_test_enables $scan_enable
