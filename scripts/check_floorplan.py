@@ -420,20 +420,45 @@ def check(level, def_path, limits_path, stage="place"):
             expected = [f"u_tile_{tile}" for tile in range(8)] if index < 8 else []
             expect(visited == expected, f"chain {index} passes the blocks {visited}, not {expected}")
             expect(clocks <= ({"hclk"} if index == 8 else {"clk"}), f"chain {index} runs on {clocks}")
+    spares = check_spares(design, macros, netlist, expect, figures)
     enable = config.get("scan_enable")
-    gates = [name for name, entry in components.items() if entry["master"].startswith(("ICG", "SDFH"))]
+    gates = [name for name, entry in components.items()
+             if entry["master"].startswith(("ICG", "SDFH")) and name not in spares]
     stray = [name for name in gates
              if netlist.source_port(netlist.pin_net.get((name, "SE"))) != (enable, False)]
     expect(not stray, f"{len(stray)} of {len(gates)} clock gates and scan flops take no {enable} on SE, "
            f"such as {stray[:3]}")
     figures["scan_enable_loads"] = str(len(gates))
-    scan_flops = {name for name, entry in components.items() if entry["master"].startswith("SDFH")}
+    scan_flops = {name for name, entry in components.items() if entry["master"].startswith("SDFH")} - spares
     plain_flops = [name for name, entry in components.items() if entry["master"].startswith("DFF")]
     expect(not plain_flops, f"{len(plain_flops)} flops have no scan input, such as {plain_flops[:1]}")
     expect(scan_flops and scan_flops <= chained,
            f"{len(scan_flops - chained)} of {len(scan_flops)} scan flops are in no chain")
     figures["scan_flops"] = str(len(scan_flops))
     return failures, figures
+
+
+# Spare cells are fixed before placement and every input of theirs, the spare
+# flop's clock and scan pins included, is tied. They stay off the chains, so a
+# flop that merely carries the name would still fail here on its live inputs.
+def check_spares(design, macros, netlist, expect, figures):
+    components = design["components"]
+    spares = {name for name in components if name.startswith("spare_")}
+    loose = sorted(name for name in spares if components[name]["status"] != "FIXED")
+    expect(not loose, f"{len(loose)} spare cells are not fixed, such as {loose[:3]}")
+    untied = []
+    for name in sorted(spares):
+        for pin, entry in macros[components[name]["master"]]["pins"].items():
+            if entry["direction"] != "INPUT" or entry["use"] in ("POWER", "GROUND"):
+                continue
+            driver = netlist.driver.get(netlist.pin_net.get((name, pin)))
+            if driver is None or not netlist.master(driver[0]).startswith(("TIEHI", "TIELO")):
+                untied.append(f"{name}/{pin}")
+    expect(not untied, f"{len(untied)} spare inputs are not on a tie cell, such as {untied[:3]}")
+    figures["spare_cells"] = str(len(spares))
+    figures["spare_groups"] = str(len({name.split("_")[1] for name in spares}))
+    figures["spare_flops"] = str(sum(components[name]["master"].startswith("SDFH") for name in spares))
+    return spares
 
 
 def check_tile(config, design, expect):

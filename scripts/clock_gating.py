@@ -41,6 +41,8 @@ def clock_source(graph, flop):
             net = pin
             continue
         master = graph.master(owner)
+        if master.startswith(("TIEHI", "TIELO")):
+            return "tied", plain(owner)
         if master.startswith("ICG") and pin == "GCLK":
             if not always_enabled(graph, owner):
                 return "gate", plain(owner)
@@ -62,13 +64,20 @@ def measure(level, path, directions):
     unknown = sorted(graph.unknown)
     if unknown:
         raise NetlistError(f"no LEF gives the pins of {', '.join(unknown[:5])}")
-    flops, gated = 0, 0
+    flops, gated, spares = 0, 0, 0
     ungated = Counter()
     for inst, (master, _) in module.instances.items():
         if not REGISTER.match(master):
             continue
-        flops += 1
         kind, name = clock_source(graph, inst)
+        # A spare flop's clock is tied until a metal fix uses it, so it is left
+        # out of the share. A tied clock on any other flop is a fault.
+        if kind == "tied":
+            if not plain(inst).startswith("spare_"):
+                raise NetlistError(f"{plain(inst)} has its clock tied by {name} and is no spare")
+            spares += 1
+            continue
+        flops += 1
         if kind == "gate":
             gated += 1
         else:
@@ -76,7 +85,7 @@ def measure(level, path, directions):
             ungated[f"{name}: {group}"] += 1
     if flops == 0:
         raise NetlistError(f"{path} has no flops")
-    return flops, gated, ungated
+    return flops, gated, ungated, spares
 
 
 def main():
@@ -103,17 +112,21 @@ def main():
         print(f"clock_gating: FAIL {arguments.label}: cannot check: {error}")
         return 1
 
-    rows = [(level, flops, gated) for level, (flops, gated, _) in figures.items()]
+    rows = [(level, flops, gated, spares) for level, (flops, gated, _, spares) in figures.items()]
     if len(figures) == 2:
-        tile_flops, tile_gated, _ = figures["mlse_tile"]
-        top_flops, top_gated, _ = figures["mlse_top"]
-        rows.append(("chip", TILES * tile_flops + top_flops, TILES * tile_gated + top_gated))
-    for name, flops, gated in rows:
+        tile_flops, tile_gated, _, tile_spares = figures["mlse_tile"]
+        top_flops, top_gated, _, top_spares = figures["mlse_top"]
+        rows.append(("chip", TILES * tile_flops + top_flops, TILES * tile_gated + top_gated,
+                     TILES * tile_spares + top_spares))
+    for name, flops, gated, spares in rows:
         share = gated / flops
         print(f"clock_gating: {arguments.label} {name} {gated} of {flops} flops gated, {100 * share:.2f}%")
+        if spares:
+            print(f"clock_gating: {arguments.label} {name} {spares} spare flops with a tied clock left out, "
+                  f"{100 * gated / (flops + spares):.2f}% if counted as ungated")
         if share < arguments.minimum:
             failures.append(f"{name} has {100 * share:.2f}% of its flops gated, below {100 * arguments.minimum:.0f}%")
-    for level, (_, _, ungated) in figures.items():
+    for level, (_, _, ungated, _) in figures.items():
         for group, count in ungated.most_common(arguments.groups):
             print(f"clock_gating: {arguments.label} {level} ungated {count} on {group}")
     for failure in failures:

@@ -8,6 +8,7 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
+import check_floorplan  # noqa: E402
 import clock_gating  # noqa: E402
 import netlist  # noqa: E402
 import scan_shift  # noqa: E402
@@ -190,17 +191,38 @@ def test_xcheck_verdict(tmp_path):
 def test_gating_follows_trees_and_inverters(tmp_path, directions):
     path = tmp_path / "gated.v"
     path.write_text(gated_netlist(gated=23, ungated=2))
-    flops, gated, ungated = clock_gating.measure("mlse_tile", path, directions)
-    assert (flops, gated) == (25, 23)
+    flops, gated, ungated, spares = clock_gating.measure("mlse_tile", path, directions)
+    assert (flops, gated, spares) == (25, 23, 0)
     assert ungated == {"clk: u0": 1, "clk: u1": 1}
 
 
 def test_gate_with_its_enable_tied_high_counts_as_none(tmp_path, directions):
     path = tmp_path / "gated.v"
     path.write_text(gated_netlist(gated=4, ungated=1).replace(".ENA(enable)", ".ENA(1'b1)"))
-    flops, gated, ungated = clock_gating.measure("mlse_tile", path, directions)
-    assert (flops, gated) == (5, 0)
+    flops, gated, ungated, spares = clock_gating.measure("mlse_tile", path, directions)
+    assert (flops, gated, spares) == (5, 0, 0)
     assert ungated == {"clk: g0": 1, "clk: g1": 1, "clk: g2": 1, "clk: g3": 1, "clk: u0": 1}
+
+
+def with_spare_flop(text, name="spare_0_12"):
+    lines = [" TIELOx1_ASAP7_75t_R spare_0_1 (.L(spare_0_low));",
+             f" SDFHx1_ASAP7_75t_R {name} (.CLK(spare_0_low), .D(spare_0_low), .SE(spare_0_low),"
+             " .SI(spare_0_low), .QN());"]
+    return text.replace("endmodule", "\n".join(lines) + "\nendmodule")
+
+
+def test_spare_flop_with_a_tied_clock_is_counted_apart(tmp_path, directions):
+    path = tmp_path / "gated.v"
+    path.write_text(with_spare_flop(gated_netlist(gated=23, ungated=2)))
+    flops, gated, ungated, spares = clock_gating.measure("mlse_tile", path, directions)
+    assert (flops, gated, spares) == (25, 23, 1)
+
+
+def test_tied_clock_on_a_working_flop_fails(tmp_path, directions):
+    path = tmp_path / "gated.v"
+    path.write_text(with_spare_flop(gated_netlist(gated=23, ungated=2), name="decision_q"))
+    with pytest.raises(NetlistError, match="decision_q has its clock tied"):
+        clock_gating.measure("mlse_tile", path, directions)
 
 
 def run_gating(tmp_path, text):
@@ -222,6 +244,57 @@ def test_gating_fails_on_a_clock_from_logic(tmp_path):
     result = run_gating(tmp_path, gated_netlist(gated=23, ungated=2, clock_driver="NAND2xp5_ASAP7_75t_R"))
     assert result.returncode == 1
     assert "cannot check" in result.stdout and "NAND2xp5_ASAP7_75t_R" in result.stdout
+
+
+# SPARE CELLS IN THE LAYOUT
+def spare_def(tmp_path, status="FIXED", clock="spare_0_low"):
+    """A tile with one spare group of a tie cell, a NAND2 and a scan flop, whose clock goes to the given net."""
+    spare_pins = "( spare_0_1 L ) ( spare_0_2 A ) ( spare_0_2 B ) ( spare_0_12 D ) ( spare_0_12 SE ) ( spare_0_12 SI )"
+    clock_pins = "( PIN clk ) ( root A )"
+    if clock == "clk":
+        clock_pins += " ( spare_0_12 CLK )"
+    else:
+        spare_pins += " ( spare_0_12 CLK )"
+    text = "\n".join([
+        "VERSION 5.8 ;", "DESIGN mlse_tile ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 20000 20000 ) ;",
+        "COMPONENTS 4 ;",
+        "    - spare_0_1 TIELOx1_ASAP7_75t_R + FIXED ( 1000 1080 ) N ;",
+        f"    - spare_0_2 NAND2x1_ASAP7_75t_R + {status} ( 1162 1080 ) N ;",
+        "    - spare_0_12 SDFHx1_ASAP7_75t_R + FIXED ( 1486 1080 ) N ;",
+        "    - root INVx1_ASAP7_75t_R + PLACED ( 5000 1080 ) N ;",
+        "END COMPONENTS",
+        "PINS 1 ;", "    - clk + NET clk + DIRECTION INPUT + USE SIGNAL ;", "END PINS",
+        "NETS 2 ;", f"    - clk {clock_pins} ;", f"    - spare_0_low {spare_pins} ;", "END NETS",
+        "END DESIGN", ""])
+    path = tmp_path / "spares.def"
+    path.write_text(text)
+    design = check_floorplan.read_def(path)
+    macros = check_floorplan.read_lefs([CELL_LEF])
+    failures, figures = [], {}
+
+    def expect(condition, message):
+        if not condition:
+            failures.append(message)
+
+    spares = check_floorplan.check_spares(design, macros, check_floorplan.Netlist(design, macros), expect, figures)
+    return spares, failures, figures
+
+
+def test_spare_check_counts_a_fixed_tied_group(tmp_path):
+    spares, failures, figures = spare_def(tmp_path)
+    assert failures == []
+    assert spares == {"spare_0_1", "spare_0_2", "spare_0_12"}
+    assert (figures["spare_cells"], figures["spare_groups"], figures["spare_flops"]) == ("3", "1", "1")
+
+
+def test_spare_check_fails_on_a_placed_spare(tmp_path):
+    _, failures, _ = spare_def(tmp_path, status="PLACED")
+    assert failures == ["1 spare cells are not fixed, such as ['spare_0_2']"]
+
+
+def test_spare_check_fails_on_a_spare_flop_on_the_clock(tmp_path):
+    _, failures, _ = spare_def(tmp_path, clock="clk")
+    assert failures == ["1 spare inputs are not on a tie cell, such as ['spare_0_12/CLK']"]
 
 
 # THRESHOLD MIX
