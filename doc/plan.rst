@@ -265,3 +265,128 @@ tile in turn and then through the top's own ``clk`` flops, and chain 8
 holds the ``hclk`` flops. No chain crosses between clocks or ends on
 the first stage of a synchronizer. ``scan_en`` drives the test enable of
 every clock gate and gets a buffer tree.
+
+Spare cells
+-----------
+
+Each level carries groups of spare gates for later metal-only fixes. A
+group stands in one row and holds 13 RVT cells, 5.13 um wide and
+1.39 um2 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied to
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - (drives the high net)
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - (drives the low net)
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - high
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - low (D, SI, SE and CLK)
+
+The kit has no two-input mux, so a mux is made from the AO22 and one of
+the group's inverters on the select. Every output is left open. The two
+tie cells of a group drive all its inputs, and their nets are marked
+dont_touch, because repair would otherwise give each tied input a loose
+tie cell of its own.
+
+The groups are placed and fixed in the floorplan step, after the taps
+and before any placement. The die is cut into squares of about the
+level's pitch, and each square gets one group at the free row place
+nearest its centre. Groups stand only on rows and clear of every macro
+with its halo and every placement blockage, which also keeps them out
+of the keep-out. A group closer than half a pitch to one already placed
+is dropped, so that two squares that meet over a narrow strip of rows
+do not both put a group there. Every instance is named
+``spare_<group>_<cell>``, so that a frozen table can select them as
+``spare_*``.
+
+The figures below are from tile-23 and top-38, as the floorplan step
+writes them to ``build/LEVEL/reports/spares.summary``. The reach is the
+longest distance, along x plus y, from a row point to the nearest group
+centre, with every row sampled on its centre line each 1 um. The kit's
+signal wire estimate is 0.173 fF/um, so one reach of wire is 3.1 fF in
+the tile and 4.1 fF at the top. An x1 RVT gate at SS takes about
+6.4 ps/fF (INVx1), so that wire adds about 20 ps (tile) and 26 ps (top)
+to the spare's own delay, and the wire's own RC is below 2 ps. A fix
+that runs to a group and back pays this twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - pitch setting
+     - 17 um
+     - 23 um
+   * - squares
+     - 4 x 6 of 18.05 x 17.59 um
+     - 19 x 9 of 22.88 x 24.15 um
+   * - groups
+     - 24
+     - 61
+   * - spare cells
+     - 312 (0.90% of 34,603)
+     - 793 (1.16% of 68,345)
+   * - spare cell area
+     - 33.2 um2
+     - 84.5 um2
+   * - reach
+     - 18.0 um
+     - 23.4 um
+   * - final utilization without spares (tile-21, top-36)
+     - 0.682
+     - 0.628
+   * - final utilization with spares (tile-23, top-38)
+     - 0.687
+     - 0.626
+
+The spares alone take 0.44 points of the tile's free area and 0.42
+points of the top's, and the targets of 68% and 62% stay. At the top
+49 groups stand in the spine, among the control port's, feeders' and
+reorder's cells and between the SRAMs, and 12 in the channel between
+the tile rows.
+
+The spare flops are not stitched into the scan chains. Each one's clock
+is tied low, so it is no sink of the clock tree and cannot shift.
+Stitching it would need a clock at its pin, which puts a load on the
+tree for a flop that holds nothing. Keeping them off the chains also
+lets a fix take a spare flop without cutting a chain, which would
+change the chain lengths that the shift test and the tester's patterns
+assume. A spare flop that a fix puts to use is therefore outside scan
+until the chains are stitched again. ``flow/scan.tcl`` leaves every
+``spare_*`` flop out when it stitches.
+
+The gated-flop figure counts working flops only. A spare flop's clock
+comes from a tie cell, and ``scripts/clock_gating.py`` lists such flops
+apart and fails on a tied clock at any flop that is not a spare. Counted
+as ungated, the spares would move the tile from 99.93% to 99.53% (24 in
+5,909), the top from 92.03% to 91.76% (61 in 21,542) and the chip from
+97.45% to 97.10%.

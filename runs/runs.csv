@@ -58,3 +58,8 @@ tile-21,mlse_tile,final,16.5,0.0,8.6,0,0,5201,34200,0.682,stage and model clock 
 top-35,mlse_top,final,14.2,0.0,10.8,0,0,12636,68013,0.629,tile-21 inside; 4971 hold buffers
 eco-01,mlse_top,decode ECO on top-35,14.1,0.0,10.8,0,0,12638,68044,0.629,release 1.1 decode: 9 changed endpoints; 44 cells added and 13 removed; 84 nets routed again; new gates read control ports directly (failed port_buffers at sign-off)
 eco-02,mlse_top,decode ECO on top-35,14.1,0.0,10.8,0,0,12638,68044,0.629,as eco-01 with the new gates reading the control ports' input buffers
+top-36,mlse_top,final,21.7,0.0,7.9,,0,12632,69033,0.628,no spares; built again on tile-21 before the spare cells
+tile-22,mlse_tile,final,9.0,0.0,7.8,,0,5262,35160,,312 spare cells; repair split their tie nets into 552 loose tie cells
+top-37,mlse_top,final,26.8,0.0,11.2,,0,12623,69786,0.628,793 spare cells on tile-22; 1403 loose tie cells
+tile-23,mlse_tile,final,5.1,0.0,8.6,,0,5237,34603,0.687,24 spare groups (312 cells) with whole tie nets
+top-38,mlse_top,final,29.5,0.0,11.4,,0,12583,68345,0.626,61 spare groups (793 cells) on tile-23

@@ -194,7 +194,7 @@ make handoff-check # the 1.0 top's model against flat timing
 ```
 
 Documents: `doc/spec.rst` (detector), `doc/interface.rst` (ports and
-registers), `doc/plan.rst` (floorplan, clocks, budgets, power grid),
+registers), `doc/plan.rst` (floorplan, clocks, budgets, power grid, spare cells),
 `doc/design_review.rst`, `doc/integration.rst`, `doc/model.rst`,
 `tb/README.rst`. Runs and their records are in `runs/`.
 
