@@ -1,4 +1,4 @@
-# HELPERS
+# LIBRARY AND OBSTACLES
 proc spare_microns {value} {
   ord::dbu_to_microns $value
 }
