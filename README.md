@@ -165,6 +165,7 @@ make eco-layout    # a functional ECO from the patches in eco/ on the routed top
 `make ci` on head has 13 steps and has not been run on head.
 
 Documents: `doc/spec.rst` (detector), `doc/interface.rst` (ports and
-registers), `doc/plan.rst` (floorplan, clocks, budgets, power grid),
+registers), `doc/plan.rst` (floorplan, clocks, budgets, power grid,
+spare cells),
 `doc/design_review.rst`, `doc/integration.rst`, `doc/releases.rst`,
 `doc/model.rst`, `tb/README.rst`. Runs and their records are in `runs/`.
