@@ -60,7 +60,10 @@ mlse_tile_MACRO_LEFS :=
 mlse_tile_MACRO_LIBS :=
 mlse_tile_PLACE_VIEWS :=
 mlse_tile_UNGATED_REGISTERS :=
-mlse_tile_CLOCK_GATE_MAX_BITS ?=
+# Up to 64 bits behind one inferred gate, so that a word has one gate and the
+# layout builds a tree behind it. The free-running tree then ends at far fewer
+# gates, which release 1.1 clocked in every cycle.
+mlse_tile_CLOCK_GATE_MAX_BITS := 64
 mlse_tile_FAST_VIEWS :=
 mlse_tile_PICTURE_WIDTH := 1600
 mlse_tile_FINAL_PICTURE_WIDTH := 600
@@ -76,7 +79,7 @@ mlse_top_PLACE_VIEWS := build/mlse_tile/mlse_tile_slow.lib
 # a gate and a subtree ahead of the registers, which the port's budget can't
 # spare, so the register keeps its enable multiplexer.
 mlse_top_UNGATED_REGISTERS := u_reorder.out_data_q*
-mlse_top_CLOCK_GATE_MAX_BITS ?=
+mlse_top_CLOCK_GATE_MAX_BITS := 64
 mlse_top_FAST_VIEWS := build/mlse_tile/mlse_tile_fast.lib
 mlse_top_PICTURE_WIDTH := 4000
 mlse_top_FINAL_PICTURE_WIDTH := 1200
