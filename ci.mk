@@ -76,7 +76,11 @@ signoff: prerequisites
 	$(MAKE) -k -j3 power-ratios handoff-check handoff-spef-check handoff-check-bad handoff-spef-check-bad || status=1; \
 	exit $$status
 
+# SIGNOFF_OPTIONS=--release applies the release bars, SIGNOFF_OPTIONS=--record
+# writes a level's figures to runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
+
 signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS)
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 
 .PHONY: signoff
