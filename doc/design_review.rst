@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before the RTL was written, by reading the
 requirements and the plan alone and working concrete cases through it.
-A second pass of the same kind followed. Each row gives the failing
+A second pass of the same kind followed, and a third on the clock gating
+of release 1.2 (rows 17 to 28). Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run
 that covers it. Severity is high (the design fails or misses a target),
 medium (a target or a test is at risk) or low.
@@ -196,3 +197,109 @@ medium (a target or a test is at risk) or low.
        with the other eleven top runs; equivalence of the changed top's
        routed netlist with the patched RTL; the changed top's own
        sign-off run with its frozen table
+   * - 17
+     - A register gate with up to 64 bits behind it has its clock pin a
+       subtree ahead of its registers, so its enable has one or two
+       buffer levels less of the period than a register's D pin would.
+       A hop that closed with little slack on the data fails on the
+       enable.
+     - medium
+     - No RTL change. The gated enables are flop outputs or shallow
+       logic, and setup repair sees the gate pins after the tree.
+     - the gating and setup slack of each level's sign-off run on the
+       1.2 layouts
+   * - 18
+     - The proposed gating of the feeders' and the reorder's reach stages
+       moves their capture point to a gate pin that stands a subtree
+       ahead, on wires that need most of the period.
+     - medium
+     - The reach-stage gating and the feeders' on-change ``SLOT_EN``
+       copy were dropped: a layout with them drew 0.27 mW more at full
+       load and the same at half load, and needed 1,700 more hold
+       buffers. The RTL is unchanged.
+     - the power runs of that layout against the one without
+       (power recovery record)
+   * - 19
+     - A synchronous reset cannot reach registers behind a closed stage
+       gate, so at idle a reset would leave them unknown.
+     - medium
+     - No fault. No register behind a stage gate has a reset. The slot valid
+       flops run on the root gate's clock, whose enable includes reset,
+       and every register behind a stage gate is read only under a slot
+       valid.
+     - bench run ``resets`` (random start state) and the four-state
+       check on the RTL and the synthesized netlists
+   * - 20
+     - The tile's sample register is read between loads, so after reset
+       the ring reads an unknown sample.
+     - medium
+     - No fault. The head reads the sample register only in the cycle after a
+       valid sample loads it, through the stage 1 enable.
+     - the four-state check; both benches bit-exact
+   * - 21
+     - ``scan_en`` opens the SRAM clock gates, so during shift every
+       SRAM is clocked with the shifting flops on its enable, write and
+       address pins, and a capture after shift reads unknown SRAM data.
+     - low
+     - None in release 1.2. Shift does not pass through the SRAMs, and
+       no capture pattern is run.
+     - the scan flush of every chain; capture through the SRAMs is not
+       tested (open)
+   * - 22
+     - A 50 ps skew limit does not hold every register on a port path
+       within 5% of the period (34 ps) of the mean arrival: one register
+       50 ps early among many late ones is 50 ps from the mean.
+     - low
+     - The plan now says that sign-off's clock check judges the port
+       registers, and that the limit is the tree's aim.
+     - the clocks check of the top's sign-off run
+   * - 23
+     - The deeper tree behind the register gates adds insertion delay,
+       and with it derate, on every stage-to-stage path of the ten-cycle
+       loop.
+     - low
+     - None in the RTL. The loop is timed after the tree.
+     - the setup slack of the tile's sign-off run on the 1.2 layout
+   * - 24
+     - A slot disabled by ``SLOT_EN`` while it holds a window gets no
+       clock under its event gate, stalls in mid-window, and the reorder
+       then waits on it for ever.
+     - high
+     - No fault in the design: the slot's turn counts as an event while
+       its active flag is set, whatever ``SLOT_EN`` holds, so the window
+       finishes. The plan now says that ``SLOT_EN`` stops only new
+       assignments.
+     - bench run ``gaps``, which writes ``SLOT_EN`` with windows
+       running (``0x2AA``, later ``0`` at full input rate), bit-exact and
+       in order
+   * - 25
+     - The slot gate's enable has no rule that ties it to a flop, unlike
+       the stage gates, and its clock pin stands a leaf buffer ahead of
+       its registers.
+     - low
+     - The plan gives the enable's deepest term (the grant, some eight
+       levels from flops); sign-off judges the gate's setup.
+     - the gating slack of the top's sign-off run on the 1.2 layout
+   * - 26
+     - The least-urgency register has no reset. After a one-cycle reset
+       from power-up it holds an unknown value, the search gate's
+       enable is unknown, the register keeps it, and the first request
+       gives an unknown grant in a four-state simulation.
+     - medium
+     - The register has a synchronous reset; the reset term opens its
+       gate. A reset of the specified minimum length cleared it before.
+     - bench run ``resets`` (random start state); the four-state check
+   * - 27
+     - The plan said the search registers settle one cycle after the
+       last request, but the pick clears only two cycles after.
+     - low
+     - Wording fixed; the enable already includes a pick that is not
+       zero.
+     - the four-state check and both benches bit-exact
+   * - 28
+     - If the copy of ``SLOT_EN`` came from the AHB clock, the choice
+       gate's enable would cross clocks and could clip the gated clock.
+     - medium
+     - No fault: ``SLOT_EN`` is a register on ``clk`` behind the
+       control handshake. The plan says so.
+     - the sign-off crossings check of the top

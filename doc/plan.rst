@@ -239,8 +239,9 @@ Clock trees
 channel, and a balanced trunk along the channel reaches the eight tile
 clock pins and the top's own registers. The top's tree allows for the
 tiles' insertion delay from their timing views. The tree is built with
-a skew limit of 50 ps, so that the registers on port paths stay within
-5% of the period of the mean arrival. Every SRAM clock pin is
+a skew limit of 50 ps. The registers on port paths must stay within 5%
+of the period (34 ps) of the mean arrival, which the limit alone does
+not ensure; sign-off's clock check judges it. Every SRAM clock pin is
 behind its own clock gate, which hangs on the register tree. ``hclk``
 serves only the AHB slave at the north end of the spine.
 
@@ -254,6 +255,62 @@ three flags. These flops are leaves of the tree and their clock arrives
 after the gate's, which leaves the hold check at the gate the delay of
 its subtree in hand. At half load (``SLOT_EN = 0x155``) five of the ten
 slots are live, and each stage gate opens every other cycle.
+
+Clock gating
+------------
+
+Release 1.1's power runs put the top's clock network at 16.9 mW at full
+load and 16.0 mW idle. Its tree ran in every cycle up to some 3,500
+register gates, most of which open in about 2% of cycles, and up to
+some 1,700 registers without a gate. In the tile, some 870 register
+gates below the stage gates were open in nearly every cycle in which
+their stage ran, and their own clock pins drew 3.8 mW.
+
+Release 1.2 gates deeper in the tree. Synthesis puts up to 64 register
+bits behind one inferred gate at both levels, where it chose about six
+by cost before. A feeder slot's 64-bit word or a queue entry then has
+one gate, and the layout builds a subtree behind it. The top's
+free-running tree ends at some 800 gates instead of 3,500, and the
+tile's stage subtrees at some 110 gates instead of 870.
+
+A register gate's clock pin now stands a subtree ahead of its registers,
+so its enable gets the subtree's delay less of the period. In the tile
+the register gates below the stage gates carry the operand isolation
+enables of the recursion loop (``load[k]``, the survivor valid flops of
+the stage before). These are flop outputs, and the stage gates in front
+of them are unchanged. Every gate's test enable is ``scan_en``, so shift
+clocks every register whatever the enables hold.
+
+The feeders' slot state loads only in cycles where one of its
+registers can change. For each block slot this is its active, armed,
+next-word, in-flight and fetching flags, its sample, word and fetch
+counts and its buffer slot, 23 bits behind one gate whose enable is the
+OR of the slot's events: its turn while it runs, its start, a refill of
+its current word, a fill of its next word, a grant or read for it, its
+assignment to a window, and reset. Each register's next value is the
+one it had before in every cycle, so the change is in the clock alone.
+``SLOT_EN`` only stops new assignments: a slot that is disabled while it
+holds a window keeps its turns until the window's last word has gone,
+and takes no clock after that. An empty slot takes none, which at half
+load is five slots of ten in every feeder. The enable's deepest term is
+the feeder's grant, some eight levels of logic from flops, against a
+gate clock pin one leaf buffer ahead of its registers.
+
+Two more gates in each feeder follow the same rule. The search
+registers (the least urgency, the slots that have it and the pick)
+settle at zero once no slot asks for a word: the least urgency is zero
+without a request, the slots that have it are zero a cycle later and
+the pick two cycles later. Their gate opens on any request, on any of
+them not zero, and in reset, and the least urgency has a reset of its
+own, so that an unknown start value cannot hold the gate open. The copy
+of ``SLOT_EN`` and the registered candidate slot load only when
+``SLOT_EN`` or the candidate differs from the registered value, or in
+reset. ``SLOT_EN`` is a register on ``clk``, so this enable crosses no
+clock.
+
+At the top the tree's lowest level takes up to 16 sinks within 40 um,
+so that the free-running tree needs fewer leaf buffers to reach the
+gates and the registers without one.
 
 Scan
 ----

@@ -44,6 +44,8 @@ module mlse_top_feeder #(
   logic [3:0]       written_count;
   logic [3:0]       assign_buffer_slot;
   logic [SLOTS-1:0] slot_enable_q;
+  logic             choice_event;
+  logic             choice_clk;
   logic [SLOTS-1:0] last_slot;          // one-hot
   logic [SLOTS-1:0] after_last;
   logic [SLOTS-1:0] enabled_after;
@@ -65,6 +67,8 @@ module mlse_top_feeder #(
   logic [SLOTS-1:0] eligible_after;
   logic [SLOTS-1:0] pick;
   logic [SLOTS-1:0] pick_q;
+  logic             search_event;
+  logic             search_clk;
   logic             pick_live;
   logic [SLOTS-1:0] fetching;           // words of an assigned window left to read
   logic             grant_valid;
@@ -137,18 +141,35 @@ module mlse_top_feeder #(
   // The candidate is registered, so an assignment blocks the next cycle until it is recomputed.
   assign assign_go = written_count != 4'd0 && |(candidate_q & assignable) && !assign_hold;
 
+  // CHOICE CLOCK GATE
+  // The copy of SLOT_EN and the registered candidate change only when their inputs differ.
+  assign choice_event = !rst_n || slot_enable != slot_enable_q || candidate != candidate_q;
+
+  mlse_clock_gate u_choice_clock_gate (
+    .clk         (clk),
+    .enable      (choice_event),
+    .test_enable (scan_en),
+    .gated_clk   (choice_clk)
+  );
+
+  always_ff @(posedge choice_clk) begin
+    if (!rst_n) begin
+      slot_enable_q <= '0;
+      candidate_q <= '0;
+    end else begin
+      slot_enable_q <= slot_enable;
+      candidate_q <= candidate;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written_count <= 4'd0;
       assign_buffer_slot <= 4'd0;
       last_slot <= SLOTS'(1) << (SLOTS - 1);
-      slot_enable_q <= '0;
-      candidate_q <= '0;
       assign_hold <= 1'b0;
     end else begin
       written_count <= written_count + 4'(window_written) - 4'(assign_go);
-      slot_enable_q <= slot_enable;
-      candidate_q <= candidate;
       assign_hold <= assign_go;
       if (assign_go) begin
         assign_buffer_slot <= assign_buffer_slot == 4'(BUF_WINDOWS - 1) ? 4'd0 : assign_buffer_slot + 4'd1;
@@ -189,9 +210,25 @@ module mlse_top_feeder #(
     end
   end
 
+  // SEARCH CLOCK GATE
+  // With no slot asking for a word the search registers settle at zero, and then take no clock.
+  assign search_event = !rst_n || (|request) || (|earliest_q) || (|pick_q) || level_min_q != 4'd0;
+
+  mlse_clock_gate u_search_clock_gate (
+    .clk         (clk),
+    .enable      (search_event),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
   // The least urgency is registered, so a slot whose urgency moved meanwhile waits a cycle.
-  always_ff @(posedge clk) begin
-    level_min_q <= level_min;
+  // Its reset keeps an unknown start value from holding the search gate open.
+  always_ff @(posedge search_clk) begin
+    if (!rst_n) begin
+      level_min_q <= 4'd0;
+    end else begin
+      level_min_q <= level_min;
+    end
   end
 
   always_comb begin
@@ -202,7 +239,7 @@ module mlse_top_feeder #(
 
   // The search runs over several cycles to keep it off the enables: the least urgency, the
   // slots that have it, then the one whose turn comes first, and a slot served meanwhile drops out.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (!rst_n) begin
       earliest_q <= '0;
       pick_q <= '0;
@@ -284,13 +321,28 @@ module mlse_top_feeder #(
     logic refill;
     logic start;
     logic fill;
+    logic slot_event;
+    logic slot_clk;
 
     assign wrap = turn[s] && active[s] && sample[s] == 3'd7;
     assign start = turn[s] && armed[s];
     assign refill = next_valid[s] && (wrap || (!active[s] && !armed[s]));
     assign fill = return_valid && return_slot[s];
 
-    always_ff @(posedge clk) begin
+    // SLOT CLOCK GATE
+    // The slot's state loads only in cycles where one of its registers can change, so an empty
+    // slot takes no clock. Its turn counts while its window runs, whatever SLOT_EN holds.
+    assign slot_event = !rst_n || start || (turn[s] && active[s]) || refill || fill || (grant_take && pick_q[s])
+                        || (assign_go && candidate_q[s]) || (read_load && grant_slot[s]);
+
+    mlse_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_event),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
       if (!rst_n) begin
         active[s] <= 1'b0;
         armed[s] <= 1'b0;
@@ -308,7 +360,7 @@ module mlse_top_feeder #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slot_clk) begin
       if (start || (turn[s] && active[s]) || refill) begin
         if (start) begin
           sample[s] <= 3'd1;
@@ -336,7 +388,7 @@ module mlse_top_feeder #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slot_clk) begin
       if (!rst_n) begin
         next_valid[s] <= 1'b0;
         in_flight[s] <= 1'b0;
@@ -354,7 +406,7 @@ module mlse_top_feeder #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slot_clk) begin
       if (!rst_n) begin
         fetching[s] <= 1'b0;
       end else if (assign_go && candidate_q[s]) begin
@@ -364,7 +416,7 @@ module mlse_top_feeder #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slot_clk) begin
       if (assign_go && candidate_q[s]) begin
         fetch[s] <= 5'd0;
       end else if (read_load && grant_slot[s]) begin
@@ -372,7 +424,7 @@ module mlse_top_feeder #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slot_clk) begin
       if (assign_go && candidate_q[s]) begin
         buffer_slot[s] <= assign_buffer_slot;
       end
