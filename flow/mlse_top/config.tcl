@@ -69,6 +69,15 @@ set routing_adjustment 0.10
 # arrival. Unbounded, the tree left the input registers at the west edge 38 ps late.
 set clock_skew_limit 50               ;# ps
 set sram_gate_levels 4                ;# tree levels an SRAM clock gate may move up
+set clock_cluster_size 16             ;# sinks under one leaf buffer
+set clock_cluster_diameter 40         ;# um
+set clock_slew_aim 60                 ;# ps at SS
+
+# PORT REGISTERS
+# Checked on the routed wires in the ECO stage.
+set port_register_inputs {in_valid in_data* in_tag* out_ready}
+set port_register_outputs {in_ready out_valid out_data* out_last}
+set port_register_window 20           ;# ps after the mean at SS, against sign-off's 34
 
 # REPAIR
 set hold_margin 5                     ;# ps, at SS and FF

@@ -22,11 +22,94 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off"
 
+# PAIRED GATES
+# Where the registers behind one gate take their data straight from the
+# registers behind another (a slot's next word into its current word), the
+# two gates stand on separate branches of the tree, and the derates of both
+# branches fall on the hold check. Such a gate is moved beside the launching
+# gate, so that the tree gives both the same leaf buffer.
+proc gate_of_flop {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc launching_flop {net} {
+  foreach step {1 2} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      return $driver
+    }
+    if {![regexp {^(INV|BUF)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set paired 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set out [[$gate findITerm GCLK] getNet]
+  if {$out eq "NULL"} continue
+  set counts [dict create]
+  set flops 0
+  foreach iterm [$out getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    set flop [$iterm getInst]
+    if {![string match SDF* [[$flop getMaster] getName]]} continue
+    incr flops
+    set source [launching_flop [[$flop findITerm D] getNet]]
+    if {$source eq ""} continue
+    set other [gate_of_flop $source]
+    if {$other eq "" || $other eq $gate} continue
+    dict incr counts [$other getName]
+  }
+  if {$flops < 8} continue
+  set best ""
+  set most 0
+  dict for {name count} $counts {
+    if {$count > $most} {
+      set best $name
+      set most $count
+    }
+  }
+  if {$best eq "" || $most * 2 < $flops} continue
+  set partner [$block findInst $best]
+  lassign [$partner getLocation] x y
+  $gate setLocation [expr {$x + [[$partner getMaster] getWidth]}] $y
+  incr paired
+}
+detailed_placement
+puts "clock tree: $paired register gates moved beside the gate that launches their data"
+
 # CLOCK TREES
 # clk reaches the eight tiles' clock pins, each with the tile's insertion delay
 # from its timing view, and the top's own registers. hclk serves the AHB slave.
+# The free-running part runs in every cycle whatever the load, so its leaf
+# buffers take up to 16 sinks within 40 um, and the slew aim at SS leaves the
+# clock pins under 50 ps at TT against sign-off's 60.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -apply_ndr root_only -max_skew $clock_skew_limit
+clock_tree_synthesis -apply_ndr root_only -max_skew $clock_skew_limit \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_slew $clock_slew_aim
 
 foreach {pin net} $sram_clocks {
   $pin connect $net
