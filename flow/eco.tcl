@@ -6,10 +6,55 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# PORT REGISTERS
+# Sign-off holds the registers on port paths within 5% of the period of the
+# mean register arrival. A port register later than the window at the corner
+# is moved up its tree by one buffer. Arrivals come from the loaded parasitics.
+proc clock_arrival_at {pin_name corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin_name]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at $pin_name"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc move_late_port_registers {inputs outputs corner window} {
+  set block [ord::get_db_block]
+  set pins [concat [get_fanout -from [get_ports $inputs] -endpoints_only] \
+    [get_fanin -to [get_ports $outputs] -startpoints_only]]
+  set mean [mean_clock_arrival clk $corner]
+  set moved 0
+  set checked 0
+  foreach name [lsort -unique [lmap pin $pins { file dirname [get_full_name $pin] }]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+    incr checked
+    set clock_pin [$inst findITerm CLK]
+    set late [expr {[clock_arrival_at "$name/CLK" $corner] - $mean}]
+    if {$late <= $window} continue
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "clkbuf_*" [$driver getName]]} continue
+    puts "port register $name: [format %.1f $late] ps after the mean at $corner, moved up to [$driver getName]'s input"
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    incr moved
+  }
+  puts "port registers: $checked checked, $moved moved up the tree"
+  return $moved
+}
+
 # REPAIR
 # Repairs read the extracted wires. The incremental route then routes again only
 # the nets that they touched, and detailed routing keeps the other wires.
 global_route -start_incremental
+if {[info exists port_register_inputs]} {
+  move_late_port_registers $port_register_inputs $port_register_outputs slow $port_register_window
+}
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
