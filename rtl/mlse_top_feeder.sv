@@ -31,10 +31,12 @@ module mlse_top_feeder #(
   // BLOCK SLOT STATE
   logic [SLOTS-1:0] active;
   logic [SLOTS-1:0] armed;              // current word is word 0 of a window not yet started
-  logic [2:0]       sample [SLOTS];     // next sample of the current word
-  logic [4:0]       word [SLOTS];       // current word of the running window
-  logic [4:0]       fetch [SLOTS];      // next word to read
-  logic [3:0]       buffer_slot [SLOTS];
+  // Packed, because each slot's entry loads on the slot's own gated clock, and an unpacked
+  // array written from several clocks is read as a multi-clock memory by equivalence tools.
+  logic [SLOTS-1:0][2:0] sample;        // next sample of the current word
+  logic [SLOTS-1:0][4:0] word;          // current word of the running window
+  logic [SLOTS-1:0][4:0] fetch;         // next word to read
+  logic [SLOTS-1:0][3:0] buffer_slot;
   logic [SLOTS-1:0] next_valid;
   logic [SLOTS-1:0] in_flight;
   logic [63:0]      current_word [SLOTS];
