@@ -56,7 +56,7 @@ if {[info exists port_register_inputs]} {
   move_late_port_registers $port_register_inputs $port_register_outputs slow $port_register_window
 }
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
