@@ -3,7 +3,8 @@
 
 Each folder is a sign-off run with --only power. The split is the power
 check's own figures (clock, sequential, combinational, leakage, macros);
-the hold buffers are the instances whose names start with 'hold'."""
+the instance table adds the count and power of the clock buffers, clock
+gates, hold buffers and spare cells."""
 
 import csv
 import json
@@ -20,6 +21,16 @@ FIGURES = (
 )
 
 
+# Instance groups by the names that the flow gives them. Spare cells are
+# counted by their leakage alone, in uW, since their inputs are tied.
+GROUPS = (
+    ("clock buffers", lambda entry: entry["instance"].startswith("clkbuf"), "total_w", "mW", 1e3),
+    ("clock gates", lambda entry: entry["cell"].startswith("ICG"), "total_w", "mW", 1e3),
+    ("hold buffers", lambda entry: entry["instance"].startswith("hold"), "total_w", "mW", 1e3),
+    ("spare cells", lambda entry: entry["instance"].startswith("spare"), "leakage_w", "uW", 1e6),
+)
+
+
 def read(folder):
     folder = Path(folder)
     report = folder / "report.json"
@@ -33,14 +44,18 @@ def read(folder):
         if not isinstance(figures.get(name), (int, float)):
             sys.exit(f"power_split: {report} has no figure {name}")
         row[label] = float(figures[name])
-    count, power = 0, 0.0
+    for name, *_ in GROUPS:
+        row[name] = 0
     with table.open() as handle:
         for entry in csv.DictReader(handle, delimiter="\t"):
-            if entry["instance"].startswith("hold"):
-                count += 1
-                power += float(entry["total_w"]) * 1e3
-    row["hold buffers"] = count
-    row["hold buffer power"] = power
+            for name, match, column, unit, scale in GROUPS:
+                if match(entry):
+                    row[name] += 1
+                    row[f"{name} {unit}"] = row.get(f"{name} {unit}", 0.0) + float(entry[column]) * scale
+    if not row["clock buffers"]:
+        sys.exit(f"power_split: {table} lists no clock buffer")
+    for name, _, _, unit, _ in GROUPS:
+        row.setdefault(f"{name} {unit}", 0.0)
     return row
 
 
@@ -49,7 +64,7 @@ def main():
         sys.exit(__doc__)
     columns = [argument.split("=", 1) for argument in sys.argv[1:]]
     rows = {label: read(folder) for label, folder in columns}
-    labels = [label for label, _ in FIGURES] + ["hold buffers", "hold buffer power"]
+    labels = [label for label, _ in FIGURES] + [label for name, _, _, unit, _ in GROUPS for label in (name, f"{name} {unit}")]
     print(f"{'mW':24}" + "".join(f"{label:>14}" for label, _ in columns))
     for label in labels:
         cells = []

@@ -1,3 +1,4 @@
+import json
 import os
 import subprocess
 import sys
@@ -547,3 +548,49 @@ def test_power_ratios_fail_on_a_missed_target():
 def test_power_ratios_refuse_an_unreadable_target(text):
     with pytest.raises(power_ratios.Missing):
         power_ratios.parse_targets([text])
+
+
+# POWER SPLIT
+SPLIT_FIGURES = {"clock_power_mw": 4.0, "sequential_power_mw": 9.4, "combinational_power_mw": 5.9,
+                 "leakage_power_mw": 0.04, "macro_power_mw": 0.0, "power_mw": 19.4}
+
+
+def power_run(folder, figures=SPLIT_FIGURES):
+    (folder / "power").mkdir(parents=True)
+    (folder / "report.json").write_text(json.dumps({"figures": figures}))
+    rows = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w",
+            "clkbuf_leaf_1_clk\tBUFx12_ASAP7_75t_R\t1e-4\t1e-4\t1e-8\t2e-4",
+            "clockgate$_1\tICGx1_ASAP7_75t_R\t5e-5\t0\t1e-8\t5e-5",
+            "hold12\tBUFx2_ASAP7_75t_R\t1e-5\t1e-5\t1e-9\t2e-5",
+            "hold13\tBUFx2_ASAP7_75t_R\t1e-5\t1e-5\t1e-9\t2e-5",
+            "spare_0_nand2\tNAND2x1_ASAP7_75t_R\t0\t0\t3e-9\t3e-9"]
+    (folder / "power" / "instances.tsv").write_text("\n".join(rows) + "\n")
+    return folder
+
+
+def run_split(*arguments):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "power_split.py"), *arguments],
+                          capture_output=True, text=True)
+
+
+def test_power_split_counts_each_group(tmp_path):
+    result = run_split(f"full={power_run(tmp_path / 'full')}")
+    assert result.returncode == 0, result.stderr
+    lines = {line[:24].strip(): line[24:].split() for line in result.stdout.splitlines()}
+    assert lines["clock network"] == ["4.000"]
+    assert lines["clock buffers"] == ["1"] and lines["clock gates"] == ["1"]
+    assert lines["hold buffers"] == ["2"] and lines["hold buffers mW"] == ["0.040"]
+    assert lines["spare cells"] == ["1"] and lines["spare cells uW"] == ["0.003"]
+
+
+def test_power_split_fails_on_a_missing_figure(tmp_path):
+    figures = {name: value for name, value in SPLIT_FIGURES.items() if name != "clock_power_mw"}
+    result = run_split(f"full={power_run(tmp_path / 'full', figures)}")
+    assert result.returncode != 0 and "clock_power_mw" in result.stderr
+
+
+def test_power_split_fails_on_a_missing_table(tmp_path):
+    folder = power_run(tmp_path / "full")
+    (folder / "power" / "instances.tsv").unlink()
+    result = run_split(f"full={folder}")
+    assert result.returncode != 0 and "instances.tsv" in result.stderr
