@@ -345,3 +345,29 @@ current release. Two more are noted here, because they concern the ECO.
 - The own checks of the 1.0 top (scan, four-state, gating, SLVT, flat
   timing, power ratios) were run in release 1.0's record and not in the
   release 1.1 run, which checked the changed top.
+
+Release 1.2
+-----------
+
+Release 1.2 is the current release. Its notes, targets and figures are in
+the README, and its clean ``make signoff`` is the run record Release 1.2.
+It carries the 1.1 function in the RTL, with the decode change made there
+and no longer by an ECO, and both levels are laid out again from the RTL.
+The changes against 1.1 are:
+
+- Up to 64 register bits behind one inferred clock gate at both levels,
+  explicit clock gates for the feeders' slot state, search and
+  ``SLOT_EN`` copy, and a top clock tree with larger leaf clusters and
+  paired gates (the run record Power recovery for release 1.2, and the
+  implementation plan, section Clock gating).
+- Spare-cell groups in both levels, placed and fixed before placement
+  (the run record Spare cells in both levels, and the implementation
+  plan, section Spare cells).
+- Port registers late on the routed top move up their tree by one
+  buffer, and the top's ECO stage aims setup repair 10 ps above zero.
+- The feeders' per-slot counts are packed arrays, which the sign-off rtl
+  check reads as registers (an unpacked array written from eight gated
+  clocks was read as a memory that it could not map).
+- The 1.1 patches, the changed top's design file and sign-off
+  configuration have left head. The ECO stage and the cone script stay
+  for the next change.

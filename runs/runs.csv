@@ -52,7 +52,7 @@ top-29,mlse_top,route,20.5,0.0,9.6,0,349,12503,68043,0.622,pins placed clear of 
 top-30,mlse_top,route,28.7,0.0,9.5,0,0,12601,68662,0.627,register files 6 um apart
 top-31,mlse_top,final,28.7,0.0,12.1,,0,12636,69114,0.628,ECO and fillers; sign-off: drop 3.1% without the tiles; port registers 38 ps from the mean
 top-32,mlse_top,final,17.8,0.0,11.9,0,0,12760,70371,0.635,tree skew limit 50 ps; M8 and M9 2 um at 16 um; sign-off: clocks pass; drop 6.2% with the tiles
-top-33,mlse_top,final,10.5,0.0,9.4,0,0,12778,70152,0.636,M6 straps at 5.4 um; stream pins on M4 in the channel; bumps 48 x 45 um; sign-off: setup +11.1 ps, hold +9.2 ps, drop 3.8% VDD and 4.7% VSS at the tiles
+top-33,mlse_top,final,10.5,0.0,9.4,0,0,12778,70152,0.636,M6 straps at 5.4 um; stream pins on M4 in the channel; bumps 48 x 45 um; sign-off: setup +11.1 ps; hold +9.2 ps; drop 3.8% VDD and 4.7% VSS at the tiles
 top-34,mlse_top,final,6.4,0.0,11.3,0,0,12641,68543,0.629,tile-20 with its supply straps in segments; SRAM clock gates ICGx5 and moved up the tree: 5304 hold buffers against 6865 in top-33
 tile-21,mlse_tile,final,16.5,0.0,8.6,0,0,5201,34200,0.682,stage and model clock gates; sorter pair array packed; 890 register gates
 top-35,mlse_top,final,14.2,0.0,10.8,0,0,12636,68013,0.629,tile-21 inside; 4971 hold buffers
@@ -63,3 +63,13 @@ tile-22,mlse_tile,final,9.0,0.0,7.8,,0,5262,35160,,312 spare cells; repair split
 top-37,mlse_top,final,26.8,0.0,11.2,,0,12623,69786,0.628,793 spare cells on tile-22; 1403 loose tie cells
 tile-23,mlse_tile,final,5.1,0.0,8.6,,0,5237,34603,0.687,24 spare groups (312 cells) with whole tie nets
 top-38,mlse_top,final,29.5,0.0,11.4,,0,12583,68345,0.626,61 spare groups (793 cells) on tile-23
+top-43,mlse_top,,,,,,,,,,clock gates on the tile-reach stages in the RTL: 0.27 mW more at full load; not kept; settings and database lost with their build machine
+top-45,mlse_top,,,,,,,,,,clock slew aim 80 ps: not kept (sign-off bounds the clock slew at 60 ps); settings and database lost with their build machine
+top-46,mlse_top,,,,,,,,,,feeder slot events as RTL register enables: synthesis derived the same enables; not kept; settings and database lost with their build machine
+tile-26,mlse_tile,final,13.4,0.0,8.3,,0,5073.9,34153,0.666,64 bits behind one inferred gate (dd85ccc); 128 clock gates; 2539 hold buffers; the release 1.2 tile (final.def md5 d90f8f6a); utilization from its sign-off
+top-51,mlse_top,final,0.1,0.0,10.5,,0,12542.2,73398,0.624,rebuilt from aa0fae6 on tile-26: leaf clusters of 16 sinks within 40 um and gate pairing; 10214 hold buffers; failed sign-off port skew (44 ps against 34)
+top-52,mlse_top,final,-2.0,-2.0,10.5,,0,12541.8,73419,0.624,37f7896: port registers later than 20 ps moved up the tree; port skew 22.6 ps; failed sign-off rtl (unpacked feeder arrays on eight gated clocks)
+top-53,mlse_top,final,19.6,0.0,11.7,,0,12139.7,68815,0.604,rebuilt from dd85ccc on tile-26: 812 clock gates; 6622 hold buffers
+top-54,mlse_top,final,33.2,0.0,11.8,,0,12346.9,70666,0.614,rebuilt from 9c1b7b4 on tile-26: feeder slot and search and choice gates; 7294 hold buffers
+top-55,mlse_top,final,5.0,0.0,11.2,,0,12426.0,72348,0.618,94837b7: packed feeder arrays; sign-off rtl passed; sign-off setup -1.7 ps at in_data[46]
+top-56,mlse_top,final,12.3,0.0,11.2,,0,12426.0,72348,0.618,7eb2b8d: ECO setup margin 10 ps (7 Vt swaps); 9255 hold buffers; the release 1.2 top
