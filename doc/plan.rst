@@ -97,6 +97,14 @@ the period (408 ps) each way and leave the tile 252 ps, after
 uncertainty, from its pin to its own port register. In ``shift`` the
 tile's scan ports get 3 ns of the 5 ns period.
 
+The top's port paths are the closest to their limit, because each has
+only its pin buffer and the hold buffers ahead of one register. On the
+routed top the layout's extraction read them 5 to 7 ps better than
+sign-off (top-55: ``in_data`` to the splitter +5.0 against -1.7 ps), so
+the top's ECO stage aims setup repair 10 ps above zero. Port registers
+later than 20 ps after the mean arrival at SS are moved up their tree by
+one buffer in the same stage, against sign-off's 34 ps.
+
 Floorplan
 ---------
 
