@@ -56,7 +56,8 @@ proc loaded {name} {
   } else {
     return 1
   }
-  if {$net eq ""} {
+  # A pin with no net at all, such as a spare cell's open output, comes back as NULL.
+  if {$net eq "" || $net eq "NULL"} {
     return 0
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
