@@ -12,22 +12,25 @@ port on ``hclk`` at 2.5 ns, and the two clocks are asynchronous. The
 ports and registers are defined in the interface specification and the
 floorplan in the implementation plan, section Floorplan.
 
-Every figure below comes from the layouts of commit 065b22a, the top
-layout top-35 with the tile layout tile-21 inside it, and from the
-sign-off runs of both levels on those layouts. Both runs ended in
-``SIGNOFF PASS`` (the run records Top sign-off (top-35 layout) and Tile
-sign-off (tile-21 layout)), and the sign-off pending list is empty.
-Figures read from the layouts or the hand-off views outside
-sign-off say so.
+Every figure below is of release 1.2. It comes from the top layout
+top-56 (commit ``7eb2b8d``) with the tile layout tile-26 (commit
+``dd85ccc``, unchanged by the later commits) inside it, and from the
+sign-off runs of both levels on those layouts. Figures read from the
+layouts or the hand-off views outside sign-off say so. The figures of
+releases 1.0 and 1.1 (tile-21, top-35 and the 1.1 ECO top eco-02) are in
+the release notes (Releases).
+
+Both levels are signed off with ``SIGNOFF PASS`` on these layouts, in
+runs recorded with ``--record`` and repeated with ``--release`` in the
+clean ``make signoff`` of release 1.2 (the run record Release 1.2). The
+sign-off pending list is empty.
 
 An access to 0x01C to 0x7FC, outside the register map, gets the
 two-cycle ERROR response (the interface specification, section Control
 port). Release 1.0 answered OKAY and read zero there. Release 1.1 made
-the change as an ECO on top-35 (layout eco-02), and the RTL of release
-1.2 carries it. The notes of each release, and the figures of the
-release 1.1 top, are in the release notes (Releases, section Release
-1.1). The figures below are of the release 1.0 layouts unless they name
-eco-02.
+the change as an ECO on top-35 (layout eco-02), and release 1.2 carries
+it in the RTL, so top-56 was laid out with it. The bench test
+``unmapped`` passes in the top sign-off run of top-56.
 
 Pins
 ----
@@ -38,7 +41,8 @@ layer. Within a group the bits are not in numerical order. The placer
 orders them for wire length, so the exact position of each bit must be
 read from the PINS section of the top's final DEF or from the top's
 hand-off LEF. Positions in the table are pin centres along the edge,
-from the top-35 final DEF.
+from the top-56 final DEF, which has 199 signal pins (90 on M4, 64 on
+M5 and 45 on M7).
 
 .. list-table::
    :header-rows: 1
@@ -49,12 +53,13 @@ from the top-35 final DEF.
      - position (um)
    * - west (x = 0)
      - M4
-     - ``in_valid``
-     - y = 105.708
+     - ``in_tag[4:0]``, ``in_ready``, ``in_data[63:0]``
+     - y = 106.908 to 110.460, mixed, on M4 tracks 0.048 um apart with
+       five tracks left empty
    * - west
      - M4
-     - ``in_tag[4:0]``, ``in_ready``, ``in_data[63:0]``
-     - y = 106.860 to 110.172, mixed, on every M4 track (0.048 um)
+     - ``in_valid``
+     - y = 111.228
    * - east (x = 434.646)
      - M4
      - ``out_valid``, ``out_last``, ``out_ready``
@@ -62,25 +67,26 @@ from the top-35 final DEF.
    * - east
      - M4
      - ``out_data[15:0]``
-     - y = 106.620 to 108.012
+     - y = 106.620 to 107.436
    * - north (y = 217.350)
      - M5, M7
      - ``scan_in[8:0]``, ``hwdata[31:27]``
      - x = 151.376 to 151.740
    * - north
      - M5, M7
-     - ``hsel``, ``hready``, ``hwrite``, ``htrans[1]``, ``hsize[2:0]``,
-       ``haddr[11:0]``, ``hwdata[19:0]``, ``hresetn`` (M7), ``hclk`` (M7),
-       ``hreadyout`` (M7), ``hresp`` (M7)
-     - x = 196.620 to 201.104
+     - ``hwdata[19:0]``, ``haddr[11:0]``, ``rst_n`` (M5), ``hresetn`` (M5),
+       ``hsize[2:0]``, ``hwrite``, ``hready``, ``hsel``, ``hclk`` (M5),
+       ``htrans[1]``, ``hresp`` (M5)
+     - x = 198.864 to 210.348
    * - north
      - M5, M7
-     - ``hrdata[31:0]``, ``scan_out[8:0]``
-     - x = 201.996 to 214.524, ``scan_out`` from 210.060
+     - ``hrdata[31:0]``, ``hreadyout`` (M5), ``scan_out[8:0]``,
+       ``scan_en`` (M5)
+     - x = 211.068 to 215.376, ``scan_out`` from 212.268
    * - north
-     - M5, M7
-     - ``clk`` (M5), ``rst_n`` (M7), ``scan_en`` (M5)
-     - x = 214.620, 214.736 and 215.052
+     - M7
+     - ``clk``
+     - x = 216.080
    * - north
      - M5, M7
      - ``hwdata[26:20]``, ``htrans[0]``
@@ -91,6 +97,14 @@ the only part of those edges that the tiles leave free. North pins
 alternate between M5 and M7 and are held to x = 151.369 to 283.277,
 5 um inside the spine's edges. The pin shapes are 0.084 x 0.024 um on
 M4, 0.024 x 0.084 um on M5 and 0.032 x 0.069 um on M7.
+
+The pins were placed again for top-56, so a chip floorplan drawn for
+release 1.0 or 1.1 must be updated. ``in_valid`` moved to the top of the
+west group and ``out_data`` closed up on the east edge. On the north
+edge ``rst_n`` now stands among the address pins, and ``clk`` moved from
+M5 to M7 while ``rst_n``, ``hresetn``, ``hclk``, ``hreadyout`` and
+``hresp`` moved from M7 to M5. Only ``out_valid``, ``out_last``,
+``out_ready`` and the two outer north groups kept their places.
 
 ``htrans[0]`` and ``hwdata[31:20]`` are read by nothing inside the
 block, because every transfer with ``htrans[1]`` high is served alike
@@ -103,12 +117,13 @@ A 25 x 25 um keep-out stands over the chip's thermal and process
 monitor. Its lower-left corner is at (W/2 - 15, H/2 + 40) um, which is
 (202.323, 148.675) to (227.323, 173.675) um in the block, in the
 spine's centre column in the north half. It holds a placement blockage
-and routing blockages on M1 to M4. The top-35 final DEF has no cell
-over it and no wire or via below M5 in it.
+and routing blockages on M1 to M4. In the top-56 final DEF no cell
+stands over it (the floorplan check of the finished top) and no wire or
+via below M5 lies in it.
 
 The layers above are not free. In the same DEF the block's straps on
-M5 to M9 cross the keep-out, and so do signal wires of 68 nets on M5,
-46 on M6 and 43 on M7. No corridor to a block edge was reserved, so the
+M5 to M9 cross the keep-out, and so do signal wires of 72 nets on M5,
+41 on M6 and 35 on M7. No corridor to a block edge was reserved, so the
 monitor's own wiring must be agreed with us.
 
 Power
@@ -116,7 +131,7 @@ Power
 
 The chip connects to the M9 and M8 mesh. Both layers carry 2 um straps
 at a 16 um pitch, VDD and VSS in pairs 1 um apart, over the whole die
-(the top's power settings and the top-35 final DEF).
+(the top's power settings and the top-56 final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +159,7 @@ at a 16 um pitch, VDD and VSS in pairs 1 um apart, over the whole die
 
 In the DEF the supply pins are the straps' ends at the west and east
 edges, on M1, M2, M6 and M8, and the M9 straps have no pin shape. The
-hand-off LEF gives all 81 M8 and M9 straps as the supply pins instead,
+hand-off LEF gives the M8 and M9 straps as the supply pins instead,
 because the block is meant to be reached from bumps above.
 
 The IR analysis fed each rail from bumps 48 um apart in x and 45 um in
@@ -156,18 +171,28 @@ were taken as ideal supplies (top sign-off configuration, section
 power). A chip grid that feeds the block more sparsely than this needs
 the drop checked again.
 
-The top draws 216.9 mW at TT in the workload run (``test=workload``,
-seed 1), which is 310 mA on each rail at 0.7 V and about 6.9 mA a
-bump. This figure counts each tile with the 20.5 mW (29.3 mA) of the
-tile sign-off run of tile-21, and each SRAM with its Liberty power and
+The top draws 194.6 mW at TT in the workload run (``test=workload``,
+seed 1), which is 278 mA on each rail at 0.7 V and about 6.2 mA a
+bump. This figure counts each tile with the 19.36 mW (27.7 mA) of the
+tile sign-off run of tile-26, and each SRAM with its Liberty power and
 the 1.5 mW per SRAM that the requirements give for the IR analysis. It
-comes from the top sign-off run of top-35, and only the typical corner
-was analysed. At half load (``SLOT_EN = 0x155``) the block draws 59.3%
-of its full-load standard-cell power and 59.0% of its total power, and
-when idle 8.5% of its standard-cell power (the run record Power ratios
-after the stage clock gates).
+comes from the top sign-off run of top-56, only the typical corner was
+analysed, and the IR drop below rests on it.
 
-The drop requirement is 3% per rail. It is shared as 1% in the tile
+The power runs of the run record Power recovery for release 1.2 run the
+top's bench on each level's final netlist, with sign-off's parasitics at
+TT, over the interval that each run prints. At full load they give
+27.38 mW a tile and 245.3 mW for the block with the SRAMs by their views,
+which is 350 mA a rail and about 7.8 mA a bump. The IR analysis was fed
+the lower sign-off figure, so the chip's supply and its drop should be
+judged against the higher one.
+
+At half load (``SLOT_EN = 0x155``) the block draws 56.79% of its
+full-load standard-cell power and 56.50% of its total power (59.48% with
+every SRAM at 1.5 mW), and when idle 3.44% of its standard-cell power
+(the same record, top-56 on tile-26).
+
+The drop requirement is 3% per rail. It is split as 1% in the tile
 and 2% at the top, because the drops of the two levels add. The chip's
 bumps, package and grid above the supply points are outside these
 shares.
@@ -181,16 +206,18 @@ shares.
      - run
    * - tile
      - 1% (7 mV)
-     - 0.30% (2.09 mV) on VDD, 0.35% (2.43 mV) on VSS
-     - tile sign-off of tile-21
+     - 0.30% (2.07 mV) on VDD, 0.30% (2.12 mV) on VSS, both at a clock
+       buffer near the tile's south-west corner
+     - tile sign-off of tile-26
    * - top
      - 2% (14 mV)
-     - 1.16% (8.13 mV) on VDD at a reorder SRAM in the spine, 1.32%
-       (9.23 mV) on VSS at a clock buffer in the channel
-     - top sign-off of top-35
+     - 1.10% (7.70 mV) on VDD at a reorder SRAM in the spine, 1.35%
+       (9.43 mV) on VSS at the input buffer of ``in_data[47]`` at the west
+       edge
+     - top sign-off of top-56
    * - whole block
      - 3% (21 mV)
-     - at most 1.46% on VDD and 1.67% on VSS, the two worst drops added
+     - at most 1.40% on VDD and 1.65% on VSS, the two worst drops added
      -
 
 The analysis feeds a hardened block's current in at the centre of each
@@ -219,41 +246,40 @@ with the 5% derates.
      - tile pin to tile registers
      - ``hclk``, registers (mean)
    * - SS (0.63 V, 100 C)
-     - 496.3 ps
-     - 188 to 229 ps
-     - 254 to 305 ps
-     - 186.2 ps
+     - 528.3 ps
+     - 201 to 248 ps
+     - 256 to 297 ps
+     - 179.2 ps
    * - TT (0.70 V, 25 C)
-     - 359.5 ps
-     - 137 to 170 ps
-     - 183 to 222 ps
-     - 136.0 ps
+     - 386.6 ps
+     - 151 to 189 ps
+     - 185 to 218 ps
+     - 129.2 ps
    * - FF (0.77 V, 0 C)
-     - 280.8 ps
-     - 108 to 136 ps
-     - 138 to 175 ps
-     - 107.2 ps
+     - 304.0 ps
+     - 122 to 154 ps
+     - 139 to 173 ps
+     - 100.9 ps
 
-The means come from the top sign-off run of top-35. The arrivals at the
+The means come from the top sign-off run of top-56. The arrivals at the
 eight tile clock pins (early to late) were read in a separate timing
-session with that run's constraints, libraries and parasitics on the
-top-35 database, which gave the same means to 0.1 ps. They are not a
-sign-off figure. The tile's own delay is the minimum and maximum clock
-tree path of the tile-21 timing view at each corner, for a rising edge
-with a 20 ps transition at its pin. The tile sign-off run of tile-21
-puts its mean register arrival at 283.9, 205.2 and 161.0 ps. Registers
-on port paths stand within 20.5 ps (``clk``) and 3.9 ps (``hclk``) of
-the mean at every corner, against 34 ps and 125 ps allowed. The SRAMs'
-fifteen clock pins stand 9 ps before to 12 ps after the register mean at
-FF and up to 55 ps after it at SS (the same timing session), because
-their clock gates are balanced at FF (the run record Hold repair at the
-top).
+run on the top-56 database with the sign-off run's constraints,
+libraries and parasitics, which gave its reference register arrivals to
+0.01 ps at every corner. They are not a sign-off figure. The tile's own
+delay is the minimum and maximum clock tree path of the tile-26 timing
+view at each corner, for a rising edge with a 20 ps transition at its
+pin. The tile sign-off run of tile-26 puts its mean register arrival at
+282.9, 204.4 and 160.3 ps. Registers on port paths stand within 23.9 ps
+(``clk``) and 6.2 ps (``hclk``) of the mean at every corner, against
+34 ps and 125 ps allowed, both worst at SS. The SRAMs' fifteen clock pins
+stand between 27.1 ps before and 32.5 ps after the register mean at SS,
+18.1 ps before and 20.0 ps after it at TT, and 13.4 ps either side of it
+at FF (the same timing run).
 
 The hand-off Liberty model of the top gives the insertion delay as its
 minimum and maximum clock tree path. For a rising edge with a 20 ps
-transition at the pin, the models of the release 1.1 top give the
-following (eco-02 in the run record Release 1.1: make signoff from a
-clean clone, the same as eco-01, on sign-off's parasitics).
+transition at the pin, the models written from top-56 give the
+following.
 
 .. list-table::
    :header-rows: 1
@@ -262,20 +288,20 @@ clean clone, the same as eco-01, on sign-off's parasitics).
      - ``clk``
      - ``hclk``
    * - slow
-     - 445.3 to 554.4 ps
-     - 178.7 to 189.9 ps
+     - 475.2 to 572.9 ps
+     - 166.8 to 183.0 ps
    * - typical
-     - 322.4 to 388.7 ps
-     - 132.8 to 141.6 ps
+     - 348.7 to 418.3 ps
+     - 123.1 to 134.4 ps
    * - fast
-     - 248.3 to 300.8 ps
-     - 103.8 to 113.2 ps
+     - 270.3 to 328.2 ps
+     - 98.2 to 106.1 ps
 
 Port budgets count from the mean clock arrival at the registers, not
 from the clock pin (the sign-off command's timing help, and the top's
 sign-off configuration, sections timing.port). A chip register that
 exchanges data with the block must therefore see its clock edge at the
-block's mean arrival, for example 496.3 ps after the edge at ``clk`` at
+block's mean arrival, for example 528.3 ps after the edge at ``clk`` at
 SS, or the difference is taken from the chip's own share. Every port is
 modelled with a BUFx2 driver and a 4 fF load.
 
@@ -315,8 +341,10 @@ modelled with a BUFx2 driver and a 4 fF load.
      - held at one value in each mode
      -
 
-In the top sign-off run of top-35 the worst setup and hold paths of the
-functional mode start at ports. The margins at the ports are:
+In the top sign-off run of top-56 the worst setup path of the
+functional mode starts at a port at every corner, and so does the worst
+hold path at TT and FF. At SS the worst hold path (+24.9 ps) stays
+inside a feeder. The margins at the ports are:
 
 .. list-table::
    :header-rows: 1
@@ -327,20 +355,20 @@ functional mode start at ports. The margins at the ports are:
      - hold, inputs
      - hold, outputs
    * - SS
-     - +18.8 ps (``out_ready``)
-     - +109.0 ps (``out_data[7]``)
-     - +23.3 ps (``in_valid``)
-     - +107.8 ps (``scan_out[2]``)
+     - +7.1 ps (``in_data[45]``)
+     - +117.0 ps (``out_data[6]``)
+     - +29.8 ps (``out_ready``)
+     - +112.1 ps (``scan_out[8]``)
    * - TT
-     - +100.0 ps (``out_ready``)
-     - +172.9 ps (``out_last``)
-     - +21.6 ps (``scan_in[8]``)
-     - +71.8 ps (``scan_out[8]``)
+     - +91.9 ps (``out_ready``)
+     - +172.5 ps (``in_ready``)
+     - +16.3 ps (``hwdata[14]``)
+     - +71.2 ps (``scan_out[8]``)
    * - FF
-     - +140.0 ps (``out_ready``)
-     - +205.5 ps (``out_last``)
-     - +10.7 ps (``scan_in[8]``)
-     - +46.2 ps (``scan_out[8]``)
+     - +133.2 ps (``out_ready``)
+     - +199.8 ps (``in_ready``)
+     - +10.6 ps (``hwdata[14]``)
+     - +47.1 ps (``scan_out[8]``)
 
 An input must not change before the mean arrival of its clock.
 
@@ -377,7 +405,7 @@ top's sign-off configuration:
      - ``hclk``
      - held while the acknowledge is high, loaded after the synchronized acknowledge rises
 
-The crossings check of the top sign-off run of top-35 found 69
+The crossings check of the top sign-off run of top-56 found 69
 crossings in the functional mode, every one under these entries.
 
 Resets and bring-up
@@ -431,9 +459,9 @@ In test mode ``scan_en`` is high and both clocks shift at 200 MHz
 ``i`` of ``u_tile_0`` to ``u_tile_7`` in turn and then through the
 top's own ``clk`` flops to ``scan_out[i]``. Chain 8 holds the 86
 ``hclk`` flops. Capture uses the functional mode with ``scan_en`` low.
-The lengths below come from the flow's chain lists of top-35 and
-tile-21. The scan shift check, run on the final netlists of top-35 and
-tile-21 outside sign-off, shifted 192 bits through every chain at these
+The lengths below come from the flow's chain lists of top-56 and
+tile-26. The scan shift check, run on the final netlists of top-56 and
+tile-26 outside sign-off, shifted 192 bits through every chain at these
 lengths and found the inversions given.
 
 .. list-table::
@@ -479,12 +507,93 @@ lengths and found the inversions given.
 The longest chain takes 42.8 us to load at 200 MHz. A chain may invert,
 because the ASAP7 scan flop has only an inverting output, and the
 inversions change whenever the layout is rebuilt. In the top sign-off
-run of top-35 the shift mode has +353.8 ps of setup at SS and +10.7 ps
+run of top-56 the shift mode has +341.4 ps of setup at SS and +10.6 ps
 of hold at FF. ``scan_en`` is held at one value in each sign-off mode,
 so its own switching is not timed. The flow built its buffer tree to
 settle within one core period of a ``clk`` edge. No test patterns have
 been generated and no fault coverage has been measured, and the SRAMs
 are reached only through their functional ports.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare gates for metal-only fixes. The tile
+has 24 groups of 13 cells (312 cells, 33.24 um2) in every copy, so the
+block holds 192 tile groups, and the top has 61 groups of its own
+(793 cells, 84.49 um2). These counts are the floorplan step's figures
+for tile-26 and top-56, and the final DEFs of both layouts hold the
+same cells. Each group stands in one row, 5.13 um wide, and holds the
+following RVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied to
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - (drives the high net)
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - (drives the low net)
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - high
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - low (D, SI, SE and CLK)
+
+Every instance is named ``spare_<group>_<cell>`` (``spare_0_12`` is the
+flop of group 0), so that a table can select them all as ``spare_*``,
+and the tie nets of a group are ``spare_<group>_high`` and
+``spare_<group>_low``. In both final DEFs every spare cell is
+``FIXED``, every input is driven by the group's own tie cell and every
+output is left open. The groups were placed in the floorplan step
+before any placement, on rows and clear of every macro with its halo
+and every placement blockage, which keeps them out of the keep-out (the
+implementation plan, section Spare cells).
+
+A metal-only change can reach any of these gates and the flop. The kit
+has no two-input mux, so a mux is made from the AO22 and one of the
+group's inverters on the select. The reach, the longest distance along x
+plus y from a row point to the nearest group centre, is 18.0 um in the
+tile and 23.4 um at the top (the same floorplan figures). By the
+implementation plan's estimate, one reach of wire adds about 20 ps
+(tile) and 26 ps (top) to the spare's own delay at SS, and a fix that
+runs to a group and back pays this twice. A change inside the tile
+changes all eight copies. No metal-only fix with the spares has been
+tried (the run record Spare cells in both levels).
+
+The spare flop's clock pin is on the group's low tie net, so the clock
+trees do not reach it and a fix that uses it must also connect its
+clock. The spare flops stand outside the scan chains, whose lists name
+no spare cell, and outside the gated-flop figure. The clock gating
+check on the final netlists of tile-26 and top-56 counts the 24, 61 and
+253 spare flops of the tile, the top and the chip apart, and gives
+99.93%, 95.53% and 98.55% of flops behind clock gates (99.53%, 95.26% and
+98.19% with the spare flops counted as ungated). Because every input is
+tied, the spare cells draw leakage alone, 0.029 uW for the 312 cells of
+a tile and 0.073 uW for the 793 cells of the top at TT (the run record
+Power recovery for release 1.2).
 
 Hand-off views
 --------------
@@ -494,8 +603,9 @@ Hand-off views
 ``build/handoff/mlse_tile``. Each set is written from the level's final
 database and from its whole sign-off run (``build/signoff/mlse_top`` or
 ``build/signoff/mlse_tile``), which must have read the same final DEF.
-The views of release 1.2 and its spare cells will be described here once
-1.2 is laid out. The views written from top-35 and tile-21 are:
+The views of release 1.2 are those written from top-56 and tile-26.
+Their GDS and netlists hold the spare cells, like every other instance
+of the final database. The views are:
 
 .. list-table::
    :header-rows: 1
@@ -504,14 +614,15 @@ The views of release 1.2 and its spare cells will be described here once
      - ``mlse_top``
      - ``mlse_tile``
    * - GDS
-     - the merged stream of the final layout
-     - the merged stream of the final layout
+     - the merged stream of top-56
+     - the merged stream of tile-26
    * - LEF
-     - written anew from the layout: 199 signal pins (90 on M4, 62 on M5,
-       47 on M7), the 81 M8 and M9 straps as supply pins, obstructions on
-       15 layers opened over every pin
-     - the abstract the top was built with: 90 signal pins and 26 M5
-       supply straps in 5.4 um segments
+     - written anew from top-56: 199 signal pins (90 on M4, 64 on M5,
+       45 on M7), the 83 M8 and M9 straps as supply pins, obstructions on
+       15 layers
+       opened over every pin
+     - the tile-26 abstract the top was built with: 90 signal pins and
+       26 M5 supply straps in 5.4 um segments
    * - netlist
      - the one that equivalence reads, and a copy with supply pins
      - the same two
@@ -523,10 +634,11 @@ The views of release 1.2 and its spare cells will be described here once
      - func and shift at slow, typical and fast, port delays as plain numbers
      - the same six
    * - Liberty
-     - one model per corner, functional mode: 121 setup, 119 hold and 124
-       clock-to-output arcs, and the clock insertion delay of ``clk`` and
-       ``hclk``
-     - the tile's own three views
+     - one model per corner, functional mode: 121 setup, 119 hold
+       and 124 clock-to-output arcs, and the clock insertion delay of
+       ``clk`` and ``hclk``
+     - the tile-26 timing views, one per corner, each with 52 setup, 52
+       hold and 72 clock-to-output arcs
    * - kit Liberty
      - ``liberty/``: the kit's nine sequential cell files as sign-off reads
        them, with ``files.tsv`` listing what each changes
@@ -548,10 +660,10 @@ Sign-off reads the kit's sequential cells from copies in which the
 condition, ten timing groups in each file. With the kit's files as they
 are, an open timer stops the clock at the clock gates in the shift mode,
 where ``scan_en`` is held at 1, and most registers are left unclocked
-(in the tile only 4 of 89 data ports had a timed path). The chip must read
-the copies in ``liberty/`` in place of the kit's files of the same
-names. The functional mode timed the same with either in the runs of the record
-"Hand-off parasitics and constraints from sign-off".
+(in the release 1.0 tile only 4 of 89 data ports had a timed path). The
+chip must read the copies in ``liberty/`` in place of the kit's files of
+the same names. The functional mode timed the same with either in the
+runs of the record "Hand-off parasitics and constraints from sign-off".
 
 Each plain SDC is sign-off's constraint file read on the hand-off
 netlist and SPEF in openroad, as sign-off reads it, and written again.
@@ -560,12 +672,13 @@ registers, which sign-off's timer takes from a reference register (the
 late arrival for ``-max``, the early one for ``-min``, at inputs and
 outputs alike). The plain copy adds that arrival to each input delay
 and subtracts it from each output delay, and its header gives the
-clock's mean and the reference register's arrivals. Timed with the
-plain copy, every port of both levels, in both modes and at all three
-corners, keeps its slack under sign-off's file to within 0.005 ps. The plain
-SDC of release 1.0 followed the layout tool's timer at outputs, which
-takes the early arrival for ``-max``, and was pessimistic there by the
-reference register's early to late spread (52 ps at SS in the tile).
+clock's mean and the reference register's arrivals. In the runs of the
+same record (tile-21, top-35 and eco-01), every port of both levels, in both
+modes and at all three corners, kept its slack under sign-off's file to
+within 0.005 ps when timed with the plain copy. The plain SDC of release
+1.0 followed the layout tool's timer at outputs, which takes the early
+arrival for ``-max``, and was pessimistic there by the reference
+register's early to late spread (52 ps at SS in the tile).
 
 ``make handoff`` checks the views as the chip would time them. Each
 mode and corner is timed in OpenSTA with the netlist, the SPEF, the
@@ -573,33 +686,36 @@ plain SDC, the kit's Liberty with the copies in ``liberty/`` and, at the
 top, the tile's views, on chip variation with the SDC's derates, the
 clocks propagated, recovery and removal checks on, and the SPEF read
 after the SDC. The worst setup and hold slack must equal sign-off's
-within 1 ps (``reports/spef_check.txt``). On the views of top-35,
-eco-02 and tile-21 every one of the 12 slacks of each level agreed to 0.00 ps
-(the run record Hand-off parasitics and constraints from sign-off).
+within 1 ps (``reports/spef_check.txt``). On the views of top-56 and
+tile-26 the largest difference over the 12 slacks of each level is
+0.00 ps. On those of top-35, eco-02 and tile-21 every slack agreed to
+0.00 ps (the run record Hand-off parasitics and constraints from
+sign-off).
 
 ``make handoff-check`` times the top's Liberty model in a parent that
 holds one instance of it with the top's functional hand-off SDC, and
 compares each port's worst setup and hold slack with the top's final
 layout timed with the same SDC and SPEF. The method is in the run record
-Hand-off views and the top's timing model. With sign-off's parasitics the
-model agreed with flat timing within 0.83 ps on both top-35 and eco-02
-(the run record Release 1.1: make signoff from a clean clone), reset
-ports included, against a tolerance of 5 ps.
+Hand-off views and the top's timing model. On the model of top-56 it
+agreed with the layout within 1.18 ps at every corner (``out_data[13]``
+setup at slow), and within 0.05 ps on the reset ports, against a
+tolerance of 5 ps (the run record Release 1.2). On top-35 and eco-02 it
+agreed within 0.83 ps (the run record Release 1.1: make signoff from a
+clean clone).
 
 The reset ports are judged as well. The model carries a setup arc for
 ``rst_n`` to ``clk`` and for ``hresetn`` to ``hclk``, counted from the
 clock pin like every other arc, and no hold arc, because the hold
 check on the resets is cut in sign-off's constraints. The model check
 times both resets as inputs of those clocks with no outside delay, in
-place of sign-off's bound, in the parent and on the layout, and the
-model agreed within 0.02 ps at every corner. A parent that times the
-resets so gets the block's answer. A parent must not bound them with
-``set_max_delay -ignore_clock_latency`` through the model, as the
-block's own constraints do from its pins, because the model then reads
-optimistic by the synchronizer's clock latency (435 ps at SS in the
-release 1.0 check). The block meets its own 680 ps bound from each
-reset pin to its synchronizer, so the chip needs to bound only its reset
-distribution up to the pins.
+place of sign-off's bound, in the parent and on the layout. A
+parent that times the resets so gets the block's answer. A parent must
+not bound them with ``set_max_delay -ignore_clock_latency`` through the
+model, as the block's own constraints do from its pins, because the
+model then reads optimistic by the synchronizer's clock latency (435 ps
+at SS in the release 1.0 check). The block meets its own 680 ps bound
+from each reset pin to its synchronizer, so the chip needs to bound only
+its reset distribution up to the pins.
 
 Not analysed, and estimates
 ---------------------------
@@ -614,7 +730,7 @@ path that touches an SRAM is an estimate, carried with a 10% derate
 each way. The power and IR drop figures rest on the SRAMs' Liberty
 power and an assumed 1.5 mW each, so they are estimates too.
 
-The sign-off runs of top-35 and tile-21 left out or noted the
+The sign-off runs of top-56 and tile-26 left out or noted the
 following:
 
 .. list-table::
@@ -623,7 +739,7 @@ following:
    * - check
      - left out or noted
    * - timing (slack)
-     - the tiles are timed at the top by their tile-21 timing views, not
+     - the tiles are timed at the top by their tile-26 timing views, not
        flat
    * - timing (corners)
      - one set of RC rules serves the slow and the fast corner
@@ -642,19 +758,19 @@ following:
        listed and allowed
    * - equivalence (equiv, rtl)
      - compared with ``scan_en`` = 0 only, and the ``scan_out`` outputs are
-       not compared. In the tile 523 of 17,683 compare points rest on
+       not compared. In the tile 519 of 17,683 compare points rest on
        20,000 random cycles, the branch unit's metric and multiplier
        registers and the model's start state
    * - power
      - activity from a simulation without cell delays, so glitch power is
-       left out. Each tile counts 20.5 mW from its own run
+       left out. Each tile counts 19.36 mW from its own run
    * - ir
      - static only, from ideal supplies at the 225 points of each rail at
        the top and over the 13 M5 supply pins of each rail in the tile. No
        dynamic drop and no electromigration limit were judged
    * - drc
      - the deck ran on 194 of the top's 968 windows and 36 of the tile's 88.
-       148,252 markers in 15 rules at the top and 12,772 in 9 rules in the
+       149,848 markers in 15 rules at the top and 12,799 in 9 rules in the
        tile lie in rules that stock blocks break too and are not judged. The
        SRAMs are black boxes taken as their LEF pins
    * - lvs
@@ -673,16 +789,19 @@ following:
        ``u_tile_7``. The tile's own bench alone reaches 100% of lines and
        94.7% of branches
    * - mutants
-     - 27 of 30 and 17 of 20 control mutants are caught at the top, 28 of 30
+     - 26 of 30 and 18 of 20 control mutants are caught at the top, 29 of 30
        and 18 of 20 in the tile (86.7% and 85.0% by the tile's own bench
        alone). At the top 8 mutants were set aside by rule without proof
        and redrawn, because each changes only an SRAM's idle pins, unused
-       reads, the order of words or the scan mode. The survivors are argued
-       in the run record Mutant campaigns, section Campaigns on tile-21 and
-       top-35
+       reads, the order of words or the scan mode. The top's survivors are
+       those argued in the run record Mutant campaigns, section Campaigns
+       on tile-21 and top-35, and one more, bit 29 of a chunk queue entry
+       stuck at 1 where its follow stamp is selected, which has not been
+       argued
    * - frozen, rebuilt, faults, record
-     - nothing was listed for the first three. The figures were written to
-       the sign-off record and not compared with earlier ones
+     - nothing was listed for the first three. The record runs wrote the
+       figures to the sign-off record, and the ``--release`` runs compared
+       them
 
 The hand-off views leave the following unchecked. The netlists were not
 compared with the layout, and the copies of the GDS were not checked

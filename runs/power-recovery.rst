@@ -1,5 +1,5 @@
 Power recovery for release 1.2 (tile-23, tile-26, top-38 to top-56)
-==================================================================
+===================================================================
 
 Release 1.1 met its load ratios by thin margins, and its top drew about
 the same clock power at every load. Release 1.2 has these targets, each
