@@ -173,7 +173,12 @@ full output for top-56:
   TARGET MET    full load, standard cells (mW)                         233.125 (target at most 249.875)
   POWER TARGETS MET
 
-Full-load standard-cell power is 90.5% of release 1.1's 257.603 mW.
+Full-load standard-cell power is 90.5% of release 1.1's 257.603 mW. The
+clean ``make signoff`` of the release (the run record Release 1.2) gave
+the same standard-cell figures. There the top's power runs read the
+tile's sign-off power for the tile instances, so the top's own total
+differs by 0.034 mW, and the ratio with the fixed SRAM power reads
+59.47%.
 
 Power split, before and after
 -----------------------------
@@ -366,4 +371,4 @@ Not covered
   the interval that the run prints. The SRAMs' power is that of their
   abstract views, so the total ratios are estimates.
 - The margins are thin: 0.21 points on the standard-cell ratio, 0.50 on
-  the total and 0.52 with the fixed SRAM power.
+  the total and 0.53 with the fixed SRAM power in the release run.

@@ -15,7 +15,7 @@ table behind an AHB-Lite port. It is built in ASAP7 for 1.47 GHz at SS
 
 ## Status
 
-The current release is 1.2, the design of commit `76ee6da`. It is
+The current release is 1.2, the design of commit `cc1c9b3`. It is
 the 1.1 function (an unmapped control-port access answers ERROR) with
 less power at half and full load and a set of spare cells in each
 level, laid out again from the RTL. Both levels are signed off with
@@ -28,11 +28,11 @@ commit. Releases 1.0 and 1.1, their notes and their figures are in
 
 ## Targets and results (release 1.2)
 
-Tile figures come from tile-26 and top figures from top-56, both built
-by `make flow` of commit `76ee6da`. Sign-off figures come from its
-record runs and were repeated by the `--release` runs of the clean
-`make signoff` (`runs/release-1.2.rst`), which also made the figures
-that name it.
+Tile figures come from tile-26 and top figures from top-56, which
+`make flow` of commit `cc1c9b3` builds byte for byte. Sign-off figures
+come from the record runs (committed in `76ee6da`) and were repeated by
+the `--release` runs of the clean `make signoff` of `cc1c9b3`
+(`runs/release-1.2.rst`), which also made the figures that name it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,7 +52,7 @@ that name it.
 | idle / full load, standard cells | at most 15% | 3.44% | `make power-ratios`, `runs/power-recovery.rst` |
 | half / full load, standard cells | at most 57% (1.2 target) | 56.79% | `make power-ratios` |
 | half / full load, total with the SRAMs by their views | at most 57% (1.2 target) | 56.50% | `make power-ratios` |
-| half / full load, total with every SRAM at 1.5 mW | at most 60% (1.2 target) | 59.48% | `make power-ratios` |
+| half / full load, total with every SRAM at 1.5 mW | at most 60% (1.2 target) | 59.47% | `make power-ratios` in the release run |
 | full-load standard-cell power, chip | at most 97% of 1.1 (249.875 mW) | 233.125 mW (90.5%) | `make power-ratios` |
 | spare cells | about 1% of each level's cells | tile 24 groups (312 cells), top 61 groups (793 cells) | floorplan check, `runs/spare-cells.rst` |
 | unmapped addresses | ERROR in two cycles, no effect | `+test=unmapped` passes | bench, both sign-offs |
@@ -83,7 +83,7 @@ Open or noted (nothing is in `signoff/pending`):
   the top at full load. Three changes to the tree did not bring them
   down (`runs/power-recovery.rst`).
 - The power margins are thin: 0.21 points under the standard-cell
-  target and 0.52 under the one with the fixed SRAM power.
+  target and 0.53 under the one with the fixed SRAM power.
 - The top's setup margin at sign-off is 7.1 ps, on the input ports. The
   top's ECO stage aims setup repair 10 ps above zero, because the
   layout's extraction reads the port paths 5 to 7 ps better than
@@ -133,7 +133,7 @@ commands that its own README gave.
   and hand-off checks), `make eco-layout`, `make eco-checks`,
   `make handoff`, `make handoff-1.0`, `make handoff-check-1.1` and
   `make handoff-check` (`runs/release-1.1.rst`).
-- Release 1.2, commit `76ee6da` and head: the commands below, with
+- Release 1.2, commit `cc1c9b3` and head: the commands below, with
   `make signoff SIGNOFF_OPTIONS=--release` (`runs/release-1.2.rst`).
 
 The tools are named in `tools/README.rst`, which says which tool runs each
