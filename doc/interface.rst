@@ -205,9 +205,9 @@ state at any time.
      - windows sent (last beat transferred), wraps at 2^32
    * - 0x014
      - ``FRAME_ERR``
-     - RO
+     - RO, W clears
      - 0
-     - framing errors, wraps at 2^32
+     - framing errors, wraps at 2^32; a write with any data sets it to zero
    * - 0x018
      - ``STATUS_H``
      - RO
@@ -222,7 +222,13 @@ state at any time.
 ``hrdata`` holds the data of the last completed read until the next
 read completes, and is zero after ``hresetn``. ``hresp`` is low except
 in the two cycles of an ERROR response. Writes to ``RO`` registers are
-ignored and respond OKAY. A ``TABLE``
+ignored and respond OKAY, except for ``FRAME_ERR``. A write to
+``FRAME_ERR`` responds OKAY and clears the count in the ``clk`` cycle
+in which the core completes the write, so that software can restart the
+count after a link retrain without a core reset. A framing error in that
+same cycle is not counted, as in a core reset. Like every core-register
+access, the write gets ERROR while the core is in reset. Release 1.2 and
+earlier ignored writes to ``FRAME_ERR``. A ``TABLE``
 read returns the stored 20 bits with bits 31:20 zero. ``SLOT_EN`` is
 read by each feeder when it chooses the slot of its next window, so a
 change affects windows that start after it. ``SLOT_EN = 0`` stops new

@@ -455,3 +455,46 @@ apart and fails on a tied clock at any flop that is not a spare. Counted
 as ungated, the spares would move the tile from 99.93% to 99.53% (24 in
 5,909), the top from 92.03% to 91.76% (61 in 21,542) and the chip from
 97.45% to 97.10%.
+
+Clearing FRAME_ERR (release 1.3)
+--------------------------------
+
+Release 1.3 lets a write to ``FRAME_ERR`` clear the framing-error count.
+The change is in ``mlse_top_control`` alone and is made on the routed
+1.2 top in metal, with spare cells.
+
+The core completes a register write in the cycle where its access is
+busy, is not a table access and has the write flag (``register_done``
+and ``access_write``). The clear is that strobe with the register word
+5 (``access_addr[4:2] = 5``). The AHB slave sends only words 0 to 5 and
+the table to the core, so word 5 is ``FRAME_ERR`` alone. The counter's
+next value is then zero in reset, zero on a clear, the count plus one
+on a framing error, and the count otherwise. A framing error in the
+cycle of a clear is lost, as it is in a reset cycle.
+
+- No new crossing. The strobe is made of the core's own ``busy``,
+  ``access_addr`` and ``access_write`` flops, which load from the held
+  bundle only after the synchronized request rises. The acknowledge
+  rises one cycle after the clear, as for every register write.
+- The counter's 32 flops stand behind one inferred clock gate whose
+  enable is the framing error or reset. The clear must open it as well,
+  or the zero would not load. Its test enable stays ``scan_en``.
+- No flop is added. The chains, their lengths and the shift paths are
+  unchanged, and the new gates sit between scan flops like any other
+  logic, so capture reads them and shift does not.
+- While the core is in reset the AHB slave answers ERROR and raises no
+  request, so the clear cannot happen. An access that waits when the
+  core-in-reset flag rises ends with ERROR. Such a write may or may not
+  have been done, as for any core register, and the core reset clears
+  the count anyway.
+- ``hresetn`` alone leaves the core as it is. A clear that the core has
+  already started completes, and the count is zero.
+
+In the 1.2 netlist each counter bit's next value is an AND or OA gate
+with the synchronized core reset as one input, and the gate's enable is
+a NAND of the core reset and the inverted framing error. The patch we
+expect therefore makes one new net, the core reset and not the clear,
+and moves those 33 reset pins onto it. The clear strobe takes a few
+gates from the existing ``busy``, ``access_write`` and address nets.
+These are built from the spare groups nearest the control port in the
+spine, and no cell is added, moved or resized.
