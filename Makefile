@@ -71,6 +71,15 @@ mlse_tile_FINAL_PICTURE_WIDTH := 600
 # The top sees the tile as a hardened block: its RTL declares the ports, and its
 # abstract and timing view come from the tile's own layout.
 mlse_top_RTL = $(RTL_COMMON) rtl/mlse_tile.sv $(sort $(filter-out $(RTL_COMMON) rtl/mlse_tile%,$(wildcard rtl/mlse_*.sv)))
+
+# rtl/ holds release 1.3, whose top is a metal-only ECO on the 1.2 top. The
+# patches in eco/ turn a copy of rtl/ back into release 1.2, and the top's flow
+# builds its database from that copy (eco.mk).
+BASE_SOURCE := build/base
+mlse_tile_SYNTH_RTL = $(mlse_tile_RTL)
+mlse_tile_SYNTH_SOURCE :=
+mlse_top_SYNTH_RTL = $(patsubst rtl/%,$(BASE_SOURCE)/rtl/%,$(mlse_top_RTL))
+mlse_top_SYNTH_SOURCE := $(BASE_SOURCE)/copied
 mlse_top_BLACK_BOXES := mlse_tile
 mlse_top_MACRO_LEFS := $(SRAM_LEFS) build/mlse_tile/mlse_tile.lef
 mlse_top_MACRO_LIBS := $(SRAM_LIBS)
@@ -87,14 +96,14 @@ mlse_top_FINAL_PICTURE_WIDTH := 1200
 FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/spares.tcl tools/layout_hooks.tcl tools/tools.mk
 
 # SYNTHESIS
-build/%/synth.stamp: FORCE
+build/%/synth.stamp: $$($$*_SYNTH_SOURCE) FORCE
 	@$(STAMP) $@ THREADS=$(THREADS) "DONT_USE=$(DONT_USE_CELLS)" "UNGATED=$($*_UNGATED_REGISTERS)" \
-	  "GATE_MAX_BITS=$($*_CLOCK_GATE_MAX_BITS)" $($*_RTL) $($*_MACRO_LIBS) \
+	  "GATE_MAX_BITS=$($*_CLOCK_GATE_MAX_BITS)" $($*_SYNTH_RTL) $($*_MACRO_LIBS) \
 	  constraints/$*.sdc $(SYNTH_SCRIPT) tools/tools.mk
 
 build/%/synth.v: build/%/synth.stamp
 	@mkdir -p build/$*/logs
-	DESIGN=$* OUT_DIR=build/$* RTL_FILES="$($*_RTL)" SDC_FILE=constraints/$*.sdc \
+	DESIGN=$* OUT_DIR=build/$* RTL_FILES="$($*_SYNTH_RTL)" SDC_FILE=constraints/$*.sdc \
 	  BLACK_BOXES="$($*_BLACK_BOXES)" UNGATED_REGISTERS="$($*_UNGATED_REGISTERS)" MACRO_LIBS="$($*_MACRO_LIBS)" MACRO_LEFS="$($*_MACRO_LEFS:build/%=)" \
 	  CLOCK_GATE_MAX_BITS="$($*_CLOCK_GATE_MAX_BITS)" $(SYNTH_RUN) > build/$*/logs/synth.log 2>&1
 	@grep -E "^(cells|registers|area) " build/$*/synth.results

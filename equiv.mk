@@ -23,7 +23,7 @@ equiv_libraries = $(SLOW_LIBS) $($(1)_MACRO_LIBS)
 # that a change of the stage or of the flow's synthesis never leaves a stale input.
 define equiv_inputs
 @mkdir -p $(2)/inputs
-$(call equiv_reference,$(1),$($(1)_BLACK_BOXES),$(call equiv_libraries,$(1)),$(EQUIV_LEFT_OUT),$(2)/inputs/ref.v,$($(1)_RTL)) \
+$(call equiv_reference,$(1),$($(1)_BLACK_BOXES),$(call equiv_libraries,$(1)),$(EQUIV_LEFT_OUT),$(2)/inputs/ref.v,$($(1)_SYNTH_RTL)) \
   > $(2)/reference.log 2>&1
 DATABASE=build/$(1)/$($(1)_EQUIV_STAGE).odb NETLIST=$(2)/inputs/layout.v $(LAYOUT_RUN) scripts/write_netlist.tcl \
   > $(2)/netlist.log 2>&1
@@ -32,7 +32,7 @@ python3 scripts/drop_ports.py $(2)/inputs/layout.v --module $(1) $(addprefix --p
 $(call equiv_hints,build/$(1)/hints,$(2))
 endef
 
-equiv-%: build/%/synth.v build/%/$$($$*_EQUIV_STAGE).odb tools/equiv.mk $(EQUIV_JOB) scripts/drop_ports.py \
+equiv-%: $$$$($$$$*_SYNTH_SOURCE) build/%/synth.v build/%/$$($$*_EQUIV_STAGE).odb tools/equiv.mk $(EQUIV_JOB) scripts/drop_ports.py \
   scripts/write_netlist.tcl
 	$(call equiv_inputs,$*,build/equiv/$*)
 	$(call equiv_job,build/equiv/$*,$*,netlist.v,$(call equiv_libraries,$*),$($*_EQUIV_CLOCKS),$(EQUIV_HELD), \
