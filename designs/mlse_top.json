@@ -77,7 +77,10 @@
       "+test=gaps +seed=9",
       "+test=resets +seed=10",
       "+test=setchange +seed=11",
-      "+test=unmapped +seed=12"
+      "+test=unmapped +seed=12",
+      "+test=frameclear +seed=13",
+      "+test=unmapped_all +seed=14",
+      "+test=ringphase +seed=15"
     ]
   },
   "spec": "doc/spec.rst",

@@ -43,6 +43,22 @@ package mlse_stream_scoreboard_pkg;
     int      quiet_limit = 0;  // fail when windows wait this many cycles with no output
     int      last_failures = 0;
 
+    // FRAMING-ERROR CLEARS
+    // The ports do not show the core cycle of a FRAME_ERR clear, only that it
+    // falls in the data phase of its write. Errors taken in that phase may or
+    // may not count after it, so frame_errors is then the most the count can
+    // be and frame_errors_least the least, until a read settles it.
+    int      frame_errors_least = 0;
+    bit      clear_open = 0;
+    int      clear_saved_errors = 0;
+    int      clear_saved_least = 0;
+    int      clear_window_errors = 0;
+    int      clears_done = 0;
+    longint  clear_start_cycle = -1;
+    longint  clear_end_cycle = -1;
+    bit      error_this_cycle = 0;
+    longint  error_run_start = -1;  // first cycle of the current run of framing errors, one a cycle
+
     // OUTPUT READY
     int      ready_percent = 100;
     bit      ready_hold = 0;
@@ -63,6 +79,19 @@ package mlse_stream_scoreboard_pkg;
       windows_out = 0;
       windows_checked = 0;
       frame_errors = 0;
+      frame_errors_least = 0;
+      clear_saved_errors = 0;
+      clear_saved_least = 0;
+      clear_window_errors = 0;
+    endfunction
+
+    function void count_frame_error();
+      frame_errors++;
+      error_this_cycle = 1;
+      if (clear_open)
+        clear_window_errors++;
+      else
+        frame_errors_least++;
     endfunction
 
     function int pending();
@@ -82,7 +111,7 @@ package mlse_stream_scoreboard_pkg;
       entry_t entry;
       if (frame_beat == 0) begin
         if (!bus.in_tag[4]) begin
-          frame_errors++;
+          count_frame_error();
           return;
         end
         entry.window = source.beat_window;
@@ -100,7 +129,7 @@ package mlse_stream_scoreboard_pkg;
       end
 
       if (bus.in_tag[4])
-        frame_errors++;
+        count_frame_error();
       entry = queue[queue.size() - 1];
       if (source.beat_window != entry.window || source.beat_index != frame_beat)
         entry.clean = 0;
@@ -149,6 +178,45 @@ package mlse_stream_scoreboard_pkg;
       end
     endfunction
 
+    // CLEAR MONITOR
+    // Follows the control port for word writes to FRAME_ERR. The count is
+    // open from the address phase, and an ERROR response puts back what
+    // the clear would have dropped. An AHB reset that cuts the write off
+    // leaves the clear undecided.
+    task watch_clears();
+      bit clear_phase;
+      bit hready;
+      clear_phase = 0;
+      forever begin
+        @(posedge bus.hclk);
+        hready = bus.other_phase ? bus.other_ready : bus.hreadyout;
+        if (clear_phase && (!bus.hresetn || hready)) begin
+          clear_phase = 0;
+          clear_open = 0;
+          clear_end_cycle = cycle;
+          if (!bus.hresetn) begin
+            frame_errors = clear_saved_errors + clear_window_errors;
+            frame_errors_least = 0;
+          end else if (bus.hresp) begin
+            frame_errors = clear_saved_errors + clear_window_errors;
+            frame_errors_least = clear_saved_least + clear_window_errors;
+          end else
+            clears_done++;
+        end
+        if (bus.hresetn && hready && bus.hsel && bus.htrans[1] && bus.hwrite && bus.haddr == ADDR_FRAME_ERR
+            && bus.hsize == HSIZE_WORD) begin
+          clear_phase = 1;
+          clear_open = 1;
+          clear_start_cycle = cycle;
+          clear_saved_errors = frame_errors;
+          clear_saved_least = frame_errors_least;
+          clear_window_errors = 0;
+          frame_errors = 0;
+          frame_errors_least = 0;
+        end
+      end
+    endtask
+
     // MONITOR
     task run();
       logic        last_valid;
@@ -178,8 +246,13 @@ package mlse_stream_scoreboard_pkg;
           restart();
         end
 
+        error_this_cycle = 0;
         if (armed && !in_reset && bus.in_valid && bus.in_ready)
           take_beat();
+        if (!error_this_cycle)
+          error_run_start = -1;
+        else if (error_run_start < 0)
+          error_run_start = cycle;
 
         // Once valid, a beat stays until it is taken
         if (armed && last_valid && !last_ready && !in_reset)

@@ -47,6 +47,9 @@ package mlse_top_test_pkg;
         "framing":   test_framing();
         "unmapped":  test_unmapped();
         "burst":     test_burst();
+        "frameclear": test_frameclear();
+        "unmapped_all": test_unmapped_all();
+        "ringphase": test_ringphase();
         default:     fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -607,6 +610,310 @@ package mlse_top_test_pkg;
       print_cycles();
     endtask
 
+    // FRAMING-ERROR CLEAR
+    // Errors run for CLEAR_MARGIN cycles or more on each side of a clear's
+    // data phase, which covers any count latency up to that many cycles.
+    localparam int CLEAR_MARGIN = 8;
+
+    int clears_with_error_in_cycle = 0;
+
+    // A window without its start bit is dropped beat by beat, one error a beat.
+    task send_dropped_beats(int window, int beats);
+      stream_item_t item;
+      while (beats > 0) begin
+        item = whole_window(make_window(0, window % CASE_WINDOWS, 0));
+        item.start_mask = 0;
+        item.last_beat = 5'((beats > BEATS ? BEATS : beats) - 1);
+        source.send(item);
+        beats -= BEATS;
+        window++;
+      end
+    endtask
+
+    // A window with the start bit on every beat: beats 1 to 19 are data and errors.
+    task send_marked_window(int window);
+      stream_item_t item;
+      item = whole_window(make_window(0, window % CASE_WINDOWS, 0));
+      item.start_mask = 20'hFFFFF;
+      source.send(item);
+    endtask
+
+    // Reads FRAME_ERR with no error in flight and settles the bench's range.
+    task expect_frame_errors(string what);
+      logic [31:0] data;
+      reg_read(ADDR_FRAME_ERR, data);
+      check(data >= 32'(board.frame_errors_least) && data <= 32'(board.frame_errors),
+            $sformatf("%s: FRAME_ERR %0d, expected %0d to %0d", what, data, board.frame_errors_least,
+                      board.frame_errors));
+      note($sformatf("%s: FRAME_ERR %0d, bench range %0d to %0d", what, data, board.frame_errors_least,
+                     board.frame_errors));
+      board.frame_errors = int'(data);
+      board.frame_errors_least = int'(data);
+    endtask
+
+    // A clear in the middle of a run of errors, one every cycle. It counts
+    // when the run started CLEAR_MARGIN cycles before the address phase and
+    // went on CLEAR_MARGIN cycles past the response.
+    task clear_in_error_run(logic [31:0] data, int lead);
+      while (board.error_run_start < 0 || board.cycle - board.error_run_start < lead)
+        @(posedge bus.clk);
+      reg_write(ADDR_FRAME_ERR, data);
+      wait_cycles(CLEAR_MARGIN);
+      if (board.error_run_start >= 0 && board.error_run_start <= board.clear_start_cycle - CLEAR_MARGIN
+          && board.cycle >= board.clear_end_cycle + CLEAR_MARGIN)
+        clears_with_error_in_cycle++;
+    endtask
+
+    task test_frameclear();
+      ahb_request_t request;
+      ahb_result_t result;
+      logic [31:0] values [$];
+      logic [31:0] data;
+      int resp;
+      int window;
+      int clears;
+      int base;
+      bit flag_seen;
+      bring_up();
+      check_reset_values();
+      fork
+        board.watch_clears();
+      join_none
+      program_set(0, 0);
+      reg_write(ADDR_CTRL, 1);
+      board.ready_percent = 90;
+
+      // Count before any clear, read twice
+      send_windows(0, 0, 0, 2);
+      send_dropped_beats(2, 20);
+      send_windows(0, 0, 3, 1);
+      wait_stream_done();
+      check(board.frame_errors == 20, $sformatf("bench counts %0d framing errors, expected 20", board.frame_errors));
+      check_counters();
+      reg_expect(ADDR_FRAME_ERR, 20, '1, "FRAME_ERR read again");
+
+      // Writes to the other read-only registers leave every count
+      reg_write(ADDR_STATUS, '1);
+      reg_write(ADDR_WIN_IN, 32'h0);
+      reg_write(ADDR_WIN_OUT, ADDR_FRAME_ERR);
+      reg_write(ADDR_STATUS_H, '1);
+      check_counters();
+
+      // Clears at rest, with different data
+      values = '{32'h0, 32'hFFFF_FFFF, 32'h1, 32'(ADDR_FRAME_ERR), 32'h000F_FFFF, 32'hFFF0_0000, 32'h8000_0000,
+                 random_next()};
+      window = 4;
+      foreach (values[index]) begin
+        send_dropped_beats(window, 1 + 5 * index);
+        window += 2;
+        wait_stream_done();
+        check_counters();
+        reg_write(ADDR_FRAME_ERR, values[index]);
+        check(board.frame_errors == 0 && board.frame_errors_least == 0,
+              $sformatf("bench range %0d to %0d after a clear at rest", board.frame_errors_least, board.frame_errors));
+        reg_expect(ADDR_FRAME_ERR, 0, '1, $sformatf("FRAME_ERR after a clear with data %08h", values[index]));
+        reg_expect(ADDR_FRAME_ERR, 0, '1, "FRAME_ERR read again after a clear");
+        check_counters();
+      end
+
+      // Back-to-back clears at rest, with reads between them
+      send_dropped_beats(window, 7);
+      window++;
+      send_windows(0, 0, 20, 1);
+      wait_stream_done();
+      check_counters();
+      ahb.pending.delete();
+      ahb.pending.push_back(ahb.request(ADDR_FRAME_ERR, 1, 32'hA5A5_A5A5));
+      ahb.pending.push_back(ahb.request(ADDR_FRAME_ERR, 1, 32'h0));
+      ahb.pending.push_back(ahb.request(ADDR_FRAME_ERR, 0, '0));
+      ahb.pending.push_back(ahb.request(ADDR_FRAME_ERR, 1, 32'h5A5A_5A5A));
+      ahb.pending.push_back(ahb.request(ADDR_WIN_IN, 0, '0));
+      ahb.pending.push_back(ahb.request(ADDR_FRAME_ERR, 0, '0));
+      ahb.pending.push_back(ahb.request(ADDR_FRAME_ERR, 1, '1));
+      ahb.pending.push_back(ahb.request(ADDR_WIN_OUT, 0, '0));
+      ahb.execute();
+      check_results('{RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY},
+                    '{0, 0, 0, 0, 32'(board.windows_in), 0, 0, 32'(board.windows_out)}, "back-to-back clears");
+      check_counters();
+
+      // Clears in runs of errors, one every cycle, at swept phases
+      for (int trial = 0; trial < 16; trial++) begin
+        wait_cycles(random_range(1, 40));
+        send_dropped_beats(window, 120);
+        window += 6;
+        clear_in_error_run(trial % 2 == 0 ? random_next() : 32'(trial), 2 * CLEAR_MARGIN + random_below(20));
+        wait_stream_done();
+        expect_frame_errors($sformatf("clear %0d in a run of errors", trial));
+        check_counters();
+      end
+
+      // Back-to-back clears in a run of errors
+      for (int trial = 0; trial < 4; trial++) begin
+        send_dropped_beats(window, 160);
+        window += 8;
+        while (board.error_run_start < 0 || board.cycle - board.error_run_start < 2 * CLEAR_MARGIN + trial)
+          @(posedge bus.clk);
+        ahb.pending.delete();
+        ahb.pending.push_back(ahb.request(ADDR_FRAME_ERR, 1, 32'(trial)));
+        ahb.pending.push_back(ahb.request(ADDR_FRAME_ERR, 1, ~32'(trial)));
+        ahb.pending.push_back(ahb.request(ADDR_FRAME_ERR, 0, '0));
+        ahb.pending.push_back(ahb.request(ADDR_FRAME_ERR, 1, random_next()));
+        ahb.execute();
+        wait_cycles(CLEAR_MARGIN);
+        foreach (ahb.results[index])
+          check(ahb.results[index].resp == RESP_OKAY,
+                $sformatf("back-to-back clear %0d in a run of errors, transfer %0d: response %0d", trial, index,
+                          ahb.results[index].resp));
+        if (board.error_run_start >= 0 && board.error_run_start <= board.clear_start_cycle - CLEAR_MARGIN
+            && board.cycle >= board.clear_end_cycle + CLEAR_MARGIN)
+          clears_with_error_in_cycle++;
+        wait_stream_done();
+        expect_frame_errors($sformatf("back-to-back clears %0d in a run of errors", trial));
+      end
+
+      // Clears while windows with a start bit on every beat run, bit exact
+      board.ready_percent = 100;
+      base = board.windows_in;
+      for (int index = 0; index < 8; index++)
+        send_marked_window(30 + index);
+      send_windows(0, 0, 38, 4);
+      base = board.windows_in;
+      while (board.windows_in < base + 3)
+        @(posedge bus.clk);
+      reg_write(ADDR_FRAME_ERR, 32'h0000_0014);
+      while (board.windows_in < base + 6)
+        @(posedge bus.clk);
+      reg_write(ADDR_FRAME_ERR, 32'hFFFF_FFEB);
+      wait_stream_done();
+      expect_frame_errors("clears among windows with start bits on every beat");
+      check(board.windows_checked == board.windows_out,
+            $sformatf("%0d of %0d windows checked", board.windows_checked, board.windows_out));
+      check_counters();
+
+      // A clear with clean windows running leaves the window counts
+      board.ready_percent = 80;
+      base = board.windows_in;
+      send_windows(0, 0, 42, 10);
+      while (board.windows_in < base + 6 || board.windows_out < base + 2)
+        @(posedge bus.clk);
+      reg_write(ADDR_FRAME_ERR, 32'h1234_5678);
+      wait_stream_done();
+      expect_frame_errors("clear with clean windows running");
+      check(board.frame_errors == 0, $sformatf("FRAME_ERR %0d after a clear with no error", board.frame_errors));
+      check(board.windows_checked == board.windows_out,
+            $sformatf("%0d of %0d windows checked", board.windows_checked, board.windows_out));
+      check_counters();
+
+      // In core reset: ERROR in two cycles, and afterwards only the reset's effect
+      send_dropped_beats(window, 9);
+      window++;
+      wait_stream_done();
+      check_counters();
+      clears = board.clears_done;
+      fork
+        core_reset(reset_length * 2);
+        begin
+          flag_seen = 0;
+          for (int poll = 0; poll < 20 && !flag_seen; poll++) begin
+            ahb.read(ADDR_STATUS_H, data, resp);
+            flag_seen = resp == RESP_OKAY && data == 1;
+          end
+          check(flag_seen, "STATUS_H did not show the core reset");
+          foreach (values[index]) begin
+            if (index >= 3)
+              break;
+            request = ahb.request(ADDR_FRAME_ERR, 1, values[index]);
+            ahb.transfer(request, result);
+            check(result.resp == RESP_ERROR && result.waits == 1,
+                  $sformatf("FRAME_ERR write in core reset: response %0d after %0d wait states, expected ERROR in two cycles",
+                            result.resp, result.waits));
+          end
+          expect_response(ahb.request(ADDR_FRAME_ERR, 0, '0), RESP_ERROR);
+          ahb.read(ADDR_STATUS_H, data, resp);
+          check(resp == RESP_OKAY && data == 1,
+                $sformatf("STATUS_H %08h response %0d after the accesses, the core reset ended too early", data, resp));
+        end
+      join
+      check(board.clears_done == clears, "a FRAME_ERR write in core reset answered OKAY");
+      wait_core_ready();
+      check_reset_values();
+      for (int entry = 0; entry < ENTRIES; entry += 7)
+        reg_expect(table_address(0, entry), {12'h0, parameter_entry(0, entry)}, '1, "table after the core reset");
+      reg_write(ADDR_CTRL, 1);
+      send_dropped_beats(window, 13);
+      window++;
+      send_windows(0, 0, 60, 2);
+      wait_stream_done();
+      check(board.frame_errors == 13 && board.frame_errors_least == 13,
+            $sformatf("bench range %0d to %0d after the core reset, expected 13", board.frame_errors_least,
+                      board.frame_errors));
+      check_counters();
+      check_status_at_rest(0);
+
+      $display("FIGURE clears %0d", board.clears_done);
+      $display("FIGURE clears_with_error_in_cycle %0d", clears_with_error_in_cycle);
+      check(clears_with_error_in_cycle > 0, "no clear had a framing error in its cycle for certain");
+      print_cycles();
+    endtask
+
+    // RING PHASE OF THE OUTPUT
+    // With one block slot enabled every window starts in the same ring
+    // position, and on an idle block its first output beat then comes at
+    // the same phase of the ten-cycle ring turn, whichever tile took it.
+    // A tile whose ring or output register runs on another edge moves its
+    // windows off that phase.
+    task test_ringphase();
+      realtime reference;
+      realtime period;
+      int phase;
+      int first_phase;
+      int tile;
+      int phases [8];
+      int windows;
+      string list;
+      bring_up();
+      program_set(0, 0);
+      source.idle_noise = 0;
+      board.ready_percent = 100;
+      reg_write(ADDR_SLOT_EN, 32'h1);
+      reg_write(ADDR_CTRL, 1);
+      send_windows(0, 0, 0, 1);
+      wait_stream_done();
+      @(posedge bus.clk);
+      reference = $realtime;
+      @(posedge bus.clk);
+      period = $realtime - reference;
+
+      first_phase = -1;
+      windows = 24;
+      foreach (phases[index])
+        phases[index] = -1;
+      for (int index = 1; index <= windows; index++) begin
+        wait_cycles(random_range(1, 40));
+        tile = board.windows_in % 8;
+        send_windows(0, 0, index, 1);
+        do
+          @(posedge bus.clk);
+        while (!bus.out_valid);
+        phase = int'(($realtime - reference) / period + 0.5) % 10;
+        if (first_phase < 0)
+          first_phase = phase;
+        check(phase == first_phase, $sformatf("window %0d on tile %0d: first output beat at ring phase %0d, expected %0d",
+                                              index, tile, phase, first_phase));
+        phases[tile] = phase;
+        wait_stream_done();
+      end
+      list = "";
+      foreach (phases[index])
+        list = {list, $sformatf(" %0d", phases[index])};
+      $display("output ring phase by tile:%s", list);
+      check(board.windows_out == windows + 1 && board.windows_checked == windows + 1,
+            $sformatf("%0d windows out, %0d checked, of %0d sent", board.windows_out, board.windows_checked, windows + 1));
+      check_counters();
+      reg_write(ADDR_SLOT_EN, SLOT_EN_RESET);
+      print_cycles();
+    endtask
+
     // SET CHANGES
     bit reader_run = 0;
     int loading_seen = 0;
@@ -1076,6 +1383,191 @@ package mlse_top_test_pkg;
         reg_expect(ADDR_SLOT_EN, 32'h1C3, '1, $sformatf("SLOT_EN after AHB reset round %0d", round));
       end
       unmapped_table_check("at the end");
+      $display("FIGURE cycles %0d", board.cycle - stream_start_cycle);
+    endtask
+
+    // EVERY UNMAPPED WORD
+    // Reads of the core registers that the stream does not change, for
+    // bursts through them. Any other mapped read only has to answer OKAY.
+    function automatic bit unmapped_all_known(logic [11:0] addr, output logic [31:0] data);
+      data = '0;
+      case (addr)
+        ADDR_CTRL:     data = 32'h1;
+        ADDR_SLOT_EN:  data = 32'h2AA;
+        ADDR_STATUS_H: data = 32'h0;
+        default: begin
+          if (addr >= ADDR_TABLE) begin
+            data = {12'h0, unmapped_table_entry(int'(addr[10:7]), int'(addr[6:2]))};
+            return 1;
+          end
+          return 0;
+        end
+      endcase
+      return 1;
+    endfunction
+
+    // Runs the pending list and judges each transfer by its address. An
+    // unmapped one ends with ERROR after one wait state and shows the data
+    // of the last OKAY read, which the list carries forward from held.
+    task unmapped_all_list(string what, inout logic [31:0] held, output int errors);
+      logic [31:0] expected;
+      logic [11:0] addr;
+      errors = 0;
+      ahb.execute();
+      check(ahb.results.size() == ahb.pending.size(), $sformatf("%s: %0d results for %0d transfers", what,
+            ahb.results.size(), ahb.pending.size()));
+      foreach (ahb.results[index]) begin
+        if (index >= ahb.pending.size())
+          break;
+        addr = ahb.pending[index].addr;
+        if (addr inside {[12'h01C : 12'h7FC]}) begin
+          errors++;
+          check(ahb.results[index].resp == RESP_ERROR && ahb.results[index].waits == 1,
+                $sformatf("%s: %s 0x%03h (%s): response %0d after %0d wait states, expected ERROR in two cycles",
+                          what, ahb.pending[index].write ? "write" : "read", addr,
+                          ahb.pending[index].trans == HTRANS_SEQ ? "SEQ" : "NONSEQ", ahb.results[index].resp,
+                          ahb.results[index].waits));
+          check(ahb.results[index].rdata == held,
+                $sformatf("%s: hrdata %08h after 0x%03h, expected %08h from the last read", what,
+                          ahb.results[index].rdata, addr, held));
+        end else begin
+          check(ahb.results[index].resp == RESP_OKAY,
+                $sformatf("%s: %s 0x%03h: response %0d", what, ahb.pending[index].write ? "write" : "read", addr,
+                          ahb.results[index].resp));
+          if (!ahb.pending[index].write) begin
+            if (unmapped_all_known(addr, expected))
+              check(ahb.results[index].rdata == expected,
+                    $sformatf("%s: read 0x%03h: %08h, expected %08h", what, addr, ahb.results[index].rdata, expected));
+            held = ahb.results[index].rdata;
+          end
+        end
+      end
+    endtask
+
+    // An incrementing burst of beats word addresses from first, NONSEQ then SEQ.
+    task unmapped_all_burst(logic [11:0] first, int beats, bit write);
+      ahb_request_t request;
+      logic [31:0] data;
+      logic [11:0] addr;
+      for (int beat = 0; beat < beats; beat++) begin
+        addr = first + 12'(4 * beat);
+        data = addr >= ADDR_TABLE ? {12'h0, unmapped_table_entry(int'(addr[10:7]), int'(addr[6:2]))}
+                                  : ~{12'h0, unmapped_table_entry(int'(addr[10:7]), int'(addr[6:2]))};
+        if (addr == ADDR_CTRL)
+          data = 32'h1;
+        else if (addr == ADDR_SLOT_EN)
+          data = 32'h2AA;
+        request = ahb.request(addr, write, data);
+        if (beat > 0)
+          request.trans = HTRANS_SEQ;
+        ahb.pending.push_back(request);
+      end
+    endtask
+
+    task test_unmapped_all();
+      logic [11:0] addr;
+      logic [31:0] held;
+      logic [31:0] data;
+      logic [11:0] core_addresses [$];
+      logic [11:0] unmapped_addresses [$];
+      int errors;
+      int words;
+      int seq_errors;
+      int behind_waiting;
+      bring_up();
+      check_reset_values();
+      unmapped_table_fill();
+      reg_write(ADDR_SLOT_EN, 32'h2AA);
+      reg_write(ADDR_CTRL, 1);
+      source.gap_between = 100;
+      source.gap_longest = 60;
+      board.ready_percent = 80;
+      send_windows(0, 0, 0, 20);
+
+      // Every word, read and written, with a fresh read every 32 words. A
+      // write carries the inverse of the table entry that a decoder without
+      // address bit 11 would reach.
+      words = 0;
+      for (int word = 7; word < 512; word++) begin
+        addr = 12'(4 * word);
+        if (word % 32 == 7) begin
+          reg_read(table_address(word % 16, word % ENTRIES), held);
+          check(held == {12'h0, unmapped_table_entry(word % 16, word % ENTRIES)},
+                $sformatf("table set %0d entry %0d reads %08h", word % 16, word % ENTRIES, held));
+        end
+        expect_unmapped(addr, 0, '0, held, "every word");
+        expect_unmapped(addr, 1, ~{12'h0, unmapped_table_entry(int'(addr[10:7]), int'(addr[6:2]))}, held,
+                        "every word");
+        words++;
+      end
+      check(words == 505, $sformatf("%0d unmapped words, expected 505", words));
+
+      // Bursts of 16 beats over the whole map below the table, reads then
+      // writes, each burst within its 1 KB page. The first read burst starts
+      // on CTRL and steps from STATUS_H into the unmapped words.
+      seq_errors = 0;
+      for (int first = 0; first < 12'h800; first += 12'h40) begin
+        ahb.pending.delete();
+        unmapped_all_burst(12'(first), 16, 0);
+        unmapped_all_list($sformatf("read burst from 0x%03h", first), held, errors);
+        seq_errors += errors;
+      end
+      for (int first = 12'h40; first < 12'h800; first += 12'h40) begin
+        ahb.pending.delete();
+        unmapped_all_burst(12'(first), 16, 1);
+        unmapped_all_list($sformatf("write burst from 0x%03h", first), held, errors);
+        seq_errors += errors;
+      end
+
+      // From a mapped word into unmapped ones: writes from STATUS_H, reads
+      // from WIN_IN, and the top of the range up to the table in one list
+      ahb.pending.delete();
+      unmapped_all_burst(ADDR_STATUS_H, 10, 1);
+      unmapped_all_burst(ADDR_WIN_IN, 12, 0);
+      unmapped_all_burst(12'h7E0, 8, 0);
+      unmapped_all_burst(ADDR_TABLE, 8, 0);
+      unmapped_all_burst(12'h7F0, 4, 1);
+      unmapped_all_burst(ADDR_TABLE + 12'h40, 4, 0);
+      unmapped_all_list("bursts across the map edges", held, errors);
+      seq_errors += errors;
+      $display("unmapped beats in bursts %0d", seq_errors);
+
+      // Pipelined behind a core access that is still in its wait states
+      core_addresses = '{ADDR_CTRL, ADDR_SLOT_EN, ADDR_STATUS, ADDR_WIN_IN, table_address(0, 3), table_address(9, 31)};
+      unmapped_addresses = '{12'h01C, 12'h400, 12'h404, 12'h7FC, 12'h41C, 12'h020};
+      behind_waiting = 0;
+      foreach (core_addresses[index]) begin
+        ahb.pending.delete();
+        ahb.pending.push_back(ahb.request(core_addresses[index], 0, '0));
+        ahb.pending.push_back(ahb.request(unmapped_addresses[index], 0, '0));
+        ahb.pending.push_back(ahb.request(ADDR_SLOT_EN, 1, 32'h2AA));
+        ahb.pending.push_back(ahb.request(unmapped_addresses[(index + 1) % 6], 1, 32'h3FF));
+        ahb.pending.push_back(ahb.request(table_address(index + 1, index), 1,
+                                              {12'h0, unmapped_table_entry(index + 1, index)}));
+        ahb.pending.push_back(ahb.request(unmapped_addresses[(index + 2) % 6], 1, 32'h1));
+        ahb.pending.push_back(ahb.request(ADDR_SLOT_EN, 0, '0));
+        ahb.pending.push_back(ahb.request(unmapped_addresses[(index + 3) % 6], 0, '0));
+        unmapped_all_list($sformatf("behind core access %0d", index), held, errors);
+        if (ahb.results.size() == 8)
+          for (int slot = 0; slot < 8; slot += 2)
+            if (ahb.results[slot].waits >= 2 && ahb.results[slot + 1].resp == RESP_ERROR)
+              behind_waiting++;
+      end
+      $display("FIGURE unmapped_behind_waiting %0d", behind_waiting);
+      check(behind_waiting == 24, $sformatf("%0d of 24 unmapped accesses behind a waiting core access", behind_waiting));
+
+      // Nothing changed
+      wait_stream_done();
+      check(board.windows_out == 20 && board.windows_checked == 20,
+            $sformatf("%0d windows out, %0d checked, of 20 sent", board.windows_out, board.windows_checked));
+      check_counters();
+      check_status_at_rest(0);
+      reg_expect(ADDR_CTRL, 1, '1, "CTRL after every unmapped word");
+      reg_expect(ADDR_SLOT_EN, 32'h2AA, '1, "SLOT_EN after every unmapped word");
+      reg_expect(ADDR_STATUS_H, 0, '1, "STATUS_H after every unmapped word");
+      reg_read(ADDR_SLOT_EN, held);
+      expect_unmapped(12'h7FC, 0, '0, held, "last word");
+      unmapped_table_check("after every unmapped word");
       $display("FIGURE cycles %0d", board.cycle - stream_start_cycle);
     endtask
 
