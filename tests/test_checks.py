@@ -594,3 +594,96 @@ def test_power_split_fails_on_a_missing_table(tmp_path):
     (folder / "power" / "instances.tsv").unlink()
     result = run_split(f"full={folder}")
     assert result.returncode != 0 and "instances.tsv" in result.stderr
+
+
+# STATIC IR DROP AT FULL LOAD
+IR_TABLE = [("u_tile_0", "mlse_tile", "tile", 0.0274), ("u_tile_1", "mlse_tile", "tile", 0.0274),
+            ("u_ram", "fakeram_256x64", "sram", 0.0015), ("u_buffer", "BUFx2_ASAP7_75t_R", "cell", 2e-6),
+            ("FILLER_0_1", "FILLER_ASAP7_75t_R", "cell", 0.0)]
+IR_POWER_W = sum(row[3] for row in IR_TABLE)
+
+
+def ir_line(rail, worst_v, supply_v, instances=len(IR_TABLE), power_w=IR_POWER_W):
+    return (f"rail {rail} supply_v {supply_v:g} sources 3 instances {instances} power_w {power_w!r} "
+            f"worst_v {worst_v:g} at u_tile_1 12.5 40.25")
+
+
+IR_GOOD_REPORT = [ir_line("VDD", 0.6881, 0.7), ir_line("VSS", 0.0112, 0)]
+
+
+def run_ir_judge(tmp_path, report_lines, table=IR_TABLE):
+    parts = {part: {"count": sum(1 for row in IR_TABLE if row[2] == part),
+                    "mw": sum(row[3] for row in IR_TABLE if row[2] == part) * 1e3} for part in ("cell", "tile", "sram")}
+    summary = {"layout": "final.def", "supply_v": 0.7, "top_limit_pct": 2.0, "spec_limit_pct": 3.0,
+               "rails": ["VDD", "VSS"], "sources": {"VDD": 3, "VSS": 3}, "parts": parts,
+               "instances": len(IR_TABLE), "total_mw": IR_POWER_W * 1e3, "tile_mw": 27.4}
+    (tmp_path / "power.json").write_text(json.dumps(summary))
+    rows = ["instance\tcell\tpart\tpower_w"] + [f"{name}\t{cell}\t{part}\t{watts!r}" for name, cell, part, watts in table]
+    (tmp_path / "power.tsv").write_text("\n".join(rows) + "\n")
+    (tmp_path / "report.txt").write_text("\n".join(report_lines) + "\n")
+    command = [sys.executable, str(ROOT / "scripts/ir_full_load.py"), "judge", "--out", str(tmp_path)]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_ir_judge_passes_both_rails_within_the_limit(tmp_path):
+    result = run_ir_judge(tmp_path, IR_GOOD_REPORT)
+    assert result.returncode == 0, result.stdout
+    assert "PASS  VDD   11.900 mV   1.700 %" in result.stdout
+    assert "PASS  VSS   11.200 mV   1.600 %" in result.stdout
+    assert result.stdout.rstrip().endswith("IR FULL LOAD PASS")
+
+
+def test_ir_judge_fails_a_drop_over_the_top_limit(tmp_path):
+    result = run_ir_judge(tmp_path, [IR_GOOD_REPORT[0], ir_line("VSS", 0.0145, 0)])
+    assert result.returncode == 1
+    assert "FAIL  VSS   14.500 mV   2.071 %  (top at most 2 %: over; specification at most 3 %: within)" in result.stdout
+    assert result.stdout.rstrip().endswith("IR FULL LOAD FAIL")
+
+
+@pytest.mark.parametrize("report_lines, table, message", [
+    (IR_GOOD_REPORT[:1], IR_TABLE, "no result for VSS"),
+    (IR_GOOD_REPORT, IR_TABLE[:-1], "the power table lists 1 cell instances"),
+    ([IR_GOOD_REPORT[0], ir_line("VSS", 0.0112, 0, instances=4)], IR_TABLE, "set the power of 4 instances"),
+    ([IR_GOOD_REPORT[0], ir_line("VSS", 0.0112, 0, power_w=0.0)], IR_TABLE, "was fed 0.0000 mW"),
+    ([IR_GOOD_REPORT[0], IR_GOOD_REPORT[1].replace("worst_v 0.0112", "worst_v")], IR_TABLE, "is not a rail line"),
+    ([IR_GOOD_REPORT[0], "Error: analysis stopped"], IR_TABLE, "is not a rail line"),
+])
+def test_ir_judge_fails(tmp_path, report_lines, table, message):
+    result = run_ir_judge(tmp_path, report_lines, table)
+    assert result.returncode == 1
+    assert message in result.stdout
+
+
+def test_ir_judge_fails_without_a_report(tmp_path):
+    run_ir_judge(tmp_path, IR_GOOD_REPORT)
+    (tmp_path / "report.txt").unlink()
+    result = subprocess.run([sys.executable, str(ROOT / "scripts/ir_full_load.py"), "judge", "--out", str(tmp_path)],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "the analysis did not finish" in result.stdout
+
+
+def tile_lef(strap_top):
+    return "\n".join([
+        "MACRO mlse_tile", "  PIN VDD", "    DIRECTION INOUT ;", "    USE POWER ;", "    PORT", "      LAYER M5 ;",
+        "        RECT 2.832 -0.009 2.952 2.295 ;", f"        RECT 2.832 2.295 2.952 {strap_top} ;",
+        "      LAYER M1 ;", "        RECT 0 5.391 0.018 5.409 ;", "    END", "  END VDD",
+        "  PIN VSS", "    DIRECTION INOUT ;", "    USE GROUND ;", "    PORT", "      LAYER M5 ;",
+        "        RECT 8.232 -0.009 8.352 2.295 ;", "      LAYER M1 ;", "        RECT 0 5.121 0.018 5.139 ;",
+        "    END", "  END VSS", "END mlse_tile", ""])
+
+
+def test_ir_tile_copy_keeps_the_segments_alone(tmp_path):
+    import ir_full_load
+    (tmp_path / "tile.lef").write_text(tile_lef(7.695))
+    counts = ir_full_load.tile_abstract(tmp_path / "tile.lef", "mlse_tile", "M5", 5.4, tmp_path / "copy.lef")
+    assert counts == {("VDD", "M5"): 2, ("VSS", "M5"): 1}
+    copy = (tmp_path / "copy.lef").read_text()
+    assert "LAYER M1" not in copy and copy.count(" RECT ") == 3
+
+
+def test_ir_tile_copy_refuses_a_whole_strap(tmp_path):
+    import ir_full_load
+    (tmp_path / "tile.lef").write_text(tile_lef(105.593))
+    with pytest.raises(power_ratios.Missing, match="103.298 um long"):
+        ir_full_load.tile_abstract(tmp_path / "tile.lef", "mlse_tile", "M5", 5.4, tmp_path / "copy.lef")
