@@ -29,3 +29,8 @@ tools-present:
 	done
 
 .PHONY: tools-present
+
+# SPARE MAPPING
+# A metal-only patch is mapped onto the spare cell types, one module a run.
+ECO_MAP_SCRIPT := tools/eco_map.tcl
+ECO_MAP_RUN = $(SYNTH_TOOL) $(ECO_MAP_SCRIPT)
