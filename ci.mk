@@ -1,28 +1,30 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := model-test bench-mlse_tile bench-mlse_top bench-queue bench-isolation flow gate-mlse_tile gate-mlse_top \
-  equiv-mlse_tile equiv-mlse_top equiv-mutant early-mlse_tile early-mlse_top
+CI_STEPS := model-test bench-mlse_tile bench-mlse_top bench-queue bench-frameclear bench-isolation flow gate-mlse_tile \
+  gate-mlse_top equiv-mlse_tile equiv-mlse_top equiv-mutant early-mlse_tile early-mlse_top
 
 ci:
 	python3 scripts/ci.py $(CI_STEPS)
 
 # MODEL AND CHECK SCRIPTS
 model-test:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_checks.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_checks.py tests/test_eco.py
 
 # SIGN-OFF GROUPS ON THE SOURCES
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_$* -j $(THREADS)
 
 # DIRECTED RUNS
-# The chunk queue's worst case and the tile's operand isolation are judged by
-# probes inside the design. The sign-off bench check also runs mutants on a
-# flattened netlist, where those probes cannot bind, so these two run here.
+# The chunk queue's worst case, the cycle of a FRAME_ERR clear and the tile's
+# operand isolation are judged by probes inside the design. The sign-off bench
+# check also runs mutants on a flattened netlist, where those probes cannot
+# bind, so these three run here.
 # The simulator exits 0 on a failed comparison, so the verdict is the log's.
 DIRECTED_DIR := build/directed
 DIRECTED_RTL = rtl/mlse_pkg.sv $(filter-out rtl/mlse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_BENCH := tb/mlse_tb_pkg.sv tb/mlse_tb_if.sv tb/mlse_ahb_master_pkg.sv tb/mlse_stream_source_pkg.sv \
   tb/mlse_stream_scoreboard_pkg.sv tb/mlse_top_test_pkg.sv tb/mlse_top_tb.sv tb/mlse_queue_probe.sv
+FRAME_BENCH := $(filter-out tb/mlse_queue_probe.sv,$(TOP_BENCH)) tb/mlse_frame_probe.sv
 ISOLATION_RUNS := full,0,1 sparse,1,2 sparse,3,3 sparse,2,4
 
 bench-queue:
@@ -31,6 +33,15 @@ bench-queue:
 	  > $(DIRECTED_DIR)/queue.log 2>&1 || { tail -5 $(DIRECTED_DIR)/queue.log; exit 1; }
 	@grep -E "^chunk queue peak|^BENCH" $(DIRECTED_DIR)/queue.log
 	@grep -q "^chunk queue peak 20 of 20 entries" $(DIRECTED_DIR)/queue.log && grep -qx "BENCH PASS" $(DIRECTED_DIR)/queue.log
+
+# A clear that wins over a framing error in its cycle must have happened at least once.
+bench-frameclear:
+	@mkdir -p $(DIRECTED_DIR)
+	$(call simulate,mlse_top_tb,$(DIRECTED_RTL) $(FRAME_BENCH) +test=frameclear +seed=13,$(CELL_MODELS) $(SRAM_MODELS)) \
+	  > $(DIRECTED_DIR)/frameclear.log 2>&1 || { tail -5 $(DIRECTED_DIR)/frameclear.log; exit 1; }
+	@grep -E "^frame clear|^BENCH" $(DIRECTED_DIR)/frameclear.log
+	@grep -qE "^frame clear with error in cycle: [1-9]" $(DIRECTED_DIR)/frameclear.log \
+	  && grep -qx "BENCH PASS" $(DIRECTED_DIR)/frameclear.log
 
 bench-isolation:
 	@mkdir -p $(DIRECTED_DIR)
@@ -44,7 +55,7 @@ bench-isolation:
 	  grep -qx "BENCH PASS" $$log || exit 1; \
 	done
 
-.PHONY: bench-queue bench-isolation
+.PHONY: bench-queue bench-frameclear bench-isolation
 
 # CONSTRAINTS AND TAPS ON THE PLACED LEVELS
 early-%: build/%/place.odb

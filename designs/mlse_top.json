@@ -80,7 +80,8 @@
       "+test=unmapped +seed=12",
       "+test=frameclear +seed=13",
       "+test=unmapped_all +seed=14",
-      "+test=ringphase +seed=15"
+      "+test=ringphase +seed=15",
+      "+test=bankmeet +seed=19"
     ]
   },
   "spec": "doc/spec.rst",

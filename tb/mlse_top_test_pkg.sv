@@ -50,6 +50,7 @@ package mlse_top_test_pkg;
         "frameclear": test_frameclear();
         "unmapped_all": test_unmapped_all();
         "ringphase": test_ringphase();
+        "bankmeet":  test_bankmeet();
         default:     fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -664,6 +665,33 @@ package mlse_top_test_pkg;
         clears_with_error_in_cycle++;
     endtask
 
+    // An access in the middle of a run of errors that must leave the count.
+    // It opens no clear, so the bench counts exactly and a read at rest
+    // settles it.
+    task access_in_error_run(ahb_request_t request, int resp, inout int window, output ahb_result_t result);
+      int least;
+      string what;
+      what = $sformatf("%s at 0x%03h size %0d in a run of errors", request.write ? "write" : "read", request.addr,
+                       request.size);
+      send_dropped_beats(window, 80);
+      window += 4;
+      while (board.error_run_start < 0 || board.cycle - board.error_run_start < CLEAR_MARGIN)
+        @(posedge bus.clk);
+      least = board.frame_errors;
+      ahb.transfer(request, result);
+      check(int'(result.resp) == resp, $sformatf("%s: response %0d, expected %0d", what, result.resp, resp));
+      if (resp == RESP_ERROR)
+        check(result.waits == 1, $sformatf("%s: ERROR after %0d wait states, expected 1", what, result.waits));
+      if (resp == RESP_OKAY && !request.write && request.addr == ADDR_FRAME_ERR)
+        check(result.rdata >= 32'(least) && result.rdata <= 32'(board.frame_errors),
+              $sformatf("%s: FRAME_ERR %0d, expected %0d to %0d", what, result.rdata, least, board.frame_errors));
+      wait_stream_done();
+      check(board.frame_errors_least == board.frame_errors,
+            $sformatf("%s: bench range %0d to %0d, a clear was taken", what, board.frame_errors_least,
+                      board.frame_errors));
+      check_counters();
+    endtask
+
     task test_frameclear();
       ahb_request_t request;
       ahb_result_t result;
@@ -674,7 +702,15 @@ package mlse_top_test_pkg;
       int clears;
       int base;
       bit flag_seen;
+      ahb_request_t others [5];
+      logic [31:0] clear_values [3];
+      logic [31:0] entry;
       bring_up();
+      others[0] = ahb.request(ADDR_FRAME_ERR, 1, random_next(), 3'd0);
+      others[1] = ahb.request(ADDR_FRAME_ERR, 1, random_next(), 3'd1);
+      for (int offset = 1; offset < 4; offset++)
+        others[offset + 1] = ahb.request(ADDR_FRAME_ERR + 12'(offset), 1, random_next());
+      clear_values = '{32'h0, 32'hFFFF_FFFF, random_next()};
       check_reset_values();
       fork
         board.watch_clears();
@@ -804,6 +840,54 @@ package mlse_top_test_pkg;
             $sformatf("%0d of %0d windows checked", board.windows_checked, board.windows_out));
       check_counters();
 
+      // Other sizes and misaligned writes get ERROR in two cycles and no clear
+      foreach (others[index])
+        access_in_error_run(others[index], RESP_ERROR, window, result);
+
+      // Neighbours of FRAME_ERR that answer OKAY without a clear
+      entry = {random_next() & 32'hFFF0_0000} | 32'(parameter_entry(0, 5));
+      access_in_error_run(ahb.request(table_address(0, 5), 1, entry), RESP_OKAY, window, result);
+      reg_expect(table_address(0, 5), {12'h0, parameter_entry(0, 5)}, '1, "table entry at 0x814 after its write");
+      access_in_error_run(ahb.request(ADDR_STATUS_H, 1, '1), RESP_OKAY, window, result);
+      check(result.waits == 0, $sformatf("STATUS_H write with %0d wait states", result.waits));
+      access_in_error_run(ahb.request(ADDR_FRAME_ERR, 0, '0), RESP_OKAY, window, result);
+
+      // Clears with data 0, all ones and random, in runs of errors
+      foreach (clear_values[index]) begin
+        send_dropped_beats(window, 100);
+        window += 5;
+        clear_in_error_run(clear_values[index], 2 * CLEAR_MARGIN + random_below(20));
+        wait_stream_done();
+        expect_frame_errors($sformatf("clear with data %08h in a run of errors", clear_values[index]));
+        check_counters();
+      end
+
+      // The same at rest in one pipelined list
+      send_dropped_beats(window, 11);
+      window++;
+      wait_stream_done();
+      check_counters();
+      base = board.frame_errors;
+      ahb.pending.delete();
+      foreach (others[index])
+        ahb.pending.push_back(others[index]);
+      ahb.pending.push_back(ahb.request(table_address(0, 5), 1, entry));
+      ahb.pending.push_back(ahb.request(ADDR_STATUS_H, 1, '1));
+      ahb.pending.push_back(ahb.request(ADDR_FRAME_ERR, 0, '0));
+      foreach (clear_values[index]) begin
+        ahb.pending.push_back(ahb.request(ADDR_FRAME_ERR, 1, clear_values[index]));
+        ahb.pending.push_back(ahb.request(ADDR_FRAME_ERR, 0, '0));
+      end
+      ahb.execute();
+      check_results('{RESP_ERROR, RESP_ERROR, RESP_ERROR, RESP_ERROR, RESP_ERROR, RESP_OKAY, RESP_OKAY, RESP_OKAY,
+                      RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY},
+                    '{0, 0, 0, 0, 0, 0, 0, 32'(base), 0, 0, 0, 0, 0, 0}, "FRAME_ERR neighbours and clears at rest");
+      foreach (others[index])
+        check(ahb.results[index].waits == 1, $sformatf("pipelined %s at 0x%03h size %0d: %0d wait states",
+              others[index].write ? "write" : "read", others[index].addr, others[index].size,
+              ahb.results[index].waits));
+      check_counters();
+
       // In core reset: ERROR in two cycles, and afterwards only the reset's effect
       send_dropped_beats(window, 9);
       window++;
@@ -853,6 +937,47 @@ package mlse_top_test_pkg;
       $display("FIGURE clears %0d", board.clears_done);
       $display("FIGURE clears_with_error_in_cycle %0d", clears_with_error_in_cycle);
       check(clears_with_error_in_cycle > 0, "no clear had a framing error in its cycle for certain");
+      print_cycles();
+    endtask
+
+    // CHUNKS MEETING ON A REORDER BANK
+    // Full buffers are opened into a random part of the slots and later into
+    // all of them, so that the tiles start out of step and their chunk
+    // queues back up behind one another on the same banks.
+    localparam int MEET_ROUNDS = 6;
+
+    task test_bankmeet();
+      int first;
+      int count;
+      logic [31:0] slots;
+      bring_up();
+      program_set(0, 0);
+      reg_write(ADDR_CTRL, 1);
+      first = 0;
+      for (int round = 0; round < MEET_ROUNDS; round++) begin
+        reg_write(ADDR_SLOT_EN, 0);
+        count = random_range(70, 95);
+        send_windows(0, 0, first, count);
+        first += count;
+        while (!source.done())
+          @(posedge bus.clk);
+        wait_cycles(random_range(20, 60));
+
+        slots = (random_next() | random_next()) & 32'h3FF;
+        reg_write(ADDR_SLOT_EN, slots);
+        wait_cycles(random_range(0, 300));
+        reg_write(ADDR_SLOT_EN, SLOT_EN_RESET);
+        wait_stream_done();
+        note($sformatf("round %0d: %0d windows opened into slots %03h, %0d out, %0d checked", round, count, slots,
+                       board.windows_out, board.windows_checked));
+        if (board.windows_out != first || board.windows_checked != first) begin
+          fail($sformatf("round %0d: %0d windows out, %0d checked, of %0d sent", round, board.windows_out,
+                         board.windows_checked, first));
+          return;
+        end
+      end
+      check_counters();
+      check_status_at_rest(0);
       print_cycles();
     endtask
 
