@@ -45,3 +45,85 @@ eco-synth: $(ECO_BUILD)/synth.v
 
 .PHONY: eco-synth
 .PRECIOUS: $(ECO_BUILD)/synth.stamp $(ECO_BUILD)/synth.v
+
+# METAL-ONLY ECO OF RELEASE 1.3
+# The changed endpoints between the 1.2 and the 1.3 netlists, the pins of the
+# routed 1.2 top that move onto new logic, and that logic on the spare cells
+# of the groups nearest to them. Only metal from M1 to eco_top_layer changes.
+ECO_SPARE_MASTERS := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+  AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+ECO_TOP_LAYER := $(shell sed -n 's/^set eco_top_layer \(M[0-9]\).*/\1/p' flow/mlse_top/config.tcl)
+ECO_ROUTED_NETLIST := build/checks/mlse_top/final/netlist.v
+ECO_LEFS = $(CELL_LEFS) $(mlse_top_MACRO_LEFS)
+
+$(ECO_BUILD)/cones.json: build/mlse_top/synth.v $(ECO_BUILD)/synth.v scripts/eco_cones.py scripts/netlist.py \
+  build/mlse_tile/mlse_tile.lef
+	python3 scripts/eco_cones.py --released build/mlse_top/synth.v --revised $(ECO_BUILD)/synth.v --top mlse_top \
+	  --lefs $(ECO_LEFS) --macros $(SRAMS) mlse_tile --libs $(SYNTH_LIBS) \
+	  --tcl $(ECO_BUILD)/cones.tcl --report $@
+
+$(ECO_BUILD)/patch.json: $(ECO_BUILD)/cones.json $(ECO_ROUTED_NETLIST) build/mlse_top/final.odb scripts/eco_spares.py \
+  scripts/eco_cones.py flow/mlse_top/config.tcl
+	python3 scripts/eco_spares.py patch --routed $(ECO_ROUTED_NETLIST) --revised $(ECO_BUILD)/synth.v \
+	  --cones $(ECO_BUILD)/cones.json --routed-def build/mlse_top/final.def --top-layer $(ECO_TOP_LAYER) --top mlse_top \
+	  --lefs $(ECO_LEFS) --macros $(SRAMS) mlse_tile --libs $(SLOW_LIBS) \
+	  --verilog $(ECO_BUILD)/patch.v --report $@
+
+$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/patch.json $(ECO_MAP_SCRIPT) tools/tools.mk
+	@mkdir -p $(ECO_BUILD)/mapped $(ECO_BUILD)/logs
+	rm -f $(ECO_BUILD)/mapped/*.v
+	for module in $$(python3 -c "import json; print(' '.join(o['module'] for o in json.load(open('$<'))['outputs']))"); do \
+	  PATCH_FILE=$(ECO_BUILD)/patch.v PATCH_MODULE=$$module MAPPED_FILE=$(ECO_BUILD)/mapped/$$module.v \
+	    SYNTH_LIBS="$(call library_set,SS,RVT)" SPARE_MASTERS="$(ECO_SPARE_MASTERS)" $(ECO_MAP_RUN) \
+	    > $(ECO_BUILD)/logs/map_$$module.log 2>&1 || exit 1; \
+	done
+	python3 scripts/eco_spares.py layout --mapped $(ECO_BUILD)/mapped/*.v --report $< \
+	  --spare-masters $(ECO_SPARE_MASTERS) --tcl $@
+
+# LAYOUT
+# The patch goes into the 1.2 database, the branches to lost pins are cut from
+# the nets that keep their wires, the router lays the new and rerouted nets in
+# a scratch design where every other net is held, and their wires are spliced
+# back. The last session reads the result and writes the database, its checks
+# and the timing through the patch.
+ECO_LAYOUT_SCRIPTS := flow/mlse_top/spare_eco.tcl flow/eco_route.tcl flow/mlse_top/spare_eco_final.tcl \
+  scripts/eco_routes.py
+
+$(ECO_BUILD)/final.stamp: build/mlse_top/final.odb $(ECO_BUILD)/patch.tcl FORCE
+	@$(STAMP) $@ build/mlse_top/final.odb $(ECO_BUILD)/patch.tcl $(ECO_LAYOUT_SCRIPTS) $(mlse_top_PLACE_VIEWS) \
+	  $(mlse_top_FAST_VIEWS) constraints/mlse_top.sdc $(FLOW_COMMON) flow/mlse_top/config.tcl
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/work
+	LEVEL=mlse_top BUILD_DIR=$(ECO_BUILD) START_DB=build/mlse_top/final.odb ECO_PATCH=$(ECO_BUILD)/patch.tcl \
+	  ECO_WORK=$(ECO_BUILD)/work $(LAYOUT_RUN) flow/mlse_top/spare_eco.tcl > $(ECO_BUILD)/logs/spare_eco.log 2>&1
+	python3 scripts/eco_routes.py cut --def-in $(ECO_BUILD)/work/patched.def --lists $(ECO_BUILD)/work/nets.txt \
+	  --tech $(TECH_LEF) --def-out $(ECO_BUILD)/work/cut.def --report $(ECO_BUILD)/reports/cut.txt
+	LEVEL=mlse_top BUILD_DIR=$(ECO_BUILD) MACRO_LEFS="$(mlse_top_MACRO_LEFS)" ECO_DEF=$(ECO_BUILD)/work/cut.def \
+	  ECO_LISTS=$(ECO_BUILD)/work/nets.txt ECO_WORK=$(ECO_BUILD)/work $(LAYOUT_RUN) flow/eco_route.tcl \
+	  > $(ECO_BUILD)/logs/eco_route.log 2>&1
+	python3 scripts/eco_routes.py splice --def-in $(ECO_BUILD)/work/cut.def --routed $(ECO_BUILD)/work/routed.def \
+	  --lists $(ECO_BUILD)/work/nets.txt --def-out $(ECO_BUILD)/work/spliced.def
+	$(layout_env_eco) $(LAYOUT_RUN) flow/mlse_top/spare_eco_final.tcl > $(ECO_BUILD)/logs/spare_eco_final.log 2>&1
+	@cat $(ECO_BUILD)/reports/patch.summary
+
+layout_env_eco = LEVEL=mlse_top BUILD_DIR=$(ECO_BUILD) SDC_FILE=constraints/mlse_top.sdc \
+  MACRO_LEFS="$(mlse_top_MACRO_LEFS)" MACRO_LIBS="$(mlse_top_MACRO_LIBS)" PLACE_VIEWS="$(mlse_top_PLACE_VIEWS)" \
+  FAST_VIEWS="$(mlse_top_FAST_VIEWS)" ECO_DEF=$(ECO_BUILD)/work/spliced.def
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/merge_gds.py $(mlse_top_BLOCK_GDS)
+	$(PYTHON_EXE) scripts/merge_gds.py --design mlse_top --def $(ECO_BUILD)/final.def --tech $(LAYER_MAP) \
+	  --lefs $(TECH_LEF) $(CELL_LEFS) $(mlse_top_MACRO_LEFS) --gds $(CELL_GDS) --blocks $(mlse_top_BLOCK_GDS) \
+	  --black-boxes $(mlse_top_LAYOUTLESS) --out $@ > $(ECO_BUILD)/logs/gds.log 2>&1
+
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_BUILD) STAGE=final MACRO_LEFS="$(mlse_top_MACRO_LEFS)" \
+	  PICTURE_WIDTH=$(mlse_top_FINAL_PICTURE_WIDTH) openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl \
+	  > $(ECO_BUILD)/logs/final_picture.log 2>&1
+
+eco-patch: $(ECO_BUILD)/patch.tcl
+eco-layout: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
+
+.PHONY: eco-patch eco-layout
+.PRECIOUS: $(ECO_BUILD)/cones.json $(ECO_BUILD)/patch.json $(ECO_BUILD)/patch.tcl $(ECO_BUILD)/final.stamp \
+  $(ECO_BUILD)/final.odb

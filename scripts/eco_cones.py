@@ -131,6 +131,8 @@ class Design:
         for pin, bits in sorted(pins.items()):
             if cell.get(pin) == "output":
                 continue
+            if not bits:
+                raise NetlistError(f"{inst}: input {pin} is unconnected")
             if len(bits) != 1:
                 raise NetlistError(f"{inst}: bus pin {pin} on a logic cell")
             yield pin, bits[0]
@@ -317,6 +319,9 @@ def changed_cones(released, revised, functions, seed):
         cells[inst] = {"name": f"eco_cell_{len(cells)}", "master": master, "pins": {}}
         cell = revised.directions[master]
         for pin, bits in sorted(pins.items()):
+            if not bits and cell.get(pin) == "output":
+                cells[inst]["pins"][pin] = None
+                continue
             bit = revised.resolve(bits[0])
             if cell.get(pin) == "output":
                 cells[inst]["pins"][pin] = f"new {nets[bit]}" if bit in nets else None
@@ -326,6 +331,8 @@ def changed_cones(released, revised, functions, seed):
     for inst, entry in cells.items():
         master, pins = revised.module.instances[inst]
         for pin, bits in pins.items():
+            if not bits:
+                continue
             bit = revised.resolve(bits[0])
             if entry["pins"][pin] is None and bit in nets:
                 entry["pins"][pin] = f"new {nets[bit]}"

@@ -115,3 +115,8 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set scan_chains 9
 set scan_enable scan_en
 set scan_sync_first_stage {sync\.meta}
+
+# METAL-ONLY ECO
+# New and rerouted nets stay on M2 to M4, so that every mask from M5 up is the
+# 1.2 top's.
+set eco_top_layer M4
