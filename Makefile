@@ -256,8 +256,9 @@ top-eco: build/mlse_top/eco.odb
 top-final: build/mlse_top/final.odb build/mlse_top/final.gds build/mlse_top/final.png
 top-final-check: check-final-mlse_top
 
-# The flow takes both levels through detailed routing and the routed ECO. The
-# top reads the finished tile's abstract and views, so the tile goes to the end.
+# The flow takes both levels through detailed routing and the routed ECO, and
+# then the 1.2 top through the metal-only ECO of release 1.3. The top reads the
+# finished tile's abstract and views, so the tile goes to the end.
 # It goes as far as it can: with -k a failing stage leaves the others running,
 # and the target still fails.
 # CLOCK NETWORK LOAD
@@ -269,7 +270,7 @@ clock-load-%: build/%/cts.odb flow/clock_load.tcl
 	@cat build/$*/reports/cts.clock_load
 
 flow:
-	$(MAKE) -k tile-check tile-final tile-views top-check top-final top-final-check
+	$(MAKE) -k tile-check tile-final tile-views top-check top-final top-final-check eco-layout
 
 
 FORCE:

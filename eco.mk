@@ -127,3 +127,91 @@ eco-layout: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
 .PHONY: eco-patch eco-layout
 .PRECIOUS: $(ECO_BUILD)/cones.json $(ECO_BUILD)/patch.json $(ECO_BUILD)/patch.tcl $(ECO_BUILD)/final.stamp \
   $(ECO_BUILD)/final.odb
+# OWN CHECKS ON THE CHANGED TOP
+# The same scripts as for the released top, on the ECO's database and netlists.
+# The scan chains are those of release 1.2, which the ECO leaves in place.
+ECO_CHECKS := build/checks/mlse_top_eco/final
+
+eco-check-floorplan: $(ECO_BUILD)/final.odb scripts/check_floorplan.py
+	MACRO_LEFS="$(mlse_top_MACRO_LEFS)" python3 scripts/check_floorplan.py --level mlse_top --stage final \
+	  --def $(ECO_BUILD)/final.def
+
+eco-check-scan: $(call check_dir,mlse_tile)/sim.v $(ECO_CHECKS)/sim.v $(ECO_CHECKS)/netlist.v \
+  $(call check_dir,mlse_tile)/netlist.v tests/scan_shift_tb.sv scripts/scan_shift.py scripts/netlist.py
+	MACRO_LEFS="$(mlse_top_MACRO_LEFS)" python3 scripts/scan_shift.py prepare --level mlse_top \
+	  --netlist $(ECO_CHECKS)/netlist.v --tile-netlist $(call check_dir,mlse_tile)/netlist.v \
+	  --chain-file build/mlse_top/scan_chains.txt --args $(ECO_CHECKS)/scan.args
+	status=0; \
+	$(call simulate_gates,scan_shift_tb,$(scan_define_mlse_top) tests/scan_shift_tb.sv \
+	  $(call check_dir,mlse_tile)/sim.v $(ECO_CHECKS)/sim.v,$(CELL_MODELS) $(SRAM_MODELS),$(ECO_CHECKS)/scan.args) \
+	  > $(ECO_CHECKS)/scan.log 2>&1 || status=$$?; \
+	python3 scripts/scan_shift.py verdict --level mlse_top --args $(ECO_CHECKS)/scan.args \
+	  --log $(ECO_CHECKS)/scan.log --status $$status
+
+eco-check-gating: $(ECO_BUILD)/synth.v $(ECO_CHECKS)/netlist.v $(call check_dir,mlse_tile)/netlist.v \
+  build/mlse_tile/synth.v scripts/clock_gating.py scripts/netlist.py
+	MACRO_LEFS="$(mlse_top_MACRO_LEFS)" python3 scripts/clock_gating.py --label synth --top $(ECO_BUILD)/synth.v
+	MACRO_LEFS="$(mlse_top_MACRO_LEFS)" python3 scripts/clock_gating.py --label final --top $(ECO_CHECKS)/netlist.v
+	MACRO_LEFS="$(mlse_top_MACRO_LEFS)" python3 scripts/clock_gating.py --label "final tile, changed top" \
+	  --tile $(call check_dir,mlse_tile)/netlist.v --top $(ECO_CHECKS)/netlist.v
+
+eco-check-vt: $(ECO_BUILD)/final.odb build/mlse_tile/final.odb scripts/vt_share.py
+	python3 scripts/vt_share.py --label final --top $(ECO_BUILD)/final.def
+	python3 scripts/vt_share.py --label "final tile, changed top" --tile build/mlse_tile/final.def \
+	  --top $(ECO_BUILD)/final.def
+
+# Unknowns after reset on the changed top's synthesized netlist. rtl/ holds the
+# changed RTL, which check-xprop-rtl runs.
+eco-check-xprop: build/checks/mlse_tile/synth/sim.v build/checks/mlse_top_eco/synth/sim.v tests/xcheck_tb.sv \
+  scripts/xcheck.py
+	@mkdir -p $(XCHECK_DIR)
+	status=0; \
+	$(call simulate_gates,xcheck_tb,build/checks/mlse_tile/synth/sim.v build/checks/mlse_top_eco/synth/sim.v \
+	  tests/xcheck_tb.sv,$(CELL_MODELS) $(SRAM_MODELS)) > $(XCHECK_DIR)/eco_synth.log 2>&1 || status=$$?; \
+	python3 scripts/xcheck.py --label "changed synth" --log $(XCHECK_DIR)/eco_synth.log --status $$status
+
+eco-checks: eco-check-floorplan eco-check-scan eco-check-gating eco-check-vt check-xprop-rtl eco-check-xprop
+
+# Flat timing, the power runs and the full-load IR check read the changed top's
+# sign-off run and layout.
+eco-flat-timing:
+	$(MAKE) flat-timing FLAT_TOP_RUN=build/signoff/mlse_top_eco FLAT_DIR=build/power_eco/flat_timing
+
+eco-power-runs:
+	$(MAKE) power-runs POWER_CONFIG_mlse_top=signoff/power/mlse_top_eco.toml POWER_DIR=build/power_eco
+
+eco-power-ratios:
+	$(MAKE) power-ratios POWER_CONFIG_mlse_top=signoff/power/mlse_top_eco.toml POWER_DIR=build/power_eco
+
+eco-ir-full-load:
+	$(MAKE) ir-full-load IR_BUILD=$(ECO_BUILD) POWER_DIR=build/power_eco IR_CONFIG=signoff/mlse_top_eco.toml
+
+.PHONY: eco-check-floorplan eco-check-scan eco-check-gating eco-check-vt eco-check-xprop eco-checks \
+  eco-flat-timing eco-power-runs eco-power-ratios eco-ir-full-load
+
+# EQUIVALENCE
+# The changed top's routed netlist against rtl/, as for the 1.2 top against its
+# own RTL, with the hints of the 1.3 resynthesis.
+ECO_EQUIV := build/equiv/mlse_top_eco
+
+equiv-mlse_top_eco: $(ECO_BUILD)/synth.v $(ECO_BUILD)/final.odb tools/equiv.mk $(EQUIV_JOB) scripts/drop_ports.py \
+  scripts/write_netlist.tcl
+	@mkdir -p $(ECO_EQUIV)/inputs
+	$(call equiv_reference,mlse_top,$(mlse_top_BLACK_BOXES),$(call equiv_libraries,mlse_top),$(EQUIV_LEFT_OUT), \
+	  $(ECO_EQUIV)/inputs/ref.v,$(mlse_top_RTL)) > $(ECO_EQUIV)/reference.log 2>&1
+	DATABASE=$(ECO_BUILD)/final.odb NETLIST=$(ECO_EQUIV)/inputs/layout.v $(LAYOUT_RUN) scripts/write_netlist.tcl \
+	  > $(ECO_EQUIV)/netlist.log 2>&1
+	python3 scripts/drop_ports.py $(ECO_EQUIV)/inputs/layout.v --module mlse_top $(addprefix --port ,$(EQUIV_LEFT_OUT)) \
+	  --out $(ECO_EQUIV)/inputs/netlist.v
+	$(call equiv_hints,$(ECO_BUILD)/hints,$(ECO_EQUIV))
+	$(call equiv_job,$(ECO_EQUIV),mlse_top,netlist.v,$(call equiv_libraries,mlse_top),$(mlse_top_EQUIV_CLOCKS), \
+	  $(EQUIV_HELD),$(mlse_top_EQUIV_BUDGET))
+	@$(call equiv_run,$(ECO_EQUIV))
+
+# CONTINUOUS INTEGRATION
+# The ECO's layout with the same routing and timing gate as the flow, and the
+# changed top's gate simulation of the bench.
+eco-gate: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds scripts/flow_gate.py
+	python3 scripts/flow_gate.py --level mlse_top_eco --macros "$(gate_macros_mlse_top)"
+
+.PHONY: equiv-mlse_top_eco eco-gate

@@ -7,9 +7,11 @@ HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-HANDOFF_SETS := mlse_top mlse_tile
+# Release 1.3's top is the metal-only ECO on the 1.2 top (build/mlse_top_eco).
+HANDOFF_TOP_SET := mlse_top_eco
+HANDOFF_SETS := $(HANDOFF_TOP_SET) mlse_tile
 mlse_tile_DESIGN := mlse_tile
-mlse_top_DESIGN := mlse_top
+mlse_top_eco_DESIGN := mlse_top
 
 handoff_libs_slow = $(SLOW_LIBS)
 handoff_libs_typical = $(TYPICAL_LIBS)
@@ -161,7 +163,7 @@ $(HANDOFF_DIR)/$(1)/mlse_top_%.lib: $(call handoff_inputs,$(1)) $$($(1)_HANDOFF_
 	  MODEL_SDC=$(HANDOFF_DIR)/$(1)/work/model_$$*.sdc MODEL=$$@ \
 	  $(call handoff_session,$(1),model) > $(HANDOFF_DIR)/$(1)/logs/model_$$*.log 2>&1
 endef
-$(eval $(call handoff_top,mlse_top))
+$(eval $(call handoff_top,$(HANDOFF_TOP_SET)))
 
 $(HANDOFF_DIR)/mlse_tile/mlse_tile.lef: build/mlse_tile/mlse_tile.lef
 	@mkdir -p $(@D)
@@ -219,7 +221,7 @@ HANDOFF_PORT_CLASSES := --class "resets=rst_n,hresetn" --class "input stream=in_
 # arc for the resets.
 HANDOFF_RESET_CLOCKS := rst_n=clk hresetn=hclk
 
-mlse_top_CHECK_DIR := $(HANDOFF_DIR)/check
+mlse_top_eco_CHECK_DIR := $(HANDOFF_DIR)/check
 
 handoff_parent = PARENT=mlse_parent BLOCK=mlse_top PARENT_NETLIST=$($(1)_CHECK_DIR)/parent.v \
   ABSTRACT=$(HANDOFF_DIR)/$(1)/mlse_top.lef MODEL=$(2) CORNER_LIBS="$(handoff_libs_$(3))" \
@@ -260,9 +262,9 @@ $($(1)_CHECK_DIR)/model_%.txt: $($(1)_CHECK_DIR)/parent_%.slacks $($(1)_CHECK_DI
 $(1)_CHECK_FILES := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$($(1)_CHECK_DIR)/budgets_$(corner).txt \
   $($(1)_CHECK_DIR)/model_$(corner).txt)
 endef
-$(eval $(call handoff_model_check,mlse_top))
+$(eval $(call handoff_model_check,$(HANDOFF_TOP_SET)))
 
-handoff-check: $(mlse_top_CHECK_FILES)
+handoff-check: $($(HANDOFF_TOP_SET)_CHECK_FILES)
 
 # SELF-CHECK ON A BAD MODEL
 # A copy of the slow model with 30 ps more on the clock arcs of out_valid must
@@ -270,26 +272,26 @@ handoff-check: $(mlse_top_CHECK_FILES)
 # of rst_n. A model written with the driving cells left in can be checked the
 # same way (handoff-check-bad-driven); the layout tool writes it identical to
 # the proper one, so it passes.
-HANDOFF_BAD_DIR := $(mlse_top_CHECK_DIR)/bad
+HANDOFF_BAD_DIR := $($(HANDOFF_TOP_SET)_CHECK_DIR)/bad
 
-$(HANDOFF_BAD_DIR)/skewed_slow.lib: $(HANDOFF_DIR)/mlse_top/mlse_top_slow.lib scripts/handoff_skew_arc.py
+$(HANDOFF_BAD_DIR)/skewed_slow.lib: $(HANDOFF_DIR)/$(HANDOFF_TOP_SET)/mlse_top_slow.lib scripts/handoff_skew_arc.py
 	python3 scripts/handoff_skew_arc.py $< --pin out_valid --related clk --add 30 --out $@
 
-$(HANDOFF_BAD_DIR)/reset_slow.lib: $(HANDOFF_DIR)/mlse_top/mlse_top_slow.lib scripts/handoff_skew_arc.py
+$(HANDOFF_BAD_DIR)/reset_slow.lib: $(HANDOFF_DIR)/$(HANDOFF_TOP_SET)/mlse_top_slow.lib scripts/handoff_skew_arc.py
 	python3 scripts/handoff_skew_arc.py $< --pin rst_n --related clk --add 30 --tables rise_constraint,fall_constraint \
 	  --out $@
 
-$(HANDOFF_BAD_DIR)/driven_slow.lib: $(call handoff_inputs,mlse_top) $(mlse_top_HANDOFF_SPEFS) \
+$(HANDOFF_BAD_DIR)/driven_slow.lib: $(call handoff_inputs,$(HANDOFF_TOP_SET)) $($(HANDOFF_TOP_SET)_HANDOFF_SPEFS) \
   constraints/mlse_top.sdc $(handoff_view_files_mlse_top)
 	@mkdir -p $(@D)
 	HANDOFF_KEEP_DRIVERS=1 CORNER=slow SIGNOFF_MODE=func SDC_FILE=constraints/mlse_top.sdc \
-	  SPEF=$(HANDOFF_DIR)/mlse_top/mlse_top_slow.spef MODEL_SDC=$(HANDOFF_BAD_DIR)/driven_slow.sdc MODEL=$@ \
-	  $(call handoff_session,mlse_top,model) > $(HANDOFF_BAD_DIR)/driven_slow.log 2>&1
+	  SPEF=$(HANDOFF_DIR)/$(HANDOFF_TOP_SET)/mlse_top_slow.spef MODEL_SDC=$(HANDOFF_BAD_DIR)/driven_slow.sdc MODEL=$@ \
+	  $(call handoff_session,$(HANDOFF_TOP_SET),model) > $(HANDOFF_BAD_DIR)/driven_slow.log 2>&1
 
-handoff-check-bad-%: $(HANDOFF_BAD_DIR)/%_slow.lib $(call handoff_parent_inputs,mlse_top,slow) \
-  $(mlse_top_CHECK_DIR)/flat_slow.slacks scripts/handoff_check.py
-	$(call handoff_parent,mlse_top,$<,slow,$(HANDOFF_BAD_DIR)/$*.slacks) > $(HANDOFF_BAD_DIR)/parent_$*.log 2>&1
-	status=0; $(call handoff_compare,mlse_top,slow,$(HANDOFF_BAD_DIR)/$*.slacks) > $(HANDOFF_BAD_DIR)/$*.txt \
+handoff-check-bad-%: $(HANDOFF_BAD_DIR)/%_slow.lib $(call handoff_parent_inputs,$(HANDOFF_TOP_SET),slow) \
+  $($(HANDOFF_TOP_SET)_CHECK_DIR)/flat_slow.slacks scripts/handoff_check.py
+	$(call handoff_parent,$(HANDOFF_TOP_SET),$<,slow,$(HANDOFF_BAD_DIR)/$*.slacks) > $(HANDOFF_BAD_DIR)/parent_$*.log 2>&1
+	status=0; $(call handoff_compare,$(HANDOFF_TOP_SET),slow,$(HANDOFF_BAD_DIR)/$*.slacks) > $(HANDOFF_BAD_DIR)/$*.txt \
 	  || status=$$?; \
 	  cat $(HANDOFF_BAD_DIR)/$*.txt; \
 	  if [ $$status -eq 0 ] || ! grep -q "^MODEL CHECK FAIL" $(HANDOFF_BAD_DIR)/$*.txt; then \
@@ -302,8 +304,8 @@ handoff-check-bad: handoff-check-bad-skewed handoff-check-bad-reset
 handoff_work_kinds := raw.sdc arrivals signoff.slacks sta.slacks worst
 .SECONDARY: $(foreach set,$(HANDOFF_SETS),$(foreach stem,$(handoff_stems),$(foreach kind,$(handoff_work_kinds), \
   $(HANDOFF_DIR)/$(set)/work/$(call handoff_design,$(set))_$(stem).$(kind)))) \
-  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(mlse_top_CHECK_DIR)/parent_$(corner).slacks \
-  $(mlse_top_CHECK_DIR)/flat_$(corner).slacks $(mlse_top_CHECK_DIR)/model_$(corner).sdc) \
+  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$($(HANDOFF_TOP_SET)_CHECK_DIR)/parent_$(corner).slacks \
+  $($(HANDOFF_TOP_SET)_CHECK_DIR)/flat_$(corner).slacks $($(HANDOFF_TOP_SET)_CHECK_DIR)/model_$(corner).sdc) \
   $(HANDOFF_BAD_DIR)/skewed_slow.lib $(HANDOFF_BAD_DIR)/reset_slow.lib $(HANDOFF_BAD_DIR)/driven_slow.lib \
   $(HANDOFF_SPEF_BAD_DIR)/mlse_tile_slow.spef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SPEF_BAD_DIR)/mlse_tile_$(mode)_slow.worst)
 

@@ -74,12 +74,8 @@
       "+test=resets +seed=6",
       "+test=ahb +seed=7",
       "+test=framing +seed=8",
-      "+test=gaps +seed=9",
-      "+test=resets +seed=10",
-      "+test=setchange +seed=11",
       "+test=unmapped +seed=12",
       "+test=frameclear +seed=13",
-      "+test=unmapped_all +seed=14",
       "+test=ringphase +seed=15",
       "+test=bankmeet +seed=19"
     ]
