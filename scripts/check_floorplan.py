@@ -441,13 +441,22 @@ def check(level, def_path, limits_path, stage="place"):
 # Spare cells are fixed before placement and every input of theirs, the spare
 # flop's clock and scan pins included, is tied. They stay off the chains, so a
 # flop that merely carries the name would still fail here on its live inputs.
+# A spare that a metal-only ECO has put to use drives a net from its output,
+# and only its inputs may leave the tie cells.
 def check_spares(design, macros, netlist, expect, figures):
     components = design["components"]
     spares = {name for name in components if name.startswith("spare_")}
     loose = sorted(name for name in spares if components[name]["status"] != "FIXED")
     expect(not loose, f"{len(loose)} spare cells are not fixed, such as {loose[:3]}")
+    used = set()
+    for name in spares:
+        if components[name]["master"].startswith(("TIEHI", "TIELO")):
+            continue
+        for pin, entry in macros[components[name]["master"]]["pins"].items():
+            if entry["direction"] == "OUTPUT" and netlist.pin_net.get((name, pin)) is not None:
+                used.add(name)
     untied = []
-    for name in sorted(spares):
+    for name in sorted(spares - used):
         for pin, entry in macros[components[name]["master"]]["pins"].items():
             if entry["direction"] != "INPUT" or entry["use"] in ("POWER", "GROUND"):
                 continue
@@ -456,6 +465,7 @@ def check_spares(design, macros, netlist, expect, figures):
                 untied.append(f"{name}/{pin}")
     expect(not untied, f"{len(untied)} spare inputs are not on a tie cell, such as {untied[:3]}")
     figures["spare_cells"] = str(len(spares))
+    figures["spare_cells_used"] = str(len(used))
     figures["spare_groups"] = str(len({name.split("_")[1] for name in spares}))
     figures["spare_flops"] = str(sum(components[name]["master"].startswith("SDFH") for name in spares))
     return spares
