@@ -9,7 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_cones import FUNCTION_TOKEN, Design, compile_function, read_functions, stimulus_for  # noqa: E402
-from netlist import NetlistError, plain, read_lef_pins, read_verilog  # noqa: E402
+from netlist import NetlistError, is_inverter, is_repeater, plain, read_lef_pins, read_verilog  # noqa: E402
 
 # How far back from a changed endpoint a pin may lie to be moved, in gates.
 SEARCH_DEPTH = 3
@@ -264,6 +264,23 @@ def rectify(routed, revised, changed, functions, seed, usable):
     return signal, chosen, by_value, equals, mask
 
 
+def repeater_source(design, net):
+    """The net at the head of a net's buffer and inverter chain, and the chain's parity."""
+    net = design.resolve(net)
+    inverted = False
+    seen = set()
+    while True:
+        driver = design.connect.driver.get(net)
+        if driver is None or driver[0] in ("port", "assign") or net in seen:
+            return net, inverted
+        master = design.connect.master(driver[0])
+        if not is_repeater(master):
+            return net, inverted
+        seen.add(net)
+        inverted ^= is_inverter(master)
+        net = design.resolve(design.module.instances[driver[0]][1]["A"][0])
+
+
 def cone_size(design, net, limit=200):
     seen, work = set(), [net]
     while work and len(seen) < limit:
@@ -447,9 +464,12 @@ def write_patch(args):
     Path(args.report).write_text(json.dumps({
         "signal": signal,
         "inputs": {port: plain(net) for net, port in builder.inputs.items()},
-        # Nets of the routed netlist that carry the same function as an input,
-        # so that the layout can take the one nearest to its spare cell.
-        "equal_nets": {port: [plain(other) for other in equals[routed.values[net]]]
+        # Nets of the routed netlist that carry an input's signal through
+        # buffers and inverter pairs, so that the layout can take the one
+        # nearest to its spare cell. Nets that only simulate alike are left out,
+        # since random patterns cannot prove them equal.
+        "equal_nets": {port: [plain(other) for other in equals[routed.values[net]]
+                              if repeater_source(routed, other) == repeater_source(routed, net)]
                        for net, port in builder.inputs.items()},
         "outputs": outputs,
         "moves": moves,

@@ -11,18 +11,13 @@ gds = "build/mlse_top_eco/final.gds"
 
 # The 1.2 top's finished database is the start. Every cell, fill included, stays
 # where it was, and the masks from V4 up are the 1.2 ones: the patch routes on
-# M1 to M4 alone.
+# M1 to M4 alone. A spare that the patch takes keeps its place and master, which
+# the frozen check does not count as a change, so no cell is excepted.
 [frozen]
 start = "build/mlse_top/final.def"
 keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = [
-  "spare_11_2", "spare_11_3", "spare_11_6", "spare_11_7", "spare_12_2", "spare_12_3", "spare_12_6",
-  "spare_12_7", "spare_13_2", "spare_13_3", "spare_13_6", "spare_13_7", "spare_16_2", "spare_16_3",
-  "spare_16_6", "spare_16_7", "spare_17_2", "spare_17_3", "spare_17_6", "spare_17_7", "spare_18_2",
-  "spare_18_3", "spare_18_6", "spare_18_7", "spare_28_2", "spare_28_3", "spare_28_6", "spare_28_7"
-]
-reason = "these 28 spare cells of seven groups carry the FRAME_ERR clear; their inputs leave the group's tie nets and their outputs drive the moved pins"
+reason = "release 1.3 makes the FRAME_ERR clear from 28 spare cells of seven groups in metal alone; the spares stay where they were, so no cell needs an exception, and only M1 to M4 and their vias change"
 
 # ECO TARGETS
 # No cell is added, removed, resized or moved. The patch makes 28 new nets,

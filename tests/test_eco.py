@@ -570,3 +570,19 @@ def test_layout_refuses_an_assignment(tmp_path, patched):
     assert result.returncode != 0
     assert "eco_spares: the mapped patch joins unused to clear_n by an assignment" in result.stderr
     assert not (tmp_path / "layout.tcl").exists()
+
+
+def test_patch_offers_only_nets_of_one_repeater_chain(tmp_path, kit):
+    # rst_n_copy carries the reset's function through an AND gate, so random
+    # patterns cannot tell it from the reset; the layout must not be offered it
+    revised = counter("clear")
+    cones = run_cones(tmp_path, kit, counter(), revised)
+    assert cones.returncode == 0, cones.stderr
+    extra = f"  AND2x2{SUFFIX} copy_and (.A(rst_n), .B(rst_n), .Y(rst_n_copy));\nendmodule"
+    routed = counter(repaired=True).replace("endmodule", extra, 1)
+    result = run_patch(tmp_path, kit, routed, revised)
+    assert result.returncode == 0, result.stderr
+    report = json.loads((tmp_path / "patch.json").read_text())
+    offered = {net for nets in report["equal_nets"].values() for net in nets}
+    assert "rst_n_copy" not in offered
+    assert {"rst_n", "rst_n_repaired"} & offered
