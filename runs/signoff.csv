@@ -36,22 +36,24 @@ mlse_top,setup_slack_ns,0.007113
 mlse_top,synth_cells,53550
 mlse_top,timed_endpoints,91030
 mlse_top,wire_length_um,481913
+mlse_top_eco,bench_clears,49
+mlse_top_eco,bench_clears_with_error_in_cycle,23
 mlse_top_eco,bench_cycles,7304
 mlse_top_eco,bench_decided_per_kcycle,6400
 mlse_top_eco,bench_idle_end_ns,1583
 mlse_top_eco,bench_idle_start_ns,223
 mlse_top_eco,bench_steady_end_ns,5268
 mlse_top_eco,bench_steady_start_ns,3092
-mlse_top_eco,cell_area_um2,12530.6
+mlse_top_eco,cell_area_um2,12318.1
 mlse_top_eco,core_area_um2,94470.3
 mlse_top_eco,die_area_um2,94470.3
 mlse_top_eco,excepted_endpoints,276
 mlse_top_eco,exceptions,8
-mlse_top_eco,hold_slack_ns,0.010616
+mlse_top_eco,hold_slack_ns,0.010604
 mlse_top_eco,max_delays_ns,0.68
 mlse_top_eco,period_ns,0.68
-mlse_top_eco,power_mw,216.867
-mlse_top_eco,setup_slack_ns,0.018728
-mlse_top_eco,synth_cells,54659
-mlse_top_eco,timed_endpoints,96298
-mlse_top_eco,wire_length_um,485084
+mlse_top_eco,power_mw,194.561
+mlse_top_eco,setup_slack_ns,0.006807
+mlse_top_eco,synth_cells,53338
+mlse_top_eco,timed_endpoints,91030
+mlse_top_eco,wire_length_um,482492
