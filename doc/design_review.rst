@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed before the RTL was written, by reading the
 requirements and the plan alone and working concrete cases through it.
-A second pass of the same kind followed, and a third on the clock gating
-of release 1.2 (rows 17 to 28). Each row gives the failing
+A second pass of the same kind followed, a third on the clock gating
+of release 1.2 (rows 17 to 28), and a fourth on the FRAME_ERR clear of
+release 1.3 (rows 29 to 44), which read only the requirements, the
+control-port section of the interface document and the plan's section
+on the change. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run
 that covers it. Severity is high (the design fails or misses a target),
 medium (a target or a test is at risk) or low.
@@ -303,3 +306,83 @@ medium (a target or a test is at risk) or low.
      - No fault: ``SLOT_EN`` is a register on ``clk`` behind the
        control handshake. The plan says so.
      - the sign-off crossings check of the top
+   * - 29
+     - If the clear strobe were the whole busy span of the handshake, some 10 to 15 core cycles, every framing error in that span would be lost.
+     - medium
+     - No fault. The strobe is ``register_done`` with the write flag and word 5, and ``busy`` falls in the cycle of ``register_done``, so it lasts one cycle per access. The plan now says so.
+     - the probe of run ``bench-frameclear`` (one strobe cycle per write to word 5); bench run ``frameclear`` with a framing error in every cycle of the access
+   * - 30
+     - A clear with no framing error near it must open the counter's clock gate, or the zero never loads and the write still answers OKAY. A test of a clear in the cycle of an error passes on such a design.
+     - medium
+     - The RTL puts the clear in the counter's own if chain, so synthesis folds it into the gate's enable, and the patch moves the enable NAND's reset input onto the new net.
+     - ``frameclear`` clears at rest, read back twice; equivalence of the changed top with the 1.3 RTL (the gate's enable is compared); the probe's check that the count is zero after every clear
+   * - 31
+     - One spare cell driving all 33 moved pins, over some distance, risks slew, load and the clock gate's enable, which has a subtree less of clock than the counter.
+     - medium
+     - Each group of moved pins gets its own copy of the logic on the spare group nearest to it, and the group feeding the enable is placed first. The patch reads only nets on M1 to M4 that are not driven by x1 cells.
+     - the run record Release 1.3 metal-only ECO (three attempts, +17.5 ps through the patch by the layout's extraction); the changed top's sign-off timing and electrical checks
+   * - 32
+     - Synthesis may reach some bits' reset by another gate or polarity, so that moving pins by count or name leaves a bit on the old reset.
+     - low
+     - The pins are found by forced-pin simulation against the resynthesized netlist, not by name, and two polarities of the reset were found (5 nets ANDed, 2 ORed).
+     - equivalence of the changed top with the 1.3 RTL; ``eco-gatesim`` (frameclear on the routed netlists)
+   * - 33
+     - The AHB slave of 1.2 might answer a write to a read-only word itself, so that the core never sees it.
+     - low
+     - No fault. Words 0 to 5 and the table cross to the core, writes included; only ``STATUS_H`` and the error cases stay in ``hclk``.
+     - ``frameclear`` (the clear takes wait states and acts)
+   * - 34
+     - A core reset shorter than the flag's latency could let a waiting clear run after the reset.
+     - medium
+     - No fault. The interface's Resets section gives the minimum length of ``rst_n`` (64 ``clk`` and 12 ``hclk`` cycles), which covers the handshake round trip, and says a cut-off write may or may not have been done.
+     - bench runs ``resets`` (seeds 6 and 10) and ``frameclear`` (a clear in core reset gets ERROR)
+   * - 35
+     - If ``hresetn`` reset the bundle registers, a core access could load an address in change and turn a clear into a write of CTRL or SLOT_EN.
+     - medium
+     - No fault. The bundle registers have no reset and load only when the request rises; ``hresetn`` resets the request alone.
+     - the sign-off crossings check (qualified bundle); bench run ``resets``
+   * - 36
+     - A very short ``hresetn`` could leave a stale acknowledge that completes the next clear at once.
+     - medium
+     - No fault. ``hresetn`` has the same minimum length, and the slave raises no request until the synchronized acknowledge is low.
+     - bench run ``resets``; interface section Resets
+   * - 37
+     - With both resets, ``hresetn`` released first, the slave could take a transfer while the core is in reset.
+     - low
+     - No fault. The core-in-reset synchronizer is not reset and shows the core's real state, so the access gets ERROR.
+     - bench run ``resets`` with both resets at their minimum length
+   * - 38
+     - The clear cycle and the counter cannot be seen at a port, so a bench from the interface cannot tell whether an error during the write is counted.
+     - medium
+     - The interface gives the port-level outcome; the exact cycle is judged by a probe inside the design. A clear that wins and one a cycle earlier that loses give the same count at the ports.
+     - ``frameclear`` (bounds at the ports, clears with an error in their cycle counted); ``bench-frameclear`` (the cycle rule)
+   * - 39
+     - Cases the directed test must hold: writes of any data, byte, halfword and misaligned writes (ERROR, no clear), a table write at 0x814 and a STATUS_H write (no clear), a read (no clear), and a clear during errors.
+     - medium
+     - All in ``frameclear``. Wrap at 2^32 cannot be reached in simulation; it is the 1.2 increment, unchanged, and proved by equivalence.
+     - ``frameclear``; equivalence of the changed top
+   * - 40
+     - The plan did not say where the change is kept, and an edit of rtl/ stops make from rebuilding the 1.2 database.
+     - low
+     - rtl/ holds release 1.3, and eco/release-1.2-control.patch turns a copy of it back into 1.2, from which the flow rebuilds the 1.2 top byte for byte.
+     - make signoff from a clean clone (the run record Release 1.3)
+   * - 41
+     - Software that writes every register word in a loop now clears FRAME_ERR.
+     - low
+     - Said in the integration notes.
+     - none in the design
+   * - 42
+     - A read right after a clear, back-to-back clears and a clear behind a waiting access keep their order.
+     - low
+     - No fault. A test must not expect zero from such a read while errors arrive.
+     - ``frameclear`` back-to-back clears with reads between
+   * - 43
+     - The new gates add no crossing, and the enable glitches do not reach the gated clock.
+     - low
+     - No fault. The strobe comes from ``clk`` flops, and the gate is a latch-based ICG.
+     - the changed top's sign-off crossings and clock-gating checks
+   * - 44
+     - Shift and the chains are unchanged, but capture responses change where a pattern loads a write to word 5.
+     - low
+     - No fault in the design; capture patterns come from the changed top's netlist.
+     - scan shift through every chain of the changed top

@@ -449,6 +449,18 @@ assume. A spare flop that a fix puts to use is therefore outside scan
 until the chains are stitched again. ``flow/scan.tcl`` leaves every
 ``spare_*`` flop out when it stitches.
 
+Release 1.3 took 28 of the top's spares for the FRAME_ERR clear
+(run record Release 1.3 metal-only ECO): two NAND2x1 and two INVx1 from each of the groups
+11, 12, 13, 16, 17, 18 and 28, the groups around the counter in the
+spine. 765 spares are left at the top,
+all 192 tile groups are untouched, and every group keeps its tie cells,
+flop, BUF, AOI22, OAI22, AO22 and NOR2 pair. Within 50 um of the
+counter (groups 12, 13, 16, 17, 18, 28 and 29) only group 29 still has
+NAND2 and INV cells; the next fix there must build on NOR2, AOI22 and
+OAI22, or reach one pitch further out. The floorplan check counts a
+spare whose output drives a net as used, and holds only the unused
+ones to their tie cells.
+
 The gated-flop figure counts working flops only. A spare flop's clock
 comes from a tie cell, and ``scripts/clock_gating.py`` lists such flops
 apart and fails on a tied clock at any flop that is not a spare. Counted
