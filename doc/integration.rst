@@ -12,18 +12,25 @@ port on ``hclk`` at 2.5 ns, and the two clocks are asynchronous. The
 ports and registers are defined in the interface specification and the
 floorplan in the implementation plan, section Floorplan.
 
-Every figure below is of release 1.2. It comes from the top layout
-top-56 (commit ``7eb2b8d``) with the tile layout tile-26 (commit
-``dd85ccc``, unchanged by the later commits) inside it, and from the
-sign-off runs of both levels on those layouts. Figures read from the
-layouts or the hand-off views outside sign-off say so. The figures of
-releases 1.0 and 1.1 (tile-21, top-35 and the 1.1 ECO top eco-02) are in
-the release notes (Releases).
+Release 1.3 is the 1.2 block with one functional change made in metal:
+a write to ``FRAME_ERR`` clears the framing-error count (interface
+specification, Control port). The top's change is a metal-only ECO on
+the 1.2 top, eco-04, built on top-56 with the tile layout tile-26
+unchanged inside it (section Release 1.3 below). Every figure below is
+of release 1.2 unless it names eco-04 or release 1.3, and the ECO left
+it unchanged: no cell was added, removed, moved or resized, and only
+M1 to M4 and the vias between them differ. The 1.2 figures come from
+the top layout top-56 (commit ``7eb2b8d``) with the tile layout tile-26
+(commit ``dd85ccc``) inside it, and from the sign-off runs of both
+levels on those layouts. Figures read from the layouts or the hand-off
+views outside sign-off say so. The figures of releases 1.0 to 1.2 are
+in the release notes (Releases).
 
-Both levels are signed off with ``SIGNOFF PASS`` on these layouts, in
-runs recorded with ``--record`` and repeated with ``--release`` in the
-clean ``make signoff`` of release 1.2 (the run record Release 1.2). The
-sign-off pending list is empty.
+Both levels of release 1.3 are signed off with ``SIGNOFF PASS``: the
+tile on tile-26 as in 1.2, and the changed top on eco-04 with the
+frozen check against top-56, in runs recorded with ``--record`` and
+repeated with ``--release`` in the clean ``make signoff`` of release 1.3
+(the run record Release 1.3).
 
 An access to 0x01C to 0x7FC, outside the register map, gets the
 two-cycle ERROR response (the interface specification, section Control
@@ -31,6 +38,36 @@ port). Release 1.0 answered OKAY and read zero there. Release 1.1 made
 the change as an ECO on top-35 (layout eco-02), and release 1.2 carries
 it in the RTL, so top-56 was laid out with it. The bench test
 ``unmapped`` passes in the top sign-off run of top-56.
+
+Release 1.3
+-----------
+
+The tile's views of release 1.3 are those of 1.2, unchanged. The top's
+views are written from eco-04 into ``build/handoff/mlse_top_eco``. Its
+GDS and DEF differ from those of top-56 on these layers only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - change
+   * - M1
+     - via pads of the new and rerouted nets
+   * - V1, M2, V2, M3, V3, M4
+     - wires and vias of 28 new nets, 24 nets routed again and 4 nets
+       with branches cut (the run record Release 1.3 metal-only ECO)
+
+Every mask from V4 up, the base layers, the pins, the outline, the ports
+and the clock tree are those of top-56, which sign-off's frozen check
+holds. 28 spare cells of the top are used (section Spare
+cells). The netlist, SPEF and Liberty model of the top are written from
+eco-04 and its sign-off run.
+
+Software that writes every register word in a loop, such as a save
+and restore of the register map, now clears ``FRAME_ERR`` when it
+writes 0x014, and should leave that word out. A write to ``FRAME_ERR``
+while framing errors arrive may or may not count an error that the
+input port took during the write's wait states.
 
 Pins
 ----
@@ -183,9 +220,18 @@ The power runs of the run record Power recovery for release 1.2 run the
 top's bench on each level's final netlist, with sign-off's parasitics at
 TT, over the interval that each run prints. At full load they give
 27.38 mW a tile and 245.3 mW for the block with the SRAMs by their views,
-which is 350 mA a rail and about 7.8 mA a bump. The IR analysis was fed
-the lower sign-off figure, so the chip's supply and its drop should be
-judged against the higher one.
+which is 350 mA a rail and about 7.8 mA a bump. Sign-off's IR analysis
+was fed the lower sign-off figure, so the project's own check
+(``make eco-ir-full-load``) analyses the top's grid again at full load:
+the top's cells at their power in the full-load run, each tile at its
+own full-load total of 27.38 mW and each SRAM at 1.5 mW, 251.1 mW in
+all. On eco-04 it reads 2.32% (16.25 mV) on VDD at ``u_tile_3`` and
+2.15% (15.01 mV) on VSS at the west edge, over the top's share of 2%
+and within the 3% of the requirements. It is a listed miss. The same
+analysis fed sign-off's own powers reads 1.64% and 1.71%, against
+sign-off's 1.10% and 1.35%, so its setup is the more pessimistic, by a
+cause not found. The chip's supply and its drop should be judged against
+the full-load figure.
 
 At half load (``SLOT_EN = 0x155``) the block draws 56.79% of its
 full-load standard-cell power and 56.50% of its total power (59.48% with
@@ -595,15 +641,24 @@ tied, the spare cells draw leakage alone, 0.029 uW for the 312 cells of
 a tile and 0.073 uW for the 793 cells of the top at TT (the run record
 Power recovery for release 1.2).
 
+Release 1.3 used 28 of the top's spare cells, two NAND2x1 and two INVx1
+in each of the groups 11, 12, 13, 16, 17, 18 and 28 near the
+framing-error counter (the run record Release 1.3 metal-only ECO). They
+keep their places. Their inputs left the tie nets, and their outputs
+drive the moved pins. 765 of the top's spares and all of the tiles' are
+left.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the top into
-``build/handoff/mlse_top`` and those of the tile into
+``build/handoff/mlse_top_eco`` and those of the tile into
 ``build/handoff/mlse_tile``. Each set is written from the level's final
-database and from its whole sign-off run (``build/signoff/mlse_top`` or
-``build/signoff/mlse_tile``), which must have read the same final DEF.
-The views of release 1.2 are those written from top-56 and tile-26.
+database and from its whole sign-off run (``build/signoff/mlse_top_eco``
+or ``build/signoff/mlse_tile``), which must have read the same final DEF.
+The views of release 1.3 are those written from eco-04 and tile-26; the
+table below describes those of release 1.2, which differ only as
+section Release 1.3 says.
 Their GDS and netlists hold the spare cells, like every other instance
 of the final database. The views are:
 

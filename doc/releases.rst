@@ -349,8 +349,8 @@ current release. Two more are noted here, because they concern the ECO.
 Release 1.2
 -----------
 
-Release 1.2 is the current release. Its notes, targets and figures are in
-the README, and its clean ``make signoff`` is the run record Release 1.2.
+Release 1.2 is the design of commit ``cc1c9b3``, and its clean ``make
+signoff`` is the run record Release 1.2.
 It carries the 1.1 function in the RTL, with the decode change made there
 and no longer by an ECO, and both levels are laid out again from the RTL.
 The changes against 1.1 are:
@@ -371,3 +371,179 @@ The changes against 1.1 are:
 - The 1.1 patches, the changed top's design file and sign-off
   configuration have left head. The ECO stage and the cone script stay
   for the next change.
+
+Targets and results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile figures come from tile-26 and top figures from top-56, which ``make flow`` of commit ``cc1c9b3`` builds byte for byte. Sign-off figures come from the record runs (committed in ``76ee6da``) and were repeated by the ``--release`` runs of the clean ``make signoff`` of ``cc1c9b3`` (the run record Release 1.2), which also made the figures that name it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - decided symbols per 1000 cycles
+     - at least 6400
+     - 6400
+     - bench ``test=workload``, top sign-off
+   * - tile sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - tile-26, the run record Release 1.2
+   * - tile clock, 680 ps
+     - setup and hold met
+     - +19.3 ps setup (SS), +8.1 ps hold (FF)
+     - tile-26 sign-off
+   * - top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - top-56, the run record Release 1.2
+   * - top clock, 680 ps
+     - setup and hold met
+     - +7.1 ps setup (SS), +10.6 ps hold (FF)
+     - top-56 sign-off
+   * - port registers from the mean clock arrival
+     - at most 5% of the period (34 ps)
+     - 23.9 ps (SS)
+     - top-56 sign-off
+   * - clock slew
+     - at most 60 ps
+     - tile 31.2 ps, top 41.4 ps
+     - tile-26 and top-56 sign-off
+   * - flat timing, top with eight tiles
+     - met in every mode and corner
+     - +19.30 ps setup (func SS), +8.11 ps hold (func FF)
+     - ``make flat-timing``, the run record Release 1.2
+   * - tile and top utilization
+     - 68% and 62%
+     - 66.6% and 61.8%
+     - tile-26 sign-off, top-56 floorplan check
+   * - outline
+     - 2:1, wider east-west
+     - 434.646 x 217.350 um
+     - top-56 sign-off
+   * - static IR drop
+     - tile at most 1%, top at most 2%
+     - tile 0.30% VDD and VSS, top 1.10% VDD and 1.35% VSS
+     - tile-26 and top-56 sign-off
+   * - SLVT share of logic cells
+     - at most 25%
+     - tile 10.4%, top 4.4%, chip 9.1%
+     - ``make checks``, the run record Release 1.2
+   * - flops behind clock gates
+     - at least 92%
+     - tile 99.93%, top 95.53%, chip 98.55%
+     - ``make checks``, the run record Release 1.2
+   * - idle / full load, standard cells
+     - at most 15%
+     - 3.44%
+     - ``make power-ratios``, the run record Power recovery for release 1.2
+   * - half / full load, standard cells
+     - at most 57% (1.2 target)
+     - 56.79%
+     - ``make power-ratios``
+   * - half / full load, total with the SRAMs by their views
+     - at most 57% (1.2 target)
+     - 56.50%
+     - ``make power-ratios``
+   * - half / full load, total with every SRAM at 1.5 mW
+     - at most 60% (1.2 target)
+     - 59.47%
+     - ``make power-ratios`` in the release run
+   * - full-load standard-cell power, chip
+     - at most 97% of 1.1 (249.875 mW)
+     - 233.125 mW (90.5%)
+     - ``make power-ratios``
+   * - spare cells
+     - about 1% of each level's cells
+     - tile 24 groups (312 cells), top 61 groups (793 cells)
+     - floorplan check, the run record Spare cells in both levels
+   * - unmapped addresses
+     - ERROR in two cycles, no effect
+     - ``+test=unmapped`` passes
+     - bench, both sign-offs
+   * - mutants caught
+     - 85% and 70%
+     - top 26 of 30 and 18 of 20, tile 29 of 30 and 18 of 20
+     - top-56 and tile-26 sign-off
+   * - coverage, lines and branches
+     - 90%
+     - top 99.6% and 98.4%, tile 100% and 94.7%
+     - top-56 and tile-26 sign-off
+   * - hand-off files against sign-off's worst slacks
+     - project target 1 ps
+     - 0.00 ps, tile and top, 12 slacks each
+     - ``make handoff-spef-check``, the run record Release 1.2
+   * - top's model against flat timing
+     - project tolerance 5 ps
+     - within 1.18 ps (out_data[13] setup at SS), resets within 0.05 ps
+     - ``make handoff-check``, the run record Release 1.2
+
+Closed and left open by release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed by release 1.2:
+
+- The 1.1 function in the RTL (the decode change), and the bench's
+  ``+test=unmapped`` run at both levels.
+- Power recovery: every 1.2 power target met on the final layouts, by
+  gate granularity, feeder clock gates and the top's tree structure
+  (the run record Power recovery for release 1.2).
+- Spare cells in both levels, fixed and tied (the run record Spare cells in both levels).
+- Both levels laid out again from the RTL and signed off, recorded with
+  ``--record`` and passed with ``--release``, with every own check passing
+  in one clean ``make signoff`` (the run record Release 1.2).
+- Hand-off views of 1.2 (Integration notes).
+
+Left open by release 1.2 (nothing was in the sign-off pending list):
+
+- Hold buffers rose with the gated subtrees: 2,539 in the tile (1,915
+  before) and 9,255 at the top (4,141 before). They draw 0.55 mW at
+  the top at full load. Three changes to the tree did not bring them
+  down (the run record Power recovery for release 1.2).
+- The power margins are thin: 0.21 points under the standard-cell
+  target and 0.53 under the one with the fixed SRAM power.
+- The top's setup margin at sign-off is 7.1 ps, on the input ports. The
+  top's ECO stage aims setup repair 10 ps above zero, because the
+  layout's extraction reads the port paths 5 to 7 ps better than
+  sign-off.
+- Mutants that the locked bench does not catch: at the top 4 of 30
+  (among them the tile model's start write and two reorder-queue data
+  bits) and 2 of 20 control mutants (among them a feeder slot's
+  ``active`` flag stuck at 1 in its present-sample select). The bench is
+  locked for this release, so no test was added; both campaigns stay
+  above their bars.
+- The tile's sign-off rtl check proves 5,366 of 5,885 registers' next
+  states and leaves the rest (the branch unit's metric and multiplier
+  registers and the model's start state) to 64 random runs of 20,000
+  cycles. The top's proves all 21,496. The equivalence check of each
+  routed netlist against the synthesized one is a full proof.
+- The tile's latency check counts only through the tile bench, an extra
+  bench that does not count at a release.
+- The unmapped-address test covers 20 of the 505 unmapped words, no SEQ
+  transfers and no unmapped access behind another slave's wait states.
+- Sign-off's power check counts each tile by its own sign-off run
+  (19.36 mW), so the top's IR analysis was fed 194.6 mW, where the
+  full-load power run gives 245.3 mW for the block with the SRAMs by
+  their views (Integration notes, section Power).
+- Crosstalk is not analysed. The SRAM views are typical only, so timing
+  and power figures that rest on them are estimates.
+- The SPEF check compares the worst slack of each mode and corner, not
+  every path.
+- The cone script of the ECO stage (``scripts/eco_cones.py``) has no test
+  on head, and the ECO stage has no bench, layout gate, equivalence or
+  own-check targets of its own. A next change made by ECO needs them.
+- Experiment layouts of this release whose settings were not committed
+  left only their outcome (the run table, the run record Power recovery for release 1.2).
+
+Release 1.3
+-----------
+
+Release 1.3 is the current release. Its notes, targets and figures are in
+the README, its ECO is the run record Release 1.3 metal-only ECO, and its
+clean ``make signoff`` is the run record Release 1.3. It adds the
+``FRAME_ERR`` clear to the 1.2 function, in ``rtl/`` and as a metal-only
+ECO on the routed 1.2 top, which the flow of head rebuilds from ``rtl/``
+with ``eco/release-1.2-control.patch`` applied. The tile is that of 1.2.

@@ -158,3 +158,59 @@ sign-off run.
 The survivors are the three argued above: bit 5 of the 4095 saturation
 constant in ``intensity_sum``, and ``start_write`` stuck at 1, drawn
 twice in the control logic.
+
+Release 1.3 campaigns
+---------------------
+
+Release 1.2's campaigns (tile-26 and top-56) left at the top 4 of 30 and
+2 of 20, and in the tile 4 of 30 and 3 of 20 by the tile bench alone.
+The bench was open again in 1.3, and each survivor got a test or an
+argument. Each was tried on a copy of the RTL with the mutation applied,
+in a scratch folder, against the new runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - outcome
+   * - top, reorder queue 2, bit 28 of the body read inverted
+     - killed by the new run ``bankmeet`` (seed 19): the one wrong stamp
+       copy makes three heads on one bank each rank older than the next,
+       and the bank never grants again (``no output for 6000 cycles``);
+       the 1.3 campaign on eco-04 no longer lists it
+   * - tile, root clock gate with its clock inverted
+     - killed at the top by ``ringphase``: tile 0's windows leave at ring
+       phase 1 against 2 for the others (``window 8 on tile 0: first
+       output beat at ring phase 1, expected 2``)
+   * - top and tile, the model's start-write term stuck at 0 (taps 1 to
+       4), stuck at 1, or inverted
+     - cannot change an output: the loader always writes all 32 entries
+       in ascending order, so the last tap write re-sums the start state,
+       and every extra update writes the same sum
+   * - tile, bit 10 of the intensity write inverted; bit 8 of
+       ``field_re[118]`` inverted
+     - cannot change an output of a full load: the model registers stand
+       behind a gate that runs on model writes only, so the flipped bit
+       is flipped back an even number of times for the levels and entries
+       that survive; the others fail every run
+   * - top, bit 2 of ``cross_sum`` stuck at 0
+     - cannot change an output: stage 3 keeps bits 22 to 7, and the level
+       term has zeros in bits 5 to 0, so no carry reaches the kept bits
+   * - tile, bit 5 of the saturation constant 4095
+     - cannot change an output: the sample plus offset is at most 638, so
+       any intensity above 893 saturates the branch metric either way
+       (argued from the arithmetic; not simulated)
+   * - top, reorder queue 6, bit 29 of ``follow_stamp`` stuck at 1
+     - cannot change an output: the stamp orders only writes of different
+       tiles into one bank, an order that the interface leaves free
+   * - top, feeder lane 7, ``active[7]`` stuck at 1
+     - cannot change an output: it adds samples without ``smp_first`` to
+       an idle slot, which the tile ignores; in the RTL the feeder's own
+       assertion fires, which the netlist mutants do not carry
+
+The whole sign-off of eco-04 then caught 27 of 30 and 18 of 20 at the
+top, with survivors 1, 28 and 30 (the start write of tile 0, the cross
+sum bit and the follow stamp bit) and control survivors 95 and 103 (the
+feeder flag and the start write of tile 7), all in the table above. The
+tile's campaign, repeated on tile-26 with the unchanged tile bench,
+caught 26 of 30 and 17 of 20 by the tile bench alone.
