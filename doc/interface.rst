@@ -260,6 +260,11 @@ Requests that meet on one resource
        the output, which follows the window order
    * - ``SLOT_EN`` written while windows run
      - running windows finish; later windows start only in enabled slots
+   * - write to ``FRAME_ERR`` while framing errors arrive
+     - an error whose beat the input port took before the write's address
+       phase is cleared with the count, and one taken after its OKAY is
+       counted; for one taken in between the outcome is free, and an error
+       in the core cycle of the clear is not counted
 
 Resets
 ------

@@ -194,3 +194,41 @@ script. The project's equivalence check of eco-04 against ``rtl/``
 then ended ``EQUIVALENT (exit 0)``. Every other check of that first run
 passed, among them slack at every mode and corner, electrical, routing,
 LVS, crossings and gate simulation (32 of 32).
+
+The record run on eco-04 then passed every check (``SIGNOFF PASS
+mlse_top_eco: 30 passed``), setup +6.8 ps at SS and hold +10.6 ps at FF
+over the whole top, with the frozen figures:
+
+::
+
+  PASS  frozen       15 of 15 items passed
+  cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 56
+  base_layers, pins, outline, ports, clock_tree: 0 changes
+  layer/V4, M5, V5, M6, V6, M7, V7, M8, V8, M9: 0 changes
+
+Spares left
+-----------
+
+765 of the top's 793 spares are left, and none of the tiles' is used.
+Every group keeps its tie cells, flop, BUF, AOI22, OAI22, AO22 and both
+NOR2. The seven groups used have no NAND2 or INV left; within 50 um of
+the counter only group 29 still has them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+     - NAND2 left
+     - INV left
+     - other cells left
+   * - around the counter (within 50 um: groups 12, 13, 16, 17, 18, 28, 29)
+     - 7
+     - 2 of 14
+     - 2 of 14
+     - all 63
+   * - rest of the top (groups 11 and the 53 others)
+     - 54
+     - 106 of 108
+     - 106 of 108
+     - all 486
