@@ -32,7 +32,7 @@ python3 scripts/drop_ports.py $(2)/inputs/layout.v --module $(1) $(addprefix --p
 $(call equiv_hints,build/$(1)/hints,$(2))
 endef
 
-equiv-%: $$$$($$$$*_SYNTH_SOURCE) build/%/synth.v build/%/$$($$*_EQUIV_STAGE).odb tools/equiv.mk $(EQUIV_JOB) scripts/drop_ports.py \
+equiv-%: $$($$*_SYNTH_SOURCE) build/%/synth.v build/%/$$($$*_EQUIV_STAGE).odb tools/equiv.mk $(EQUIV_JOB) scripts/drop_ports.py \
   scripts/write_netlist.tcl
 	$(call equiv_inputs,$*,build/equiv/$*)
 	$(call equiv_job,build/equiv/$*,$*,netlist.v,$(call equiv_libraries,$*),$($*_EQUIV_CLOCKS),$(EQUIV_HELD), \
