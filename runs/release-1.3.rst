@@ -124,5 +124,12 @@ Not run
 
 - The whole sign-off of the rebuilt 1.2 top was not repeated; its final
   DEF equals the one signed off in release 1.2.
-- The CI rehearsal ran on a clean clone of a later commit, which adds
-  documents only (the README, section Status).
+- CI (``.ci/run``) was rehearsed with an empty HOME on a clean clone of
+  ``0769410``, which adds documents to ``8ac7d83``: 16 of 18 steps
+  passed in 30.5 minutes, and ``equiv-mlse_tile`` and ``equiv-mlse_top``
+  failed at once with ``No rule to make target``. Their prerequisite on
+  the base copy of the RTL was escaped once too often. ``make signoff``
+  does not run these targets, so the release run above stands. Commit
+  ``b68f995`` mends them; both then proved ``EQUIVALENT`` in the same
+  clone, and CI was rehearsed again on the head of that day (the README,
+  section Status).
