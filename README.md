@@ -30,8 +30,12 @@ release commit, which rebuilt every layout byte for byte
 (`runs/release-1.3.rst`). Every own check of that run passes but one,
 a listed miss, so the run exits 2: the top's static IR drop at
 full-load power is 2.32% on VDD and 2.15% on VSS, over the top's 2%
-and within the specification's 3% (`signoff/pending`). Releases 1.0 to
-1.2 and their figures are in `doc/releases.rst`.
+and within the specification's 3% (`signoff/pending`). CI (`.ci/run`,
+the test command `make ci`) passed all 18 steps in 28 minutes on a
+clean clone of `d443c97` with an empty HOME; the commits after
+`8ac7d83` mend the equivalence targets of CI, which the release run does
+not use, and add records and documents (`runs/release-1.3.rst`).
+Releases 1.0 to 1.2 and their figures are in `doc/releases.rst`.
 
 ## Targets and results (release 1.3)
 
