@@ -72,14 +72,12 @@ mlse_tile_FINAL_PICTURE_WIDTH := 600
 # abstract and timing view come from the tile's own layout.
 mlse_top_RTL = $(RTL_COMMON) rtl/mlse_tile.sv $(sort $(filter-out $(RTL_COMMON) rtl/mlse_tile%,$(wildcard rtl/mlse_*.sv)))
 
-# rtl/ holds release 1.3, whose top is a metal-only ECO on the 1.2 top. The
-# patches in eco/ turn a copy of rtl/ back into release 1.2, and the top's flow
-# builds its database from that copy (eco.mk).
-BASE_SOURCE := build/base
+# Both levels are built from rtl/. Release 1.3's top, a metal-only change on the
+# 1.2 top, is built from its own commit.
 mlse_tile_SYNTH_RTL = $(mlse_tile_RTL)
 mlse_tile_SYNTH_SOURCE :=
-mlse_top_SYNTH_RTL = $(patsubst rtl/%,$(BASE_SOURCE)/rtl/%,$(mlse_top_RTL))
-mlse_top_SYNTH_SOURCE := $(BASE_SOURCE)/copied
+mlse_top_SYNTH_RTL = $(mlse_top_RTL)
+mlse_top_SYNTH_SOURCE :=
 mlse_top_BLACK_BOXES := mlse_tile
 mlse_top_MACRO_LEFS := $(SRAM_LEFS) build/mlse_tile/mlse_tile.lef
 mlse_top_MACRO_LIBS := $(SRAM_LIBS)
@@ -270,7 +268,7 @@ clock-load-%: build/%/cts.odb flow/clock_load.tcl
 	@cat build/$*/reports/cts.clock_load
 
 flow:
-	$(MAKE) -k tile-check tile-final tile-views top-check top-final top-final-check eco-layout
+	$(MAKE) -k tile-check tile-final tile-views top-check top-final top-final-check
 
 
 FORCE:
@@ -286,5 +284,5 @@ FORCE:
 
 include checks.mk ci.mk equiv.mk power.mk
 include handoff.mk
-include eco.mk
 include prerequisites.mk
+

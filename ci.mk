@@ -1,8 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := model-test bench-mlse_tile bench-mlse_top_eco bench-queue bench-frameclear bench-more bench-isolation flow \
-  gate-mlse_tile gate-mlse_top eco-gate eco-gatesim equiv-mlse_tile equiv-mlse_top equiv-mlse_top_eco equiv-mutant \
-  early-mlse_tile early-mlse_top
+CI_STEPS := model-test bench-mlse_tile bench-mlse_top bench-queue bench-frameclear bench-more bench-isolation flow \
+  gate-mlse_tile gate-mlse_top equiv-mlse_tile equiv-mlse_top equiv-mutant early-mlse_tile early-mlse_top
 
 ci:
 	python3 scripts/ci.py $(CI_STEPS)
@@ -44,18 +43,6 @@ bench-frameclear:
 	@grep -qE "^frame clear with error in cycle: [1-9]" $(DIRECTED_DIR)/frameclear.log \
 	  && grep -qx "BENCH PASS" $(DIRECTED_DIR)/frameclear.log
 
-# The frameclear run on the changed top's routed netlist with the tiles' own,
-# on the kit's cell models: the metal-only patch in gates, from an unknown start.
-ECO_GATE_NETLISTS = build/checks/mlse_tile/final/sim.v build/checks/mlse_top_eco/final/sim.v
-
-eco-gatesim: $(ECO_GATE_NETLISTS)
-	@mkdir -p $(DIRECTED_DIR)
-	$(call simulate_gates,mlse_top_tb,rtl/mlse_pkg.sv $(ECO_GATE_NETLISTS) $(filter-out tb/mlse_queue_probe.sv,$(TOP_BENCH)) \
-	  +test=frameclear +seed=13,$(CELL_MODELS) $(SRAM_MODELS)) > $(DIRECTED_DIR)/eco_gatesim.log 2>&1 \
-	  || { tail -5 $(DIRECTED_DIR)/eco_gatesim.log; exit 1; }
-	@grep -E "^BENCH|FIGURE clears" $(DIRECTED_DIR)/eco_gatesim.log
-	@grep -qx "BENCH PASS" $(DIRECTED_DIR)/eco_gatesim.log
-
 # The sign-off bench takes at most twelve runs. These four run here instead, on
 # the RTL with the same bench: the second seeds of gaps, resets and setchange,
 # and the sweep of every unmapped word.
@@ -84,7 +71,7 @@ bench-isolation:
 	  grep -qx "BENCH PASS" $$log || exit 1; \
 	done
 
-.PHONY: bench-queue bench-frameclear bench-more bench-isolation eco-gatesim
+.PHONY: bench-queue bench-frameclear bench-more bench-isolation
 
 # CONSTRAINTS AND TAPS ON THE PLACED LEVELS
 early-%: build/%/place.odb
@@ -101,21 +88,19 @@ gate-%: build/%/final.odb scripts/flow_gate.py
 .PHONY: ci model-test
 
 # WHOLE SIGN-OFF
-# Both levels from the sources to GDS, the 1.2 top rebuilt and the ECO of
-# release 1.3 on it, the sign-off command on the tile and the changed top,
-# then the project's own checks on both, flat timing, power, the full-load IR
-# check and the hand-off checks. Outside CI.
+# Both levels from the sources to GDS, the sign-off command on the tile and
+# the top, then the project's own checks on both, flat timing, power, the hold
+# buffer counts and the hand-off checks. Outside CI.
 # The top's run reads the tile's, so the two run in turn. The own checks and
 # the six power runs then share the cores, three at a time.
 signoff: prerequisites
 	@status=0; \
 	$(MAKE) flow || status=1; \
 	$(MAKE) signoff-mlse_tile || status=1; \
-	$(MAKE) signoff-mlse_top_eco || status=1; \
-	$(MAKE) -k -j3 check-scripts check-scan-mlse_tile check-gating-mlse_tile check-vt-mlse_tile eco-checks \
-	  eco-flat-timing eco-power-runs || status=1; \
-	$(MAKE) -k -j3 eco-power-ratios eco-ir-full-load handoff-check handoff-spef-check handoff-check-bad \
-	  handoff-spef-check-bad || status=1; \
+	$(MAKE) signoff-mlse_top || status=1; \
+	$(MAKE) -k -j3 checks flat-timing power-runs || status=1; \
+	$(MAKE) -k -j3 power-ratios tile-power-check check-hold-mlse_tile check-hold-mlse_top handoff-check \
+	  handoff-spef-check handoff-check-bad handoff-spef-check-bad || status=1; \
 	exit $$status
 
 # SIGNOFF_OPTIONS=--release applies the release bars, SIGNOFF_OPTIONS=--record

@@ -7,11 +7,10 @@ HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-# Release 1.3's top is the metal-only ECO on the 1.2 top (build/mlse_top_eco).
-HANDOFF_TOP_SET := mlse_top_eco
+HANDOFF_TOP_SET := mlse_top
 HANDOFF_SETS := $(HANDOFF_TOP_SET) mlse_tile
 mlse_tile_DESIGN := mlse_tile
-mlse_top_eco_DESIGN := mlse_top
+mlse_top_DESIGN := mlse_top
 
 handoff_libs_slow = $(SLOW_LIBS)
 handoff_libs_typical = $(TYPICAL_LIBS)
@@ -221,7 +220,7 @@ HANDOFF_PORT_CLASSES := --class "resets=rst_n,hresetn" --class "input stream=in_
 # arc for the resets.
 HANDOFF_RESET_CLOCKS := rst_n=clk hresetn=hclk
 
-mlse_top_eco_CHECK_DIR := $(HANDOFF_DIR)/check
+mlse_top_CHECK_DIR := $(HANDOFF_DIR)/check
 
 handoff_parent = PARENT=mlse_parent BLOCK=mlse_top PARENT_NETLIST=$($(1)_CHECK_DIR)/parent.v \
   ABSTRACT=$(HANDOFF_DIR)/$(1)/mlse_top.lef MODEL=$(2) CORNER_LIBS="$(handoff_libs_$(3))" \

@@ -1,8 +1,5 @@
 include = "signoff/mlse_top.limits.toml"
-design = "designs/mlse_top_base.json"
-
-# The 1.2 top, which the flow rebuilds from rtl/ with the patches in eco/ applied
-# (build/base), as the start of the metal-only ECO of release 1.3.
+design = "designs/mlse_top.json"
 
 [files]
 synth = "build/mlse_top/synth.v"
