@@ -687,3 +687,53 @@ def test_ir_tile_copy_refuses_a_whole_strap(tmp_path):
     (tmp_path / "tile.lef").write_text(tile_lef(105.593))
     with pytest.raises(power_ratios.Missing, match="103.298 um long"):
         ir_full_load.tile_abstract(tmp_path / "tile.lef", "mlse_tile", "M5", 5.4, tmp_path / "copy.lef")
+
+
+# HOLD BUFFER CLASSES
+import hold_classes  # noqa: E402
+
+HOLD_COLUMNS = "\t".join(hold_classes.COLUMNS)
+
+
+def hold_row(chain, buffers, terminal, capture, launch_master="SDFHx1_ASAP7_75t_R", launch_gate="g1",
+             capture_gate="g2"):
+    return "\t".join([str(chain), str(buffers), terminal, "SDFHx1_ASAP7_75t_R", "12.0", "a", launch_master,
+                      launch_gate, "100.0", "110.0", capture, "SDFHx1_ASAP7_75t_R", capture_gate, "105.0",
+                      "118.0", terminal])
+
+
+def run_hold_classes(tmp_path, rows, *options, level="mlse_tile"):
+    chains = tmp_path / "hold.chains"
+    chains.write_text("\n".join([HOLD_COLUMNS] + rows) + "\n")
+    return subprocess.run([sys.executable, str(ROOT / "scripts/hold_classes.py"), "--level", level, *options,
+                           str(chains)], capture_output=True, text=True)
+
+
+def test_hold_classes_sort_chains_and_count_buffers(tmp_path):
+    rows = [hold_row(1, 2, "u_carry.history[5]$_DFFE_PP_/SI", "u_carry.history[5]$_DFFE_PP_"),
+            hold_row(1, 2, "u_carry.history[6]$_DFFE_PP_/D", "u_carry.history[6]$_DFFE_PP_"),
+            hold_row(2, 1, "u_head.history[3]$_DFFE_PP_/D", "u_head.history[3]$_DFFE_PP_", capture_gate="g1")]
+    result = run_hold_classes(tmp_path, rows, "--max-buffers", "3")
+    assert result.returncode == 0, result.stderr
+    lines = {line.split("  ")[0]: line.split() for line in result.stdout.splitlines()}
+    assert lines["scan shift"][2:5] == ["1", "2", "0"]
+    assert lines["register-exchange history"][2:5] == ["1", "1", "1"]
+    assert "hold buffers: 3 (at most 3) pass" in result.stdout
+
+
+def test_hold_classes_fail_over_the_limit(tmp_path):
+    rows = [hold_row(1, 4, "u_carry.history[5]$_DFFE_PP_/D", "u_carry.history[5]$_DFFE_PP_")]
+    result = run_hold_classes(tmp_path, rows, "--max-buffers", "3")
+    assert result.returncode == 1
+    assert "hold buffers: 4 (at most 3) FAIL" in result.stdout
+
+
+@pytest.mark.parametrize("rows, message", [
+    ([], "no chains"),
+    (["1\t1\tonly_three_fields"], "3 fields"),
+    ([hold_row(1, 1, "u_unknown.reg$_DFF_P_/D", "u_unknown.reg$_DFF_P_")], "has no class"),
+])
+def test_hold_classes_refuse(tmp_path, rows, message):
+    result = run_hold_classes(tmp_path, rows)
+    assert result.returncode != 0
+    assert message in result.stderr
