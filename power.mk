@@ -89,4 +89,14 @@ ir-full-load: scripts/ir_full_load.py scripts/power_ratios.py flow/ir_full_load.
 	  > $(IR_DIR)/session.log 2>&1 || { tail -5 $(IR_DIR)/session.log; exit 1; }
 	python3 scripts/ir_full_load.py judge --out $(IR_DIR) --time $(IR_DIR)/session.time
 
-.PHONY: power-runs power-ratios flat-timing ir-full-load
+# TILE POWER IN SIGN-OFF
+# The top's configuration must count each tile at no less than its full-load run.
+TILE_POWER_CONFIG ?= signoff/mlse_top.toml
+TILE_POWER_TILE_RUN ?= $(call power_out,mlse_tile,workload)
+TILE_POWER_TOP_RUN ?= $(call power_out,mlse_top,workload)
+
+tile-power-check: scripts/tile_power_check.py scripts/power_ratios.py
+	python3 scripts/tile_power_check.py --config $(TILE_POWER_CONFIG) \
+	  --tile-run $(TILE_POWER_TILE_RUN) --top-run $(TILE_POWER_TOP_RUN)
+
+.PHONY: power-runs power-ratios flat-timing ir-full-load tile-power-check
