@@ -144,6 +144,88 @@ proc order_by_place {flops chains} {
   return $ordered
 }
 
+# Flops are dealt into chains by their clock gate, so that a flop's shift
+# neighbour hangs under the same gate, and the hold check between them shares
+# the clock path through the gate: only the leaf branches below it differ.
+# Registers behind no gate are grouped by place, in squares of the tree's
+# leaf cluster size. The groups are walked by their centres in rows of
+# alternating direction, each group's flops by nearest neighbour from where
+# the last group ended, and the walk is cut into chains of equal length.
+proc clock_group {inst cell_size} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [[$driver getInst] getName]
+    }
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 / $cell_size}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / $cell_size}]
+  return "free_${x}_$y"
+}
+
+proc order_by_gate {flops chains free_cell_um} {
+  set cell_size [ord::microns_to_dbu $free_cell_um]
+  set groups [dict create]
+  foreach inst $flops {
+    set box [$inst getBBox]
+    dict lappend groups [clock_group $inst $cell_size] \
+      [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set centres {}
+  dict for {name members} $groups {
+    set sx 0
+    set sy 0
+    foreach member $members {
+      set sx [expr {$sx + [lindex $member 1]}]
+      set sy [expr {$sy + [lindex $member 2]}]
+    }
+    set n [llength $members]
+    lappend centres [list $name [expr {$sx / $n}] [expr {$sy / $n}]]
+  }
+  # Rows of the walk are as tall as a group's share of the die is wide.
+  set die [[ord::get_db_block] getDieArea]
+  set band [expr {max(1, int(sqrt(double([$die dx]) * [$die dy] / [llength $centres])))}]
+  set keyed {}
+  foreach centre $centres {
+    lassign $centre name x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $name $row [expr {$row % 2 ? -$x : $x}]]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set walk {}
+  set at_x 0
+  set at_y 0
+  foreach entry $keyed {
+    set left [dict get $groups [lindex $entry 0]]
+    while {[llength $left]} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach member $left {
+        set distance [expr {abs([lindex $member 1] - $at_x) + abs([lindex $member 2] - $at_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $left $best] inst at_x at_y
+      lappend walk $inst
+      set left [lreplace $left $best $best]
+    }
+  }
+  set count [llength $walk]
+  set ordered {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend ordered [lrange $walk [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+  }
+  puts "scan: [llength $centres] clock groups in $chains chains"
+  return $ordered
+}
+
 # A chain must not end on the first stage of a synchronizer, whose input comes
 # from another clock. Each first stage goes right before its own second stage,
 # so that its output still reaches that one flop alone.

@@ -64,3 +64,6 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # SCAN
 set scan_chains 8
 set scan_enable scan_en
+# Chains follow the clock gates (flow/scan.tcl); registers behind no gate are
+# grouped in squares of this side, about a leaf buffer's reach.
+set scan_free_group 10.0              ;# um

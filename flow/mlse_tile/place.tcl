@@ -11,7 +11,7 @@ report_design_area
 set block [ord::get_db_block]
 set chains {}
 set index 0
-foreach flops [order_by_place [scan_flops] $scan_chains] {
+foreach flops [order_by_gate [scan_flops] $scan_chains $scan_free_group] {
   set head_port [$block findBTerm "scan_in\[$index\]"]
   set head_net [$head_port getNet]
   if {$head_net eq "NULL"} {

@@ -115,6 +115,9 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set scan_chains 9
 set scan_enable scan_en
 set scan_sync_first_stage {sync\.meta}
+# Chains follow the clock gates (flow/scan.tcl); registers behind no gate are
+# grouped in squares of this side, half the leaf clusters' diameter.
+set scan_free_group 20.0              ;# um
 
 # METAL-ONLY ECO
 # New and rerouted nets stay on M2 to M4, so that every mask from M5 up is the

@@ -24,7 +24,7 @@ foreach inst [scan_flops] {
 set chains {}
 set last_tile [$block findInst u_tile_7]
 set index 0
-foreach flops [order_by_place $core_flops 8] {
+foreach flops [order_by_gate $core_flops 8 $scan_free_group] {
   set tile_output [$last_tile findITerm "scan_out\[$index\]"]
   set head_net [$tile_output getNet]
   if {$head_net eq "NULL"} {
@@ -43,7 +43,7 @@ if {$head_net eq "NULL"} {
   set head_net [odb::dbNet_create $block scan_in_8]
   $head_port connect $head_net
 }
-set flops [move_sync_stages [lindex [order_by_place $bus_flops 1] 0] $scan_sync_first_stage]
+set flops [move_sync_stages [lindex [order_by_gate $bus_flops 1 $scan_free_group] 0] $scan_sync_first_stage]
 stitch_chain 8 $head_net $flops "scan_out\[8\]"
 dict set chains 8 [list "scan_in\[8\]" $flops "scan_out\[8\]"]
 write_chains $build_dir/scan_chains.txt $chains
