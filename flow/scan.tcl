@@ -144,13 +144,13 @@ proc order_by_place {flops chains} {
   return $ordered
 }
 
-# Flops are dealt into chains by their clock gate, so that a flop's shift
-# neighbour hangs under the same gate, and the hold check between them shares
-# the clock path through the gate: only the leaf branches below it differ.
-# Registers behind no gate are grouped by place, in squares of the tree's
-# leaf cluster size. The groups are walked by their centres in rows of
-# alternating direction, each group's flops by nearest neighbour from where
-# the last group ended, and the walk is cut into chains of equal length.
+# Flops are dealt into chains by place as above, and within each chain they go
+# by clock gate, so that a flop's shift neighbour hangs under the same gate and
+# the hold check between them shares the clock path through the gate: only the
+# leaf branches below it differ. Registers behind no gate are grouped in
+# squares about a leaf buffer's reach. A chain walks its groups by their
+# centres from the pin edge up, in rows of alternating direction, and each
+# group's flops by nearest neighbour from where the last group ended.
 proc clock_group {inst cell_size} {
   set net [[$inst findITerm CLK] getNet]
   if {$net ne "NULL"} {
@@ -165,13 +165,17 @@ proc clock_group {inst cell_size} {
   return "free_${x}_$y"
 }
 
-proc order_by_gate {flops chains free_cell_um} {
-  set cell_size [ord::microns_to_dbu $free_cell_um]
+proc walk_groups {strip cell_size} {
   set groups [dict create]
-  foreach inst $flops {
+  set x_min {}
+  set x_max {}
+  foreach inst $strip {
     set box [$inst getBBox]
-    dict lappend groups [clock_group $inst $cell_size] \
-      [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend groups [clock_group $inst $cell_size] [list $inst $x $y]
+    if {$x_min eq "" || $x < $x_min} { set x_min $x }
+    if {$x_max eq "" || $x > $x_max} { set x_max $x }
   }
   set centres {}
   dict for {name members} $groups {
@@ -184,9 +188,10 @@ proc order_by_gate {flops chains free_cell_um} {
     set n [llength $members]
     lappend centres [list $name [expr {$sx / $n}] [expr {$sy / $n}]]
   }
-  # Rows of the walk are as tall as a group's share of the die is wide.
+  # Rows of the walk are about as tall as a group's share of the strip.
   set die [[ord::get_db_block] getDieArea]
-  set band [expr {max(1, int(sqrt(double([$die dx]) * [$die dy] / [llength $centres])))}]
+  set width [expr {max(1, $x_max - $x_min)}]
+  set band [expr {max(1, int(sqrt(double($width) * [$die dy] / [llength $centres])))}]
   set keyed {}
   foreach centre $centres {
     lassign $centre name x y
@@ -196,7 +201,7 @@ proc order_by_gate {flops chains free_cell_um} {
   set keyed [lsort -integer -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
   set walk {}
-  set at_x 0
+  set at_x $x_min
   set at_y 0
   foreach entry $keyed {
     set left [dict get $groups [lindex $entry 0]]
@@ -217,12 +222,19 @@ proc order_by_gate {flops chains free_cell_um} {
       set left [lreplace $left $best $best]
     }
   }
-  set count [llength $walk]
+  return [list $walk [dict size $groups]]
+}
+
+proc order_by_gate {flops chains free_cell_um} {
+  set cell_size [ord::microns_to_dbu $free_cell_um]
   set ordered {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    lappend ordered [lrange $walk [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+  set groups 0
+  foreach strip [order_by_place $flops $chains] {
+    lassign [walk_groups $strip $cell_size] walk count
+    lappend ordered $walk
+    incr groups $count
   }
-  puts "scan: [llength $centres] clock groups in $chains chains"
+  puts "scan: $groups clock groups in $chains chains"
   return $ordered
 }
 
