@@ -144,13 +144,13 @@ proc order_by_place {flops chains} {
   return $ordered
 }
 
-# Flops are dealt into chains by place as above, and within each chain they go
-# by clock gate, so that a flop's shift neighbour hangs under the same gate and
-# the hold check between them shares the clock path through the gate: only the
-# leaf branches below it differ. Registers behind no gate are grouped in
-# squares about a leaf buffer's reach. A chain walks its groups by their
-# centres from the pin edge up, in rows of alternating direction, and each
-# group's flops by nearest neighbour from where the last group ended.
+# Flops are dealt into chains by their clock gate, so that a flop's shift
+# neighbour hangs under the same gate, and the hold check between them shares
+# the clock path through the gate: only the leaf branches below it differ.
+# Registers behind no gate are grouped by place, in squares of the tree's
+# leaf cluster size. The groups are walked by their centres in rows of
+# alternating direction, each group's flops by nearest neighbour from where
+# the last group ended, and the walk is cut into chains of equal length.
 proc clock_group {inst cell_size} {
   set net [[$inst findITerm CLK] getNet]
   if {$net ne "NULL"} {
@@ -165,17 +165,13 @@ proc clock_group {inst cell_size} {
   return "free_${x}_$y"
 }
 
-proc walk_groups {strip cell_size} {
+proc order_by_gate {flops chains free_cell_um} {
+  set cell_size [ord::microns_to_dbu $free_cell_um]
   set groups [dict create]
-  set x_min {}
-  set x_max {}
-  foreach inst $strip {
+  foreach inst $flops {
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict lappend groups [clock_group $inst $cell_size] [list $inst $x $y]
-    if {$x_min eq "" || $x < $x_min} { set x_min $x }
-    if {$x_max eq "" || $x > $x_max} { set x_max $x }
+    dict lappend groups [clock_group $inst $cell_size] \
+      [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   set centres {}
   dict for {name members} $groups {
@@ -188,10 +184,9 @@ proc walk_groups {strip cell_size} {
     set n [llength $members]
     lappend centres [list $name [expr {$sx / $n}] [expr {$sy / $n}]]
   }
-  # Rows of the walk are about as tall as a group's share of the strip.
+  # Rows of the walk are as tall as a group's share of the die is wide.
   set die [[ord::get_db_block] getDieArea]
-  set width [expr {max(1, $x_max - $x_min)}]
-  set band [expr {max(1, int(sqrt(double($width) * [$die dy] / [llength $centres])))}]
+  set band [expr {max(1, int(sqrt(double([$die dx]) * [$die dy] / [llength $centres])))}]
   set keyed {}
   foreach centre $centres {
     lassign $centre name x y
@@ -201,7 +196,7 @@ proc walk_groups {strip cell_size} {
   set keyed [lsort -integer -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
   set walk {}
-  set at_x $x_min
+  set at_x 0
   set at_y 0
   foreach entry $keyed {
     set left [dict get $groups [lindex $entry 0]]
@@ -222,19 +217,12 @@ proc walk_groups {strip cell_size} {
       set left [lreplace $left $best $best]
     }
   }
-  return [list $walk [dict size $groups]]
-}
-
-proc order_by_gate {flops chains free_cell_um} {
-  set cell_size [ord::microns_to_dbu $free_cell_um]
+  set count [llength $walk]
   set ordered {}
-  set groups 0
-  foreach strip [order_by_place $flops $chains] {
-    lassign [walk_groups $strip $cell_size] walk count
-    lappend ordered $walk
-    incr groups $count
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend ordered [lrange $walk [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
   }
-  puts "scan: $groups clock groups in $chains chains"
+  puts "scan: [llength $centres] clock groups in $chains chains"
   return $ordered
 }
 

@@ -37,6 +37,12 @@ set max_routing_layer M5
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
 
+# CLOCK TREE
+# Without a bound the tree builder allows a tenth of the period (68 ps) between
+# gated branches, and registers that pass data between two gates paid for it in
+# hold buffers one way and setup the other.
+set clock_skew_limit 20               ;# ps
+
 # REPAIR
 set hold_margin 5                     ;# ps, at SS and FF
 
