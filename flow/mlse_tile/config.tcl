@@ -41,7 +41,7 @@ set routing_adjustment 0.25
 # Without a bound the tree builder allows a tenth of the period (68 ps) between
 # gated branches, and registers that pass data between two gates paid for it in
 # hold buffers one way and setup the other.
-set clock_skew_limit 20               ;# ps
+set clock_skew_limit 10               ;# ps
 
 # REPAIR
 set hold_margin 5                     ;# ps, at SS and FF
