@@ -18,7 +18,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {[info exists early_hold_margin] ? $early_hold_margin : $hold_margin}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt.congestion

@@ -45,6 +45,9 @@ set clock_skew_limit 10               ;# ps
 
 # REPAIR
 set hold_margin 5                     ;# ps, at SS and FF
+# The ECO stage's extraction read setup about 2 ps better than sign-off's on
+# the tile with the bounded tree, so setup repair there aims higher.
+set eco_setup_margin 10               ;# ps
 
 # SPARE CELLS
 # One group of gates for metal-only fixes every pitch, in both directions. The

@@ -179,7 +179,7 @@ foreach {pin net} $sram_clocks {
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {[info exists early_hold_margin] ? $early_hold_margin : $hold_margin}]
 detailed_placement
 check_placement
 
