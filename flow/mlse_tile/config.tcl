@@ -37,17 +37,12 @@ set max_routing_layer M5
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
 
-# CLOCK TREE
-# Without a bound the tree builder allows a tenth of the period (68 ps) between
-# gated branches, and registers that pass data between two gates paid for it in
-# hold buffers one way and setup the other.
-set clock_skew_limit 10               ;# ps
-
 # REPAIR
 set hold_margin 5                     ;# ps, at SS and FF
-# The ECO stage's extraction read setup about 2 ps better than sign-off's on
-# the tile with the bounded tree, so setup repair there aims higher.
-set eco_setup_margin 10               ;# ps
+# Sign-off's setup slack must not fall below release 1.3's +19.3 ps, and the
+# ECO stage's extraction reads it within a few ps, so setup repair there aims
+# at 20 ps.
+set eco_setup_margin 20               ;# ps
 
 # SPARE CELLS
 # One group of gates for metal-only fixes every pitch, in both directions. The

@@ -5,7 +5,7 @@ set started [clock seconds]
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree's trunks will run.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -apply_ndr root_only -max_skew $clock_skew_limit
+clock_tree_synthesis -apply_ndr root_only
 set_propagated_clock [all_clocks]
 
 # Port budgets now count from the mean arrival at the registers.
