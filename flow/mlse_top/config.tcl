@@ -90,6 +90,7 @@ set hold_margin 5                     ;# ps, at SS and FF
 # Before the routed ECO stage hold repair takes only ends that miss. Padded at
 # each stage, the paths from the tiles' outputs ended with four or five buffers
 # and 50 to 150 ps to spare on the routed wires.
+set early_hold_margin -1              ;# ps
 
 # SPARE CELLS
 # One group of gates for metal-only fixes every pitch, in both directions. The
