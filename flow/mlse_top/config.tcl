@@ -87,9 +87,9 @@ set eco_setup_margin 10               ;# ps
 
 # REPAIR
 set hold_margin 5                     ;# ps, at SS and FF
-# Before the routed ECO stage hold repair takes only ends that miss. Padded at
-# each stage, the paths from the tiles' outputs ended with four or five buffers
-# and 50 to 150 ps to spare on the routed wires.
+# The clock tree stage repairs only ends that miss hold, and the routed ECO
+# stage repairs to the margin. Padded at each stage, the paths from the tiles'
+# outputs ended with four or five buffers and 50 to 150 ps to spare once routed.
 set early_hold_margin -1              ;# ps
 
 # SPARE CELLS
