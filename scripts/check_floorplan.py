@@ -2,6 +2,7 @@
 """Holds a placed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -209,6 +210,444 @@ def covers(outer, inner, slack=0.01):
             and outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
 
 
+# KEEP-OUT WIRING
+
+KEEPOUT_LAYERS = {"M1", "M2", "M3", "M4", "V1", "V2", "V3", "V4"}
+ORIENTS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x),
+}
+VIA_PARAMETERS = ("VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE", "ROWCOL", "ORIGIN", "OFFSET", "PATTERN")
+NET_ATTRIBUTES = ("USE", "SOURCE", "WEIGHT", "PROPERTY", "ORIGINAL", "PATTERN", "ESTCAP", "FIXEDBUMP",
+                  "FREQUENCY", "XTALK", "SHIELDNET", "VOLTAGE", "NONDEFAULTRULE")
+
+
+def read_tech(path):
+    """Layer types, default widths, via rules and fixed vias of a technology LEF, in microns."""
+    if not Path(path).is_file():
+        raise CheckError(f"technology LEF {path} is missing")
+    tech = {"layers": {}, "widths": {}, "rules": set(), "vias": {}}
+    block = name = layer = None
+    shapes, parameters = [], {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#")[0].replace(";", " ; ").split()
+        if not words:
+            continue
+        if block is None:
+            if words[0] in ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE") and len(words) > 1:
+                block, name, layer = words[0], words[1], None
+                shapes, parameters = [], {}
+                if block == "LAYER":
+                    tech["layers"][name] = None
+                elif block == "VIARULE":
+                    tech["rules"].add(name)
+            elif words[0] in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
+                block = name = words[0]
+            continue
+        if words[:2] == ["END", name]:
+            if block == "VIA":
+                tech["vias"][name] = via_from_parameters(parameters, name) if parameters else shapes
+            block = name = None
+        elif block == "LAYER" and words[0] == "TYPE" and tech["layers"][name] is None:
+            tech["layers"][name] = words[1]
+        elif block == "LAYER" and words[0] == "WIDTH" and words[2:3] == [";"] and name not in tech["widths"]:
+            tech["widths"][name] = float(words[1])
+        elif block == "VIA" and words[0] == "LAYER":
+            layer = words[1]
+        elif block == "VIA" and words[0] in ("RECT", "POLYGON"):
+            values = [float(word) for word in strip_mask(words[1:]) if word != ";"]
+            shapes.append(rect_shape(layer, *values) if words[0] == "RECT" else ("polygon", layer, pairs(values)))
+        elif block == "VIA" and words[0] in VIA_PARAMETERS:
+            parameters[words[0]] = [word for word in words[1:] if word != ";"]
+    return tech
+
+
+def pairs(values):
+    return list(zip(values[0::2], values[1::2]))
+
+
+def numbers(words):
+    return [int(word) for word in words if word not in ("(", ")")]
+
+
+def strip_mask(words):
+    return words[2:] if words[:1] == ["MASK"] else words
+
+
+def split_new(words):
+    statement = []
+    for word in words:
+        if word == "NEW":
+            yield statement
+            statement = []
+        else:
+            statement.append(word)
+    yield statement
+
+
+# A rectangle may stand for a regular array of copies (the cuts of a via), so
+# that a rail via of thousands of cuts stays one shape.
+def rect_shape(layer, x1, y1, x2, y2, columns=1, pitch_x=0, rows=1, pitch_y=0):
+    return ("rect", layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), columns, pitch_x, rows, pitch_y)
+
+
+def via_from_parameters(parameters, name):
+    """The cut array and both metal rectangles of a via generated from a rule."""
+    if "PATTERN" in parameters:
+        raise CheckError(f"via {name} leaves cuts out by a PATTERN, which is not read")
+    try:
+        cut_x, cut_y = (float(value) for value in parameters["CUTSIZE"])
+        bottom, cut, top = parameters["LAYERS"]
+        space_x, space_y = (float(value) for value in parameters["CUTSPACING"])
+        bottom_x, bottom_y, top_x, top_y = (float(value) for value in parameters["ENCLOSURE"])
+        rows, columns = (int(value) for value in parameters.get("ROWCOL", [1, 1]))
+        origin_x, origin_y = (float(value) for value in parameters.get("ORIGIN", [0, 0]))
+        offsets = [float(value) for value in parameters.get("OFFSET", [0, 0, 0, 0])]
+    except (KeyError, ValueError) as error:
+        raise CheckError(f"via {name} has incomplete rule parameters ({error})") from None
+    width = columns * cut_x + (columns - 1) * space_x
+    height = rows * cut_y + (rows - 1) * space_y
+    left, low = origin_x - width / 2, origin_y - height / 2
+    shapes = [rect_shape(cut, left, low, left + cut_x, low + cut_y, columns, cut_x + space_x, rows, cut_y + space_y)]
+    for layer, enclosure_x, enclosure_y, offset_x, offset_y in (
+            (bottom, bottom_x, bottom_y, offsets[0], offsets[1]), (top, top_x, top_y, offsets[2], offsets[3])):
+        shapes.append(rect_shape(layer, left - enclosure_x + offset_x, low - enclosure_y + offset_y,
+                                 left + width + enclosure_x + offset_x, low + height + enclosure_y + offset_y))
+    return shapes
+
+
+def placed(shape, x, y, orient):
+    """A via shape turned to orient and moved to (x, y)."""
+    if shape[0] == "polygon":
+        transform = ORIENTS[orient]
+        return ("polygon", shape[1], [(x + a, y + b) for a, b in (transform(*point) for point in shape[2])])
+    _, layer, x1, y1, x2, y2, columns, pitch_x, rows, pitch_y = shape
+    if orient == "N":
+        return ("rect", layer, x1 + x, y1 + y, x2 + x, y2 + y, columns, pitch_x, rows, pitch_y)
+    transform = ORIENTS[orient]
+    (a1, b1), (a2, b2) = transform(x1, y1), transform(x2 + (columns - 1) * pitch_x, y2 + (rows - 1) * pitch_y)
+    if orient in ("E", "W", "FE", "FW"):
+        columns, pitch_x, rows, pitch_y = rows, pitch_y, columns, pitch_x
+    left, low = min(a1, a2) + x, min(b1, b2) + y
+    right, high = max(a1, a2) + x, max(b1, b2) + y
+    return rect_shape(layer, left, low, right - (columns - 1) * pitch_x, high - (rows - 1) * pitch_y,
+                      columns, pitch_x, rows, pitch_y)
+
+
+def segment(layer, start, end, width):
+    """The rectangle of one wire segment between two points, each with its own end extension."""
+    (x1, y1, extension1), (x2, y2, extension2) = start, end
+    half = width / 2
+    if x1 == x2:
+        low, high = (y1 - extension1, y2 + extension2) if y1 <= y2 else (y2 - extension2, y1 + extension1)
+        return ("rect", layer, x1 - half, low, x1 + half, high, 1, 0, 1, 0)
+    if y1 == y2:
+        low, high = (x1 - extension1, x2 + extension2) if x1 <= x2 else (x2 - extension2, x1 + extension1)
+        return ("rect", layer, low, y1 - half, high, y1 + half, 1, 0, 1, 0)
+    raise CheckError(f"diagonal wire from ({x1} {y1}) to ({x2} {y2}) on {layer}")
+
+
+def span_hits(low, high, count, pitch, box_low, box_high):
+    """Whether one of count copies of (low, high), pitch apart, overlaps (box_low, box_high) by a positive length."""
+    if high <= low:
+        return False
+    first = 0
+    if pitch > 0 and box_low >= high:
+        first = math.floor((box_low - high) / pitch) + 1
+    return first < count and low + first * pitch < box_high and high + first * pitch > box_low
+
+
+def polygon_area_in(points, box):
+    """Area of a simple polygon clipped to a box."""
+    for axis, bound, keep_above in ((0, box[0], True), (0, box[2], False), (1, box[1], True), (1, box[3], False)):
+        clipped = []
+        for start, end in zip(points, points[1:] + points[:1]):
+            start_in = (start[axis] >= bound) == keep_above
+            end_in = (end[axis] >= bound) == keep_above
+            if start_in:
+                clipped.append(start)
+            if start_in != end_in:
+                share = (bound - start[axis]) / (end[axis] - start[axis])
+                crossing = [start[0] + share * (end[0] - start[0]), start[1] + share * (end[1] - start[1])]
+                crossing[axis] = bound
+                clipped.append(tuple(crossing))
+        points = clipped
+        if not points:
+            return 0.0
+    return abs(sum(a[0] * b[1] - b[0] * a[1] for a, b in zip(points, points[1:] + points[:1]))) / 2
+
+
+def shape_hits(shape, box):
+    if shape[0] == "polygon":
+        return polygon_area_in(shape[2], box) > 0
+    _, _, x1, y1, x2, y2, columns, pitch_x, rows, pitch_y = shape
+    return (span_hits(x1, x2, columns, pitch_x, box[0], box[2])
+            and span_hits(y1, y2, rows, pitch_y, box[1], box[3]))
+
+
+class KeepoutWiring:
+    """Counts the shapes of NETS and SPECIALNETS on M1 to M4 and V1 to V4 that overlap the keep-out."""
+
+    def __init__(self, tech, keepout):
+        for layer in sorted(KEEPOUT_LAYERS):
+            expected = "ROUTING" if layer.startswith("M") else "CUT"
+            if tech["layers"].get(layer) != expected:
+                raise CheckError(f"the technology LEF has no {expected.lower()} layer {layer}")
+        self.tech = tech
+        self.keepout = keepout
+        self.box = None
+        self.vias, self.widths, self.rules = {}, {}, {}
+        self.count = 0
+        self.nets = {}
+
+    # Sections
+    def read(self, lines):
+        section, tokens, seen = None, [], set()
+        for line in lines:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    self.set_units(float(words[3]))
+                elif words[0] in ("VIAS", "NONDEFAULTRULES", "SPECIALNETS", "NETS"):
+                    section = words[0]
+                    seen.add(section)
+                continue
+            if words[0] == "END" and not tokens:
+                if words[1:2] != [section]:
+                    raise CheckError(f"{section} ends with {line.strip()!r}")
+                section = None
+                continue
+            while ";" in words:
+                end = words.index(";")
+                tokens.extend(words[:end])
+                self.entry(section, tokens)
+                tokens, words = [], words[end + 1:]
+            tokens.extend(words)
+        if section is not None:
+            raise CheckError(f"the DEF ends inside {section}")
+        for section in ("SPECIALNETS", "NETS"):
+            if section not in seen:
+                raise CheckError(f"the DEF has no {section} section")
+        return self.count, self.nets
+
+    def set_units(self, scale):
+        self.box = [value * scale for value in self.keepout]
+        self.widths = {layer: round(width * scale) for layer, width in self.tech["widths"].items()}
+        for name, shapes in self.tech["vias"].items():
+            self.vias[name] = [scaled(shape, scale) for shape in shapes]
+
+    def entry(self, section, tokens):
+        if tokens[:1] != ["-"] or len(tokens) < 2:
+            raise CheckError(f"cannot read the {section} entry {' '.join(tokens[:4])!r}")
+        if self.box is None:
+            raise CheckError("the DEF gives no UNITS before its vias and nets")
+        try:
+            if section == "VIAS":
+                self.define_via(tokens[1], options(tokens[2:]))
+            elif section == "NONDEFAULTRULES":
+                self.define_rule(tokens[1], options(tokens[2:]))
+            else:
+                self.net(tokens[1], tokens[2:], section == "SPECIALNETS")
+        except (ValueError, IndexError, KeyError) as error:
+            raise CheckError(f"cannot read {section} entry {tokens[1]} ({type(error).__name__} {error})") from None
+
+    # Definitions
+    def define_via(self, name, parts):
+        parameters, shapes = {}, []
+        for words in parts:
+            if words[0] in VIA_PARAMETERS:
+                parameters[words[0]] = words[1:]
+            elif words[0] == "RECT":
+                shapes.append(rect_shape(words[1], *numbers(words[2:])))
+            elif words[0] == "POLYGON":
+                shapes.append(("polygon", words[1], pairs(numbers(words[2:]))))
+            else:
+                raise CheckError(f"via {name} has + {words[0]}, which is not read")
+        if parameters:
+            if parameters.get("VIARULE", [None])[0] not in self.tech["rules"]:
+                raise CheckError(f"via {name} names a rule that the technology LEF lacks")
+            shapes = via_from_parameters(parameters, name)
+        for shape in shapes:
+            if shape[1] not in self.tech["layers"]:
+                raise CheckError(f"via {name} is drawn on {shape[1]}, which the technology LEF lacks")
+        self.vias[name] = shapes
+
+    def define_rule(self, name, parts):
+        widths = {}
+        for words in parts:
+            if words[0] == "LAYER":
+                values = dict(zip(words[2::2], words[3::2]))
+                width = int(values["WIDTH"])
+                widths[words[1]] = (width, max(width / 2, int(values.get("WIREEXT", 0))))
+            elif words[0] not in ("HARDSPACING", "VIA", "VIARULE", "MINCUTS", "PROPERTY"):
+                raise CheckError(f"rule {name} has + {words[0]}, which is not read")
+        self.rules[name] = widths
+
+    # Nets
+    def net(self, name, tokens, special):
+        index = tokens.index("+") if "+" in tokens else len(tokens)
+        wiring, rule = [], None
+        while index < len(tokens):
+            keyword = tokens[index + 1]
+            end = index + 2
+            if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD") or (special and keyword == "SHIELD"):
+                inner = ("SHAPE", "STYLE") if special else ()
+                while end < len(tokens) and not (tokens[end] == "+" and tokens[end + 1] not in inner):
+                    end += 1
+                wiring.append(("wire", tokens[index + (3 if keyword == "SHIELD" else 2):end]))
+            elif special and keyword in ("RECT", "POLYGON", "VIA"):
+                while end < len(tokens) and not (tokens[end] == "+" and tokens[end + 1] != "MASK"):
+                    end += 1
+                wiring.append((keyword, [word for word in tokens[index + 2:end] if word != "+"]))
+            elif keyword in NET_ATTRIBUTES:
+                while end < len(tokens) and tokens[end] != "+":
+                    end += 1
+                if keyword == "NONDEFAULTRULE":
+                    rule = tokens[index + 2]
+            else:
+                raise CheckError(f"net {name} has + {keyword}, which is not read")
+            index = end
+        if rule is not None and rule not in self.rules:
+            raise CheckError(f"net {name} takes the rule {rule}, which the DEF does not define")
+
+        for kind, words in wiring:
+            if kind == "wire":
+                for statement in split_new(words):
+                    self.statement(name, statement, special, rule)
+            elif kind == "RECT":
+                self.hit(name, [rect_shape(words[0], *numbers(strip_mask(words[1:])))])
+            elif kind == "POLYGON":
+                self.hit(name, [("polygon", words[0], pairs(numbers(strip_mask(words[1:]))))])
+            else:
+                shapes = self.via(name, words[0])
+                words = strip_mask(words[1:])
+                orient = words.pop(0) if words[0] in ORIENTS else "N"
+                for x, y in pairs(numbers(words)):
+                    self.hit(name, [placed(shape, x, y, orient) for shape in shapes])
+
+    def via(self, net, name):
+        if name not in self.vias:
+            raise CheckError(f"net {net} uses the via {name}, which neither the DEF nor the technology LEF defines")
+        return self.vias[name]
+
+    def wire_width(self, layer, rule):
+        if rule is not None and layer in self.rules[rule]:
+            return self.rules[rule][layer]
+        if layer not in self.widths:
+            raise CheckError(f"the technology LEF gives no width for {layer}")
+        return self.widths[layer], self.widths[layer] / 2
+
+    def statement(self, net, words, special, rule):
+        layer = words[0]
+        if self.tech["layers"].get(layer) != "ROUTING":
+            raise CheckError(f"net {net} is routed on {layer}, which is no routing layer of the technology LEF")
+        index = 1
+        if special:
+            width, extension = int(words[1]), 0
+            index = 2
+        else:
+            if words[1] == "TAPER":
+                rule, index = None, 2
+            elif words[1] == "TAPERRULE":
+                rule, index = words[2], 3
+                if rule not in self.rules:
+                    raise CheckError(f"net {net} tapers to the rule {rule}, which the DEF does not define")
+            width, extension = self.wire_width(layer, rule)
+
+        current, virtual, drawn = None, False, False
+        while index < len(words):
+            word = words[index]
+            if word == "+" and words[index + 1] == "SHAPE":
+                index += 3
+            elif word == "MASK":
+                index += 2
+            elif word == "VIRTUAL":
+                virtual, index = True, index + 1
+            elif word == "(":
+                close = words.index(")", index)
+                values = words[index + 1:close]
+                if "*" in values[:2] and current is None:
+                    raise CheckError(f"net {net} starts a wire at {' '.join(values)}")
+                x = current[0] if values[0] == "*" else int(values[0])
+                y = current[1] if values[1] == "*" else int(values[1])
+                point = (x, y, int(values[2]) if len(values) > 2 else extension)
+                if current is not None and not virtual:
+                    self.hit(net, [segment(layer, current, point, width)])
+                    drawn = True
+                current, virtual, index = point, False, close + 1
+            elif word == "RECT" and current is not None:
+                close = words.index(")", index)
+                left, low, right, high = numbers(words[index + 1:close + 1])
+                self.hit(net, [rect_shape(layer, current[0] + left, current[1] + low,
+                                          current[0] + right, current[1] + high)])
+                drawn, index = True, close + 1
+            elif word in ("+", "STYLE", "RECT", "VIRTUAL") or current is None:
+                raise CheckError(f"net {net} has a route statement that is not read: {' '.join(words)}")
+            else:
+                shapes = self.via(net, word)
+                index += 1
+                orient = "N"
+                if index < len(words) and words[index] in ORIENTS:
+                    orient, index = words[index], index + 1
+                columns, rows, step_x, step_y = 1, 1, 0, 0
+                if index < len(words) and words[index] == "DO":
+                    columns, rows, step_x, step_y = (int(words[index + offset]) for offset in (1, 3, 5, 6))
+                    index += 7
+                for column in range(columns):
+                    for row in range(rows):
+                        x, y = current[0] + column * step_x, current[1] + row * step_y
+                        self.hit(net, [placed(shape, x, y, orient) for shape in shapes])
+                landings = [shape[1] for shape in shapes if self.tech["layers"].get(shape[1]) == "ROUTING"]
+                if layer not in landings:
+                    raise CheckError(f"net {net} places the via {word} on {layer}, which it does not land on")
+                layer = next((other for other in landings if other != layer), layer)
+                if not special:
+                    width, extension = self.wire_width(layer, rule)
+                drawn = True
+        if not drawn:
+            raise CheckError(f"net {net} has a route statement that draws nothing: {' '.join(words)}")
+
+    def hit(self, net, shapes):
+        layers = {shape[1] for shape in shapes if shape[1] in KEEPOUT_LAYERS and shape_hits(shape, self.box)}
+        if layers:
+            self.count += 1
+            self.nets.setdefault(net, set()).update(layers)
+
+
+def options(tokens):
+    """The + options of a VIAS or NONDEFAULTRULES entry, with a + MASK joined to its shape."""
+    parts = []
+    for word in tokens:
+        if word == "+":
+            parts.append([])
+        elif not parts:
+            raise CheckError(f"unexpected {word} before the first option")
+        else:
+            parts[-1].append(word)
+    joined = []
+    for words in parts:
+        if words[:1] == ["MASK"] and joined:
+            joined[-1].extend(words[2:])
+        else:
+            joined.append(words)
+    return joined
+
+
+def scaled(shape, scale):
+    if shape[0] == "polygon":
+        return ("polygon", shape[1], [(x * scale, y * scale) for x, y in shape[2]])
+    _, layer, x1, y1, x2, y2, columns, pitch_x, rows, pitch_y = shape
+    x1, y1, x2, y2, pitch_x, pitch_y = (round(value * scale, 3) for value in (x1, y1, x2, y2, pitch_x, pitch_y))
+    return rect_shape(layer, x1, y1, x2, y2, columns, pitch_x, rows, pitch_y)
+
+
+def keepout_wiring(def_path, keepout, tech):
+    with open(def_path) as lines:
+        return KeepoutWiring(tech, keepout).read(lines)
+
+
 # SCAN CHAINS
 
 class Netlist:
@@ -397,7 +836,7 @@ def check(level, def_path, limits_path, stage="place"):
     if level == "mlse_tile":
         check_tile(config, design, expect)
     else:
-        check_top(config, design, macros, blocks, expect, figures)
+        check_top(config, design, macros, blocks, expect, figures, stage, def_path)
 
     # Scan chains
     netlist = Netlist(design, macros)
@@ -486,7 +925,7 @@ def check_tile(config, design, expect):
         expect(x >= x2 / 2, f"pin {name} is in the half away from the spine (x {x:.2f})")
 
 
-def check_top(config, design, macros, blocks, expect, figures):
+def check_top(config, design, macros, blocks, expect, figures, stage="place", def_path=None):
     x1, y1, x2, y2 = design["die"]
     width, height = x2 - x1, y2 - y1
     centre_x, centre_y = (x1 + x2) / 2, (y1 + y2) / 2
@@ -555,6 +994,18 @@ def check_top(config, design, macros, blocks, expect, figures):
     for layer in ("M1", "M2", "M3", "M4"):
         routing = [block for block in design["blockages"] if block["kind"] == "LAYER" and block["layer"] == layer]
         expect(any(covers(block["box"], keepout) for block in routing), f"the keep-out has no {layer} blockage")
+
+    # The blockages steer the router, but power straps and later edits can still
+    # land in the box, so the finished top's own wiring is read back.
+    if stage == "final":
+        tech_path = os.environ.get("TECH_LEF")
+        if not tech_path:
+            raise CheckError("TECH_LEF names no technology LEF for the keep-out wiring")
+        count, nets = keepout_wiring(def_path, keepout, read_tech(tech_path))
+        figures["keepout_wiring_shapes"] = str(count)
+        named = [f"{net} ({', '.join(sorted(layers))})" for net, layers in list(nets.items())[:5]]
+        expect(count == 0, f"{count} wiring shapes on M1 to M4 and V1 to V4 lie in the keep-out, "
+               f"on {len(nets)} nets such as {', '.join(named)}")
 
     # Pin sides
     channel_low, channel_high = centre_y - 12, centre_y + 12
