@@ -8,7 +8,7 @@ ci:
 
 # MODEL AND CHECK SCRIPTS
 model-test:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_checks.py tests/test_eco.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_checks.py tests/test_eco.py tests/test_tile_power.py tests/test_ir_chip.py tests/test_keepout.py
 
 # SIGN-OFF GROUPS ON THE SOURCES
 bench-%:
@@ -99,7 +99,7 @@ signoff: prerequisites
 	$(MAKE) signoff-mlse_tile || status=1; \
 	$(MAKE) signoff-mlse_top || status=1; \
 	$(MAKE) -k -j3 checks flat-timing power-runs || status=1; \
-	$(MAKE) -k -j3 power-ratios tile-power-check check-hold-mlse_tile check-hold-mlse_top handoff-check \
+	$(MAKE) -k -j3 power-ratios tile-power-check ir-full-load check-hold-mlse_tile check-hold-mlse_top handoff-check \
 	  handoff-spef-check handoff-check-bad handoff-spef-check-bad || status=1; \
 	exit $$status
 

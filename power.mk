@@ -56,17 +56,23 @@ flat-timing: scripts/flat_timing.py scripts/flat_timing.tcl
 	  --libs SS "$(SLOW_LIBS) $(SRAM_LIBS)" --libs TT "$(TYPICAL_LIBS) $(SRAM_LIBS)" --libs FF "$(FAST_LIBS) $(SRAM_LIBS)"
 
 # STATIC IR DROP AT FULL LOAD
-# The top's grid fed with the full-load runs: the top's own cells at their power
-# in the top's run, each tile at its own run's total and each SRAM at its fixed
-# power. IR_BUILD names the level's build folder, whose final.def is analysed.
+# The top's grid fed as sign-off feeds it at full load: the top's own cells at
+# their power in the top's full-load run, each tile at the configured
+# power.macro_mw and each SRAM at its Liberty power plus power.macro_mw. The
+# top's worst drop plus the tile's own from its sign-off run, scaled to the
+# configured tile power, must stay within the specification per rail.
+# IR_BUILD names the level's build folder, whose final.def is analysed.
 IR_BUILD ?= build/mlse_top
 IR_DEF ?= $(IR_BUILD)/final.def
 IR_TOP_RUN ?= $(call power_out,mlse_top,workload)
 IR_TILE_RUN ?= $(call power_out,mlse_tile,workload)
+IR_TILE_SIGNOFF ?= build/signoff/mlse_tile
 IR_CONFIG ?= signoff/mlse_top.toml
 IR_ABSTRACT ?= build/mlse_tile/mlse_tile.lef
 IR_DIR ?= build/ir_full_load/$(notdir $(IR_BUILD))
 IR_THREADS ?= 4
+# The analysis takes seconds. A hung one is stopped so that the check fails.
+IR_TIMEOUT_S ?= 600
 # The typical corner's supply, at which the power runs were measured, and the
 # specification's drop per rail.
 IR_SUPPLY_V := 0.7
@@ -77,17 +83,21 @@ IR_SOURCE_UM := 2
 IR_TILE_PIN_LAYER := $(word 2,$(TILE_PIN_SEGMENTS))
 IR_TILE_PIN_PITCH := $(word 4,$(TILE_PIN_SEGMENTS))
 
-ir-full-load: scripts/ir_full_load.py scripts/power_ratios.py flow/ir_full_load.tcl
+ir-full-load: scripts/ir_full_load.py scripts/power_ratios.py scripts/tile_power_check.py flow/ir_full_load.tcl
 	@mkdir -p $(IR_DIR)
 	rm -f $(IR_DIR)/report.txt $(IR_DIR)/session.time
 	python3 scripts/ir_full_load.py table --top-run $(IR_TOP_RUN) --tile-run $(IR_TILE_RUN) --config $(IR_CONFIG) \
 	  --abstract $(IR_ABSTRACT) --tile-pin-layer $(IR_TILE_PIN_LAYER) --tile-pin-pitch $(IR_TILE_PIN_PITCH) \
-	  --def $(IR_DEF) --supply-volts $(IR_SUPPLY_V) --source-um $(IR_SOURCE_UM) --spec-pct $(IR_SPEC_PCT) --out $(IR_DIR)
+	  --def $(IR_DEF) --supply-volts $(IR_SUPPLY_V) --source-um $(IR_SOURCE_UM) --spec-pct $(IR_SPEC_PCT) \
+	  --signoff-power --out $(IR_DIR)
 	THREADS=$(IR_THREADS) IR_DEF=$(IR_DEF) IR_MACRO_LEFS="$(SRAM_LEFS) $(IR_DIR)/mlse_tile.lef" \
 	  IR_SETUP=$(IR_DIR)/setup.txt IR_POWER_TABLE=$(IR_DIR)/power.tsv IR_WORK=$(IR_DIR) IR_REPORT=$(IR_DIR)/report.txt \
-	  /usr/bin/time -f "seconds %e\npeak_kb %M" -o $(IR_DIR)/session.time env $(LAYOUT_RUN) flow/ir_full_load.tcl \
-	  > $(IR_DIR)/session.log 2>&1 || { tail -5 $(IR_DIR)/session.log; exit 1; }
-	python3 scripts/ir_full_load.py judge --out $(IR_DIR) --time $(IR_DIR)/session.time
+	  /usr/bin/time -f "seconds %e\npeak_kb %M" -o $(IR_DIR)/session.time \
+	  timeout $(IR_TIMEOUT_S) env $(LAYOUT_RUN) flow/ir_full_load.tcl \
+	  > $(IR_DIR)/session.log 2>&1 \
+	  || { tail -5 $(IR_DIR)/session.log; echo "IR CHIP ERROR: the analysis failed or ran over $(IR_TIMEOUT_S) s"; exit 1; }
+	python3 scripts/ir_full_load.py chip --out $(IR_DIR) --time $(IR_DIR)/session.time \
+	  --tile-report $(IR_TILE_SIGNOFF)/report.json
 
 # TILE POWER IN SIGN-OFF
 # The top's configuration must count each tile at no less than its full-load run.

@@ -9,7 +9,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from power_ratios import Missing, macro_power, read_run  # noqa: E402
+from power_ratios import Missing, figure, macro_power, read_run  # noqa: E402
+from tile_power_check import configured_mw  # noqa: E402
 
 RAILS = ("VDD", "VSS")
 TABLE_COLUMNS = ["instance", "cell", "part", "power_w"]
@@ -147,17 +148,23 @@ def instance_rows(run):
     return rows
 
 
-def power_table(top_run, tile_run, tile_cell, tile_count, sram_mw, sram_count):
+def power_table(top_run, tile_run, tile_cell, tile_count, sram_mw, sram_count, configured_tile_mw=None):
     """Each top instance at its power from the top's run, each tile at the
-    tile's own full-load run and each SRAM at its fixed power."""
+    tile's own full-load run and each SRAM at its fixed power. With a
+    configured tile figure every macro counts as sign-off counts it: its
+    Liberty power in the top's run plus that figure or its power.macro_mw."""
     rows, seen = [], set()
-    tile_w = tile_run["power"] * 1e-3
+    as_signoff = configured_tile_mw is not None
     for name, cell, watts in instance_rows(top_run):
         if name in seen:
             raise Missing(f"{top_run['folder']}: instances.tsv lists {name} twice")
         seen.add(name)
-        if cell == tile_cell:
-            rows.append((name, cell, "tile", tile_w))
+        if cell == tile_cell and as_signoff:
+            rows.append((name, cell, "tile", watts + configured_tile_mw * 1e-3))
+        elif cell == tile_cell:
+            rows.append((name, cell, "tile", tile_run["power"] * 1e-3))
+        elif cell in sram_mw and as_signoff:
+            rows.append((name, cell, "sram", watts + sram_mw[cell] * 1e-3))
         elif cell in sram_mw:
             rows.append((name, cell, "sram", sram_mw[cell] * 1e-3))
         else:
@@ -229,7 +236,7 @@ def prepare(args):
     config = read_config(args.config)
     layer, points = feed_points(config, args.config)
     top_limit = limit_pct(config, args.config)
-    sram_mw = macro_power(args.config)
+    sram_mw = {cell: value for cell, value in macro_power(args.config).items() if cell != args.tile_cell}
     if not sram_mw or any(not isinstance(value, (int, float)) or value <= 0 for value in sram_mw.values()):
         raise Missing(f"{args.config} gives no power.macro_mw above zero for the SRAMs")
     pins = tile_abstract(args.abstract, args.tile_cell, args.tile_pin_layer, args.tile_pin_pitch,
@@ -241,8 +248,19 @@ def prepare(args):
         raise Missing(f"the top ran {top['bench_run']} and the tile {tile['bench_run']}")
     if tile["power"] <= 0:
         raise Missing(f"{args.tile_run}: the tile's run gives no power")
-    rows = power_table(top, tile, args.tile_cell, args.tile_count, sram_mw, args.sram_count)
+
+    # Sign-off's powers
+    configured = None
+    if args.signoff_power:
+        configured = configured_mw(args.config, args.tile_cell)
+        if configured < tile["power"]:
+            raise Missing(f"{args.config}: power.macro_mw.{args.tile_cell} is {configured:g} mW, below the "
+                          f"{tile['power']:.3f} mW of the tile's full-load run {args.tile_run}")
+    rows = power_table(top, tile, args.tile_cell, args.tile_count, sram_mw, args.sram_count, configured)
     parts = split(rows)
+    tile_mw = tile["power"]
+    if args.signoff_power:
+        tile_mw = max(watts for _, _, part, watts in rows if part == "tile") * 1e3
 
     # The top's standard cells in the table must be the run's own figure.
     if abs(parts["cell"]["mw"] - top["cell"]) > 1e-3 * max(1.0, top["cell"]):
@@ -271,7 +289,8 @@ def prepare(args):
         "parts": parts,
         "instances": len(rows),
         "total_mw": sum(figures["mw"] for figures in parts.values()),
-        "tile_mw": tile["power"],
+        "tile_mw": tile_mw,
+        "tile_source": "configured" if args.signoff_power else "run",
         "top_run": {"folder": str(args.top_run), "power_mw": top["power"], "layout": top["layout"]},
         "tile_run": {"folder": str(args.tile_run), "power_mw": tile["power"], "layout": tile["layout"]},
         "layout_digest": layout,
@@ -281,6 +300,9 @@ def prepare(args):
     print(f"IR FULL LOAD power fed in: {summary['total_mw']:.3f} mW over {len(rows)} instances")
     for part, label in (("cell", "top cells"), ("tile", "tiles"), ("sram", "SRAMs")):
         print(f"  {label:10} {parts[part]['count']:7d} {parts[part]['mw']:10.3f} mW")
+    if args.signoff_power:
+        print(f"each tile at power.macro_mw.{args.tile_cell} = {configured:g} mW, {configured - tile['power']:.3f} mW over "
+              "its full-load run; each SRAM at its Liberty power in the top's run plus its power.macro_mw")
     if layout != top["layout"]:
         print(f"NOTE  the top's power run measured the layout {top['layout'][:12]}, and {args.def_file} is {layout[:12]}")
     return 0
@@ -327,8 +349,8 @@ def read_time(path):
         raise Missing(f"{path} gives no seconds and peak_kb") from None
 
 
-def judge(summary, table, report):
-    """The verdict lines and whether the check failed."""
+def rail_drops(summary, table, report):
+    """The worst drop of each rail, once the report is shown to match the table."""
     supply = summary["supply_v"]
     if supply <= 0:
         raise Missing("the supply voltage is not above zero")
@@ -342,7 +364,7 @@ def judge(summary, table, report):
     if abs(table_w * 1e3 - summary["total_mw"]) > 1e-6 * summary["total_mw"]:
         raise Missing(f"the power table sums to {table_w * 1e3:.4f} mW, and the table step wrote {summary['total_mw']:.4f} mW")
 
-    lines, failed = [], False
+    drops = {}
     for rail in summary["rails"]:
         entry = report.get(rail)
         if entry is None:
@@ -359,24 +381,32 @@ def judge(summary, table, report):
         if abs(entry["supply"] - rail_v) > 1e-9:
             raise Missing(f"{rail}: the analysis held the rail at {entry['supply']:g} V, not {rail_v:g} V")
         drop_mv = abs(entry["worst_v"] - rail_v) * 1e3
-        pct = 100 * drop_mv / (supply * 1e3)
-        over_top = pct > summary["top_limit_pct"]
-        over_spec = pct > summary["spec_limit_pct"]
-        failed |= over_top or over_spec
-        verdict = "FAIL" if over_top or over_spec else "PASS"
-        lines.append(f"{verdict}  {rail}  {drop_mv:7.3f} mV  {pct:6.3f} %  "
-                     f"(top at most {summary['top_limit_pct']:g} %: {'over' if over_top else 'within'}; "
-                     f"specification at most {summary['spec_limit_pct']:g} %: {'over' if over_spec else 'within'})  "
-                     f"at {entry['where'].replace(chr(92), '')} ({entry['x']:g}, {entry['y']:g})")
+        where = f"{entry['where'].replace(chr(92), '')} ({entry['x']:g}, {entry['y']:g})"
+        drops[rail] = {"mv": drop_mv, "pct": 100 * drop_mv / (supply * 1e3), "where": where}
     extra = sorted(set(report) - set(summary["rails"]))
     if extra:
         raise Missing(f"the analysis gives rails that the table step did not set up: {', '.join(extra)}")
+    return drops
+
+
+def judge(summary, table, report):
+    """The verdict lines and whether the check failed."""
+    lines, failed = [], False
+    for rail, drop in rail_drops(summary, table, report).items():
+        over_top = drop["pct"] > summary["top_limit_pct"]
+        over_spec = drop["pct"] > summary["spec_limit_pct"]
+        failed |= over_top or over_spec
+        verdict = "FAIL" if over_top or over_spec else "PASS"
+        lines.append(f"{verdict}  {rail}  {drop['mv']:7.3f} mV  {drop['pct']:6.3f} %  "
+                     f"(top at most {summary['top_limit_pct']:g} %: {'over' if over_top else 'within'}; "
+                     f"specification at most {summary['spec_limit_pct']:g} %: {'over' if over_spec else 'within'})  "
+                     f"at {drop['where']}")
     lines.append("IR FULL LOAD " + ("FAIL" if failed else "PASS"))
     return lines, failed
 
 
-def verdict(args):
-    out = Path(args.out)
+def read_analysis(out):
+    out = Path(out)
     summary_path = out / "power.json"
     if not summary_path.is_file():
         raise Missing(f"{summary_path} does not exist; the table step did not run")
@@ -384,19 +414,139 @@ def verdict(args):
         summary = json.loads(summary_path.read_text())
     except ValueError as error:
         raise Missing(f"{summary_path} is not readable: {error}") from None
-    table = read_table(out / "power.tsv")
-    report = read_report(out / "report.txt")
-    lines, failed = judge(summary, table, report)
+    return summary, read_table(out / "power.tsv"), read_report(out / "report.txt")
 
+
+def describe(summary, time_path):
     parts = summary["parts"]
-    print(f"layout {summary['layout']}, supply {summary['supply_v']:g} V, "
-          f"feed points {', '.join(f'{rail} {count}' for rail, count in summary['sources'].items())}")
-    print(f"power fed in {summary['total_mw']:.3f} mW: top cells {parts['cell']['mw']:.3f} mW, "
-          f"tiles {parts['tile']['mw']:.3f} mW ({parts['tile']['count']} x {summary['tile_mw']:.3f}), "
-          f"SRAMs {parts['sram']['mw']:.3f} mW ({parts['sram']['count']} x {parts['sram']['mw'] / parts['sram']['count']:.3f})")
-    if args.time:
-        seconds, peak_kb = read_time(args.time)
-        print(f"analysis session {seconds:.0f} s, peak {peak_kb / 1048576:.2f} GiB")
+    lines = [f"layout {summary['layout']}, supply {summary['supply_v']:g} V, "
+             f"feed points {', '.join(f'{rail} {count}' for rail, count in summary['sources'].items())}",
+             f"power fed in {summary['total_mw']:.3f} mW: top cells {parts['cell']['mw']:.3f} mW, "
+             f"tiles {parts['tile']['mw']:.3f} mW ({parts['tile']['count']} x {summary['tile_mw']:.3f}), "
+             f"SRAMs {parts['sram']['mw']:.3f} mW ({parts['sram']['count']} x "
+             f"{parts['sram']['mw'] / parts['sram']['count']:.3f})"]
+    if time_path:
+        seconds, peak_kb = read_time(time_path)
+        lines.append(f"analysis session {seconds:.0f} s, peak {peak_kb / 1048576:.2f} GiB")
+    return lines
+
+
+def verdict(args):
+    summary, table, report = read_analysis(args.out)
+    lines, failed = judge(summary, table, report)
+    print("\n".join(describe(summary, args.time)))
+    print("\n".join(lines))
+    return 1 if failed else 0
+
+
+# TILE DROP
+# The tile's sign-off run writes one item a rail, such as
+# "0.29614 % (at most 1), 2.07 mV at clkbuf_leaf_0__05947_ (10.26, 14.85)".
+TILE_ITEM = re.compile(r"(?P<pct>\S+) % \(at most [^)]+\), (?P<mv>\S+) mV "
+                       r"at (?P<where>\S+) \((?P<x>\S+), (?P<y>\S+)\)")
+
+
+def tile_drops(path, tile_cell, rails, supply_v):
+    """The tile's own worst drop of each rail and the power of the run that made it."""
+    path = Path(path)
+    if not path.is_file():
+        raise Missing(f"{path} does not exist; the tile's sign-off run writes it")
+    try:
+        report = json.loads(path.read_text())
+    except ValueError as error:
+        raise Missing(f"{path} is not readable: {error}") from None
+    if report.get("top") != tile_cell:
+        raise Missing(f"{path} is a run of {report.get('top')}, not of {tile_cell}")
+    check = report.get("checks", {}).get("ir")
+    if not isinstance(check, dict) or not check.get("items"):
+        raise Missing(f"{path} has no ir check")
+    if check.get("status") not in ("pass", "fail"):
+        raise Missing(f"{path}: the ir check came to no verdict ({check.get('status')})")
+    power_mw = figure(report, "power_mw", path.parent)
+    if power_mw <= 0:
+        raise Missing(f"{path}: the tile's run gives no power")
+
+    drops = {}
+    for item in check["items"]:
+        name, text = item.get("name", ""), str(item.get("text", "")).strip()
+        if not name.startswith("drop/"):
+            continue
+        rail = name.removeprefix("drop/")
+        said = TILE_ITEM.fullmatch(text)
+        if not said:
+            raise Missing(f"{path}: the ir item {name} reads '{text}', which this script does not parse")
+        try:
+            pct, mv = float(said["pct"]), float(said["mv"])
+        except ValueError:
+            raise Missing(f"{path}: the ir item {name} has a figure that is no number: {text}") from None
+        if rail in drops:
+            raise Missing(f"{path}: the ir check gives {name} twice")
+        if pct <= 0 or mv <= 0:
+            raise Missing(f"{path}: the ir item {name} reads no drop")
+        # The item's mV is rounded to three digits, so 1% covers it. A wider
+        # gap means the tile was judged at another supply than the top.
+        if abs(mv - pct * supply_v * 10) > 0.01 * mv:
+            raise Missing(f"{path}: the ir item {name} gives {mv:g} mV as {pct:g} %, which is a supply of "
+                          f"{mv / pct / 10:.3g} V, and the top's analysis is at {supply_v:g} V")
+        drops[rail] = {"pct": pct, "mv": pct * supply_v * 10, "where": f"{said['where']} ({said['x']}, {said['y']})"}
+    for rail in rails:
+        if rail not in drops:
+            raise Missing(f"{path}: the ir check has no item drop/{rail}")
+
+    layouts = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("final.def")]
+    return {"power_mw": power_mw, "status": check["status"], "drops": drops,
+            "layout": layouts[0] if len(layouts) == 1 else None}
+
+
+# CHIP VERDICT
+# The tile's drop is scaled linearly with its power. That holds for a
+# resistive grid as long as the tile's current keeps the shape it had in its
+# own run, which a full load of the same workload is taken to do.
+def chip_judge(summary, drops, tile):
+    scale = summary["tile_mw"] / tile["power_mw"]
+    spec = summary["spec_limit_pct"]
+    top_limit = summary["top_limit_pct"]
+    lines, failed = [f"tile drop scaled linearly from its sign-off run's {tile['power_mw']:.3f} mW to "
+                     f"{summary['tile_mw']:.3f} mW (x {scale:.4f})"], False
+    for rail, drop in drops.items():
+        own = tile["drops"][rail]
+        tile_mv, tile_pct = own["mv"] * scale, own["pct"] * scale
+        total_mv, total_pct = drop["mv"] + tile_mv, drop["pct"] + tile_pct
+        over = total_pct > spec
+        failed |= over
+        side = "over" if drop["pct"] > top_limit else "within"
+        lines += [
+            f"{rail}  top, own solver   {drop['mv']:7.3f} mV  {drop['pct']:6.3f} %  at {drop['where']}, "
+            f"{side} the top's {top_limit:g} % (for information)",
+            f"{rail}  tile, own run     {own['mv']:7.3f} mV  {own['pct']:6.3f} %  at {own['where']}, "
+            f"{tile['power_mw']:.3f} mW",
+            f"{rail}  tile, full load   {tile_mv:7.3f} mV  {tile_pct:6.3f} %  at {summary['tile_mw']:.3f} mW",
+            f"{'FAIL' if over else 'PASS'}  {rail}  top and tile  {total_mv:7.3f} mV  {total_pct:6.3f} %  "
+            f"(specification at most {spec:g} %: {'over' if over else 'within'})",
+        ]
+    lines.append(f"NOTE  sign-off's ir check judges the top's {top_limit:g} % and the tile's own limit; "
+                 f"this check judges their sum against the specification's {spec:g} %")
+    lines.append("IR CHIP " + ("FAIL" if failed else "PASS"))
+    return lines, failed
+
+
+def chip_verdict(args):
+    summary, table, report = read_analysis(args.out)
+    if summary.get("tile_source") != "configured":
+        raise Missing(f"{Path(args.out) / 'power.json'}: the table step counted each tile at its own run's "
+                      f"{summary.get('tile_mw', 0):.3f} mW; run it with --signoff-power")
+    if not summary.get("tile_mw", 0) > 0:
+        raise Missing(f"{Path(args.out) / 'power.json'}: the tiles draw no power")
+    drops = rail_drops(summary, table, report)
+    tile = tile_drops(args.tile_report, args.tile_cell, summary["rails"], summary["supply_v"])
+    lines, failed = chip_judge(summary, drops, tile)
+
+    print("\n".join(describe(summary, args.time)))
+    print(f"tile {args.tile_report}: ir check {tile['status']} on its own limits")
+    tile_run_layout = summary.get("tile_run", {}).get("layout")
+    if tile["layout"] and tile_run_layout and tile["layout"] != tile_run_layout:
+        print(f"NOTE  the tile's sign-off run read the layout {tile['layout'][:12]}, "
+              f"and its full-load power run measured {tile_run_layout[:12]}")
     print("\n".join(lines))
     return 1 if failed else 0
 
@@ -419,16 +569,25 @@ def main():
     table.add_argument("--supply-volts", type=float, required=True)
     table.add_argument("--source-um", type=float, required=True)
     table.add_argument("--spec-pct", type=float, required=True)
+    table.add_argument("--signoff-power", action="store_true",
+                       help="count each tile at the configured power.macro_mw and each SRAM at its Liberty power "
+                            "plus power.macro_mw, as sign-off does")
     table.add_argument("--out", required=True)
     judged = steps.add_parser("judge", help="judge the analysis's report")
     judged.add_argument("--out", required=True)
     judged.add_argument("--time", help="seconds and peak_kb of the analysis session")
+    chip = steps.add_parser("chip", help="judge the top's drop plus the tile's own against the specification")
+    chip.add_argument("--out", required=True)
+    chip.add_argument("--time", help="seconds and peak_kb of the analysis session")
+    chip.add_argument("--tile-report", required=True, help="report.json of the tile's sign-off run")
+    chip.add_argument("--tile-cell", default="mlse_tile")
     args = parser.parse_args()
 
+    steps = {"table": prepare, "judge": verdict, "chip": chip_verdict}
     try:
-        return prepare(args) if args.step == "table" else verdict(args)
+        return steps[args.step](args)
     except Missing as error:
-        print(f"IR FULL LOAD ERROR: {error}")
+        print(f"{'IR CHIP' if args.step == 'chip' else 'IR FULL LOAD'} ERROR: {error}")
         return 1
 
 

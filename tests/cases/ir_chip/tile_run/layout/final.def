@@ -1,0 +1,3 @@
+VERSION 5.8 ;
+DESIGN mlse_tile ;
+END DESIGN
