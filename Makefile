@@ -290,13 +290,16 @@ include prerequisites.mk
 # The finished level's hold buffer chains at FF on sign-off's extraction, sorted
 # into classes by the registers they sit between (runs/hold-recovery.rst).
 # HOLD_DIR and HOLD_SPEF name another layout of the level, such as release 1.3's
-# changed top (build/mlse_top_eco, build/signoff/mlse_top_eco/parasitics/FF.spef).
+# changed top (build/mlse_top_eco, build/signoff/mlse_top_eco/parasitics/FF.spef),
+# and HOLD_POWER a power run's instance table for each class's power.
 hold-classes-%: HOLD_DIR = build/$*
 hold-classes-%: HOLD_SPEF = build/signoff/$*/parasitics/FF.spef
+hold-classes-%: HOLD_POWER =
 hold-classes-%: flow/hold_classes.tcl scripts/hold_classes.py FORCE
 	$(layout_env) BUILD_DIR=$(HOLD_DIR) FAST_VIEWS="$($*_FAST_VIEWS)" STAGE=final SPEF_FILE=$(HOLD_SPEF) \
 	  OUT_FILE=$(HOLD_DIR)/reports/hold.chains $(LAYOUT_RUN) flow/hold_classes.tcl > $(HOLD_DIR)/logs/hold_classes.log 2>&1
-	python3 scripts/hold_classes.py --level $* $(HOLD_DIR)/reports/hold.chains | tee $(HOLD_DIR)/reports/hold.classes
+	python3 scripts/hold_classes.py --level $* --buffers $(HOLD_DIR)/reports/hold.chains.buffers \
+	  $(if $(HOLD_POWER),--power $(HOLD_POWER)) $(HOLD_DIR)/reports/hold.chains | tee $(HOLD_DIR)/reports/hold.classes
 
 # The release targets: at most half of release 1.3's hold buffers at each level
 # (2,539 in the tile, 9,255 at the top).
@@ -304,6 +307,8 @@ HOLD_BUFFER_LIMIT_mlse_tile := 1269
 HOLD_BUFFER_LIMIT_mlse_top := 4627
 
 check-hold-%: hold-classes-%
-	python3 scripts/hold_classes.py --level $* --max-buffers $(HOLD_BUFFER_LIMIT_$*) build/$*/reports/hold.chains
+	python3 scripts/hold_classes.py --level $* --max-buffers $(HOLD_BUFFER_LIMIT_$*) \
+	  --buffers build/$*/reports/hold.chains.buffers --power $(call power_out,$*,workload)/power/instances.tsv \
+	  build/$*/reports/hold.chains
 
 .PHONY: check-hold-mlse_tile check-hold-mlse_top

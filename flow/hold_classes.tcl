@@ -118,6 +118,7 @@ proc register_fields {pin} {
 }
 
 set out [open $::env(OUT_FILE) w]
+set buffer_list [open $::env(OUT_FILE).buffers w]
 puts $out [join {chain buffers terminal terminal_master slack_ps launch launch_master launch_gate launch_early_ps launch_late_ps capture capture_master capture_gate capture_early_ps capture_late_ps end_pin} \t]
 set chains 0
 set buffers_total 0
@@ -143,6 +144,7 @@ foreach inst [$block getInsts] {
     set buffer [lindex $pending 0]
     set pending [lrange $pending 1 end]
     incr count
+    puts $buffer_list "$chains\t[$buffer getName]"
     set net [output_net $buffer]
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
@@ -180,4 +182,5 @@ foreach inst [$block getInsts] {
   }
 }
 close $out
+close $buffer_list
 puts "hold classes: $buffers_total hold buffers in $chains chains"

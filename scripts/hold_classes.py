@@ -11,6 +11,10 @@ A chain belongs to the class of its first pin in the list's order. The class
 is the kind of path the chain repairs: scan shift (it ends on a scan input),
 SRAM pins, ports, or the capturing register's group, by the patterns below.
 A row that can't be read, or a chain with no class, fails the run.
+
+With --buffers (the chain of each hold buffer, which the layout script writes
+beside the chain list) and --power (a power run's instances.tsv), each class
+also gets its buffers' power in that run; a buffer that the run lacks fails.
 """
 
 import argparse
@@ -63,10 +67,45 @@ def classify(level, row):
     return None
 
 
+def buffer_power(buffers_path, power_path, chains, classes, level):
+    """Power in mW of each class's buffers in a power run."""
+    table = {}
+    with open(power_path) as source:
+        header = source.readline().rstrip("\n").split("\t")
+        if "instance" not in header or "total_w" not in header:
+            sys.exit(f"{power_path}: no instance and total_w columns")
+        for number, line in enumerate(source, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                sys.exit(f"{power_path}:{number}: {len(fields)} fields, not {len(header)}")
+            row = dict(zip(header, fields))
+            table[row["instance"]] = float(row["total_w"])
+    power = {kind: 0.0 for kind in classes}
+    counted = 0
+    with open(buffers_path) as source:
+        for number, line in enumerate(source, start=1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or not fields[0].isdigit():
+                sys.exit(f"{buffers_path}:{number}: not a chain and a buffer")
+            chain, name = int(fields[0]), fields[1]
+            if chain not in chains:
+                sys.exit(f"{buffers_path}:{number}: chain {chain} is not in the chain list")
+            if name not in table:
+                sys.exit(f"{power_path}: no power for hold buffer {name}")
+            power[classify(level, chains[chain])] += table[name] * 1e3
+            counted += 1
+    expected = sum(entry["buffers"] for entry in classes.values())
+    if counted != expected:
+        sys.exit(f"{buffers_path}: {counted} buffers, the chain list has {expected}")
+    return power
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", required=True, choices=sorted(KINDS))
     parser.add_argument("--max-buffers", type=int, help="fail above this many hold buffers")
+    parser.add_argument("--buffers", help="chain of each hold buffer")
+    parser.add_argument("--power", help="a power run's instances.tsv")
     parser.add_argument("chains")
     args = parser.parse_args()
 
@@ -100,18 +139,25 @@ def main():
             entry["skews"].append(capture[1] - launch[0])
             entry["nominal"].append(sum(capture) / 2 - sum(launch) / 2)
 
+    power = {}
+    if args.power:
+        if not args.buffers:
+            sys.exit("--power needs --buffers")
+        power = buffer_power(args.buffers, args.power, chains, classes, args.level)
+
     total_chains = sum(entry["chains"] for entry in classes.values())
     total_buffers = sum(entry["buffers"] for entry in classes.values())
     print(f"{'class':44s} {'chains':>7s} {'buffers':>8s} {'same gate':>10s} {'skew mean':>10s} {'skew max':>9s}"
-          f" {'nominal':>8s}")
+          f" {'nominal':>8s}" + (f" {'mW':>7s}" if power else ""))
     for kind, entry in sorted(classes.items(), key=lambda item: -item[1]["buffers"]):
         skews = entry["skews"]
         mean = f"{statistics.mean(skews):.1f}" if skews else "-"
         worst = f"{max(skews):.1f}" if skews else "-"
         nominal = f"{statistics.mean(entry['nominal']):.1f}" if skews else "-"
         print(f"{kind:44s} {entry['chains']:7d} {entry['buffers']:8d} {entry['same_gate']:10d} {mean:>10s} {worst:>9s}"
-              f" {nominal:>8s}")
-    print(f"{'all':44s} {total_chains:7d} {total_buffers:8d}")
+              f" {nominal:>8s}" + (f" {power[kind]:7.3f}" if power else ""))
+    print(f"{'all':44s} {total_chains:7d} {total_buffers:8d}" +
+          (f" {'':10s} {'':10s} {'':9s} {'':8s} {sum(power.values()):7.3f}" if power else ""))
     if args.max_buffers is not None:
         verdict = "pass" if total_buffers <= args.max_buffers else "FAIL"
         print(f"hold buffers: {total_buffers} (at most {args.max_buffers}) {verdict}")

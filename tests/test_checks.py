@@ -737,3 +737,29 @@ def test_hold_classes_refuse(tmp_path, rows, message):
     result = run_hold_classes(tmp_path, rows)
     assert result.returncode != 0
     assert message in result.stderr
+
+
+def test_hold_classes_sum_each_class_power(tmp_path):
+    rows = [hold_row(1, 2, "u_carry.history[5]$_DFFE_PP_/SI", "u_carry.history[5]$_DFFE_PP_"),
+            hold_row(2, 1, "u_head.history[3]$_DFFE_PP_/D", "u_head.history[3]$_DFFE_PP_")]
+    buffers = tmp_path / "hold.chains.buffers"
+    buffers.write_text("1\thold1\n1\thold2\n2\thold3\n")
+    power = tmp_path / "instances.tsv"
+    power.write_text("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"
+                     "hold1\tBUFx2\t0\t0\t0\t1e-4\nhold2\tBUFx2\t0\t0\t0\t2e-4\nhold3\tBUFx2\t0\t0\t0\t5e-4\n")
+    result = run_hold_classes(tmp_path, rows, "--buffers", str(buffers), "--power", str(power))
+    assert result.returncode == 0, result.stderr
+    lines = {line.split("  ")[0]: line.split() for line in result.stdout.splitlines()}
+    assert lines["scan shift"][-1] == "0.300"
+    assert lines["register-exchange history"][-1] == "0.500"
+
+
+def test_hold_classes_fail_on_a_buffer_without_power(tmp_path):
+    rows = [hold_row(1, 2, "u_carry.history[5]$_DFFE_PP_/SI", "u_carry.history[5]$_DFFE_PP_")]
+    buffers = tmp_path / "hold.chains.buffers"
+    buffers.write_text("1\thold1\n1\thold2\n")
+    power = tmp_path / "instances.tsv"
+    power.write_text("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nhold1\tBUFx2\t0\t0\t0\t1e-4\n")
+    result = run_hold_classes(tmp_path, rows, "--buffers", str(buffers), "--power", str(power))
+    assert result.returncode != 0
+    assert "no power for hold buffer hold2" in result.stderr
