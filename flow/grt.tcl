@@ -16,10 +16,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Hold is not repaired here. Global routing's estimate read the deep clock
-# branches 40 to 65 ps later than the routed wires, so hold buffers added on it
-# were not needed once routed (tile-32 against tile-33). Setup repair still
-# mends the hold misses it sees.
+# Hold is not repaired here. Global routing's estimate read a deep clock
+# branch up to 65 ps later than the routed wires, and a shallow one 26 ps later,
+# so hold buffers added on it were not needed once routed (tile-32 against
+# tile-33). Setup repair still mends the hold misses it sees.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
 global_route -start_incremental
