@@ -121,7 +121,7 @@ build/%/floorplan.odb: build/%/floorplan.stamp
 	$(layout_env) $(LAYOUT_RUN) flow/$*/floorplan.tcl > build/$*/logs/floorplan.log 2>&1
 
 build/%/pdn.stamp: build/%/floorplan.odb FORCE
-	@$(STAMP) $@ build/$*/floorplan.odb $(FLOW_COMMON) flow/$*/config.tcl flow/$*/pdn.tcl
+	@$(STAMP) $@ build/$*/floorplan.odb $(FLOW_COMMON) flow/$*/config.tcl flow/$*/pdn.tcl $(wildcard flow/$*/pins.tcl)
 
 build/%/pdn.odb: build/%/pdn.stamp
 	$(layout_env) $(LAYOUT_RUN) flow/$*/pdn.tcl > build/$*/logs/pdn.log 2>&1
@@ -229,6 +229,10 @@ check-floorplan-%: build/%/place.odb
 check-final-%: build/%/final.odb
 	MACRO_LEFS="$($*_MACRO_LEFS)" python3 scripts/check_floorplan.py --level $* --stage final --def build/$*/final.def
 
+# The top's pins stand where release 1.3 had them (flow/mlse_top/pins.tcl).
+check-pins-mlse_top: build/mlse_top/final.odb scripts/pins_from_def.py flow/mlse_top/pins.tcl
+	python3 scripts/pins_from_def.py build/mlse_top/final.def --check flow/mlse_top/pins.tcl
+
 # TARGETS BY LEVEL
 tile-synth: build/mlse_tile/synth.v
 tile-floorplan: build/mlse_tile/floorplan.odb
@@ -252,7 +256,7 @@ top-grt: build/mlse_top/grt.odb
 top-route: build/mlse_top/route.odb
 top-eco: build/mlse_top/eco.odb
 top-final: build/mlse_top/final.odb build/mlse_top/final.gds build/mlse_top/final.png
-top-final-check: check-final-mlse_top
+top-final-check: check-final-mlse_top check-pins-mlse_top
 
 # The flow takes both levels through detailed routing and the routed ECO, and
 # then the 1.2 top through the metal-only ECO of release 1.3. The top reads the

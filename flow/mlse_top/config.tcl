@@ -32,6 +32,10 @@ set stream_pin_band 24.0
 set pin_layers_horizontal {M4}
 set pin_spacing_tracks 1
 set pin_layers_vertical {M5 M7}
+# Release 1.4 keeps every pin where release 1.3 had it, so that the chip's
+# floorplan and routes to the block stand. The pin placer would order the bits
+# of each group anew for the new netlist.
+set pin_file flow/mlse_top/pins.tcl
 
 # POWER
 set rail_layers {M1 M2}

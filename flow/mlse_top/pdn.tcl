@@ -100,7 +100,26 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks {*}$exclusions
+if {[info exists pin_file]} {
+  source $pin_file
+  set tech [[ord::get_db] getTech]
+  foreach pin $kept_pins {
+    lassign $pin name layer x1 y1 x2 y2
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "kept pin $name is not a port of the design"
+    }
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+  }
+  puts "pins: [llength $kept_pins] pins placed from $pin_file"
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks {*}$exclusions
+}
 
 save_stage pdn
