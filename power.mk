@@ -32,9 +32,10 @@ $(foreach level,$(POWER_LEVELS),$(foreach load,$(POWER_LOADS),$(eval $(call powe
 
 power-runs: $(foreach level,$(POWER_LEVELS),$(foreach load,$(POWER_LOADS),power-run-$(level)-$(load)))
 
-# Release 1.2 targets. The full-load figure is 97% of release 1.1's 257.603 mW
-# of standard cells, from that release's power runs.
-POWER_TARGETS := half_cells=0.57 half_total=0.57 half_allowance=0.60 idle_cells=0.15 full_cells_mw=249.875
+# Release 1.4 targets: the ratios of release 1.2, and full-load standard-cell
+# power no higher than release 1.3's 233.126 mW, so that fewer hold buffers are
+# not paid for in clock power.
+POWER_TARGETS := half_cells=0.57 half_total=0.57 half_allowance=0.60 idle_cells=0.15 full_cells_mw=233.126
 
 power-ratios: scripts/power_ratios.py
 	python3 scripts/power_ratios.py --tile-count 8 --top-config $(POWER_CONFIG_mlse_top) $(addprefix --target ,$(POWER_TARGETS)) \
