@@ -4,10 +4,15 @@ Design review
 The plan was reviewed before the RTL was written, by reading the
 requirements and the plan alone and working concrete cases through it.
 A second pass of the same kind followed, a third on the clock gating
-of release 1.2 (rows 17 to 28), and a fourth on the FRAME_ERR clear of
+of release 1.2 (rows 17 to 28), a fourth on the FRAME_ERR clear of
 release 1.3 (rows 29 to 44), which read only the requirements, the
 control-port section of the interface document and the plan's section
-on the change. Each row gives the failing
+on the change, and a fifth on release 1.4's hold repair and power grid
+(rows 45 to 56), which read only the requirements and the plan's
+sections on the power grid, the clock trees and scan. The fifth came
+after the trial layouts tile-27 to tile-33 and top-57 to top-60 and
+before the release layouts; it read the plan with the tile's skew limit
+of 10 ps, which was dropped afterwards (row 56). Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run
 that covers it. Severity is high (the design fails or misses a target),
 medium (a target or a test is at risk) or low.
@@ -386,3 +391,63 @@ medium (a target or a test is at risk) or low.
      - low
      - No fault in the design; capture patterns come from the changed top's netlist.
      - scan shift through every chain of the changed top
+   * - 45
+     - The top's IR figure cannot stand for the specification's 3% per rail: the drop inside a tile adds to the top's at the tile's pins, and the tile's own check runs at its own run's 19.36 mW, not at full load.
+     - high
+     - The own full-load check adds the tile's worst drop from its sign-off run, scaled linearly to the configured 28 mW, to the top's drop at full load, and fails above 3% per rail.
+     - ``make ir-full-load`` in the whole sign-off
+   * - 46
+     - The full-load tile figure comes from release 1.3's run, and the top's own cells still count at sign-off's average over the bench run.
+     - medium
+     - ``make tile-power-check`` fails when the configured 28 mW falls below the release's own full-load tile run. The own full-load check counts the top's cells at their full-load run.
+     - ``make tile-power-check`` and ``make ir-full-load`` on the release layouts
+   * - 47
+     - The plan's sizing table is for the old current, and it has no row for the thin places (the west edge of the input channel, the channel, the keep-out's edges).
+     - medium
+     - The table is redone at full load. Sign-off's ir check names the worst point of each rail, which on eco-04 at full load was the west end of the input channel (VSS, 1.70%). No region-by-region list is made.
+     - sign-off's ir check at full load
+   * - 48
+     - The supply that the percentages refer to is not stated, and 2% of the SS supply is less than 2% of 0.7 V.
+     - low
+     - The plan states once that every percentage is of the 0.7 V supply at the typical corner, at which the power runs are made.
+     - the plan's Power grid section
+   * - 49
+     - Nothing checks that the power grid's rails and via stacks stop at the keep-out, where no routing below M5 may stand.
+     - medium
+     - The floorplan check on the finished top counts every wire, via and supply shape on M1 to M4 and V1 to V4 that overlaps the keep-out, and fails on any.
+     - ``make top-final-check``; 0 shapes on eco-04
+   * - 50
+     - The tile's power is given three ways in the plan (21.2, 21.4 and 24.3 mW) without runs, and the segmented pins have no figure after the fix.
+     - medium
+     - The plan keeps one figure for each use with its run: 19.36 mW for tile-26's sign-off run, 27.38 mW for its full-load run and 28 mW configured. The figures before and after the segments are in the IR record (top-33). No count of V5 vias a segment is made; sign-off's LVS and ir checks pass over the tiles.
+     - sign-off's lvs and ir checks on the release top
+   * - 51
+     - If hold is repaired on the functional constraints alone, no scan input is repaired and shift-mode hold fails at FF.
+     - high
+     - No fault in the flow: the flow's constraints leave ``scan_en`` free, so shift paths are timed and repaired with the functional ones. Sign-off times shift mode at FF, and flat timing runs both modes across the hierarchy.
+     - sign-off's shift-mode hold; ``make flat-timing`` in the shift mode
+   * - 52
+     - Every boundary between groups, every hop from one tile's chain to the next and from the last tile to the top's flops is a shift path between branches, and needs hold buffers or lockup latches.
+     - medium
+     - Hold buffers serve, because shift at 200 MHz leaves ample setup. The scan-shift class of the hold listing counts them (363 buffers at the top of top-59 against 6,631 on eco-04). No lockup latch is added.
+     - ``make check-hold-mlse_top``; scan shift through every chain
+   * - 53
+     - The setup of the register gates' enables, whose clock pins stand a subtree ahead, is not budgeted in the plan.
+     - low
+     - No change. Sign-off times the gating checks of every clock gate at SS with the rest of setup, and the tile's ECO stage aims setup at 20 ps.
+     - sign-off's slack check at SS
+   * - 54
+     - With only misses repaired at the top's tree stage, every SRAM input needing 50 ps of hold is padded at the routed ECO stage, on a routed layout among the macro pins.
+     - high
+     - Kept: the ECO stage routed clean on every trial top (0 router markers), and sign-off times SRAM hold at FF. The SRAM pins' class and its buffers are listed; their hold figures rest on typical-only SRAM views, an open item since release 1.2.
+     - ``make check-hold-mlse_top``; sign-off's slack and routing checks
+   * - 55
+     - Stitching by place can let a synchronizer's first stage drive another flop's scan input, splitting a possibly metastable net.
+     - medium
+     - No fault: each first stage goes right before its own second stage in the chain, so its output still reaches that one flop alone, and no chain ends on one.
+     - sign-off's crossings check
+   * - 56
+     - The tile's 10 ps skew limit is checked by nothing, and the hold listing reads FF only.
+     - low
+     - The skew limit was dropped after trial tile-30 for its clock power (2.2 mW a tile more at full load). Hold binds at FF, where the listing reads; at SS hold has more in hand.
+     - the release's power runs; ``make hold-classes-LEVEL``

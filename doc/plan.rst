@@ -141,7 +141,11 @@ tile of each row.
   half. It has a placement blockage and routing blockages on M1 to M4.
 - ``in_*`` pins are on the west edge at the channel, ``out_*`` on the
   east edge at the channel, and clocks, resets, AHB and scan pins on the
-  north edge at the spine.
+  north edge at the spine. From release 1.4 each of the top's signal
+  pins keeps the layer and box that release 1.3 gave it
+  (``flow/mlse_top/pins.tcl``, read from eco-04), so that a chip
+  floorplan drawn for 1.3 stands. The finished top is checked against
+  that list.
 
 Sizes. The tile outline is set so that the final tile fills 68%. At
 M = 3 the tile held 5,127 um2 of cells after the tree and hold repair,
@@ -186,9 +190,12 @@ Power grid
 The tile has M1 and M2 rails with straps up to M5, and its supply pins
 are on M5. The top adds its own rails and straps in the spine and the
 channels, with M8 and M9 as the mesh over the whole die, and joins the
-tiles' M5 pins from above. Static drop is shared as 1% in the tile and
-2% at the top, the specification's limits for each level, because the
-drops of the two levels add. Each SRAM counts 1.5 mW.
+tiles' M5 pins from above. The specification allows a static drop of 3%
+per rail for the whole chip. We share it as 1% in the tile and 2% at
+the top, because the drop inside a tile adds to the top's drop at that
+tile's pins. Every percentage here is of the 0.7 V supply at the typical
+corner, at which the power runs are made, so the top may drop 14 mV and
+tile and top together 21 mV.
 
 The top's M6 straps cross the tiles' M5 supply pins every 5.4 um, the
 tiles' own strap pitch, because those pins are narrow. M8 and M9 carry
@@ -198,12 +205,27 @@ the kit asks of wide wires over a long run. The top is fed by bumps
 y = 18.7 + 45k um, with VDD over the M9 straps at x = 11 + 48k um and
 VSS at x = 40 + 48k um. Each 16 um pad feeds its strap at five points
 over 10 um, and the drop is judged from those points with each tile
-drawing its own 21.4 mW.
+drawing its full-load power.
 
-We size each layer from the current it carries. A tile draws about
-30 mA from each rail (21.2 mW at 0.7 V in its sign-off run) and the
-whole top about 320 mA (223.6 mW), so each of the 45 bumps of a rail
-delivers about 7.1 mA. The top's share of the drop is 14 mV.
+Sign-off counts a hardened block at the power of its own sign-off run
+unless ``power.macro_mw`` names it, and that run averages the tile over
+the whole bench run (19.36 mW for tile-26). Under the top's sustained
+workload every tile is busy for the whole steady interval, and the
+tile's full-load power run (``test=workload``, seed 1, counted from 3092
+to 5268 ns on tile-26) gives 27.38 mW. The top's configuration therefore
+sets ``macro_mw.mlse_tile = 28.0``. Sign-off takes it in place of the
+tile's own run, not on top of it, and its ir check on eco-04 fed each
+tile 28.000 mW. We round up to the whole mW rather than the half because
+the power run leaves glitches out, and 27.5 mW would keep only 0.12 mW
+in hand. ``make tile-power-check`` fails when the configured figure
+falls below the tile's full-load run. Each SRAM draws its Liberty power
+plus the 1.5 mW that ``power.macro_mw`` gives it, 2.29 mW on average in
+that ir check.
+
+We size each layer from the current it carries at full load. A tile
+draws 40 mA from each rail at its 28 mW, and the whole top about 377 mA
+at the 263.7 mW of sign-off's ir check on eco-04 with that setting, so
+each of the 45 bumps of a rail delivers about 8.4 mA.
 
 .. list-table::
    :header-rows: 1
@@ -215,30 +237,37 @@ delivers about 7.1 mA. The top's share of the drop is 14 mV.
      - Drop
    * - M9 and M8
      - 2 um at 16 um, 3.2 ohm a segment
-     - 7.1 mA spread from each bump
-     - about 8 mV, the largest share
+     - 8.4 mA spread from each bump
+     - about 9.5 mV, the largest share
    * - M7
      - 0.544 um at 10.8 um, 0.74 ohm/um
-     - 4.5 mA a strap over a tile, fed every 16 um
-     - under 1 mV
+     - 6 mA a strap over a tile, fed every 16 um
+     - about 1 mV
    * - M6
      - 0.288 um at 5.4 um, 1.32 ohm/um
-     - 1.5 mA a strap over a tile, fed every 10.8 um
-     - about 0.4 mV
+     - 2 mA a strap over a tile, fed every 10.8 um
+     - about 0.5 mV
    * - V5 to the tile
      - 260 two-cut vias a rail and tile, 5.9 ohm each
-     - 0.12 mA a via
+     - 0.15 mA a via
      - under 1 mV
 
-The grid therefore stays as it is. Note that the IR analysis feeds a
-hardened block's current in at the centre of each of its supply pin
-shapes. With each tile strap written as one 105 um shape, the whole
-30 mA entered two M6 straps at the tile's mid-height, and a single
-two-cut via there carried 1.7 mA, which read 26 to 33 mV at the tiles.
-The tile's abstract therefore writes each M5 strap as segments one M6
-pitch long, cut midway between the top's M6 straps in every orientation
-of the tile, so that the current enters along the strap as the rows
-draw it. The metal and the vias are unchanged.
+The grid therefore stays as it is. At full load on eco-04, sign-off's
+ir check reads 1.20% on VDD and 1.70% on VSS. ``make ir-full-load``
+analyses the same grid in the router, whose solver spreads each tile's
+current over its pin segments, and adds the tile's own drop from its
+sign-off run, scaled linearly to 28 mW. On eco-04 it reads 2.80% on VDD
+and 2.62% on VSS against the 3%.
+
+Note that the IR analysis feeds a hardened block's current in at the
+centre of each of its supply pin shapes. With each tile strap written
+as one 105 um shape, a tile's whole current entered two M6 straps at
+the tile's mid-height, and a single two-cut via there carried 1.7 mA,
+which read 26 to 33 mV at the tiles. The tile's abstract therefore
+writes each M5 strap as segments one M6 pitch long, cut midway between
+the top's M6 straps in every orientation of the tile, so that the
+current enters along the strap as the rows draw it. The metal and the
+vias are unchanged.
 
 Clock trees
 -----------
@@ -263,6 +292,42 @@ three flags. These flops are leaves of the tree and their clock arrives
 after the gate's, which leaves the hold check at the gate the delay of
 its subtree in hand. At half load (``SLOT_EN = 0x155``) five of the ten
 slots are live, and each stage gate opens every other cycle.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at SS and FF with 5 ps in hand, against sign-off's
+8 ps of hold uncertainty and 5% OCV derate. The derate falls on the part
+of the clock path that launch and capture do not share, so a path
+between two gated branches sees some 30 ps in the tile and 45 to 50 ps
+at the top between its capture clock's late arrival and its launch
+clock's early one, though the mean arrivals differ by 2 to 10 ps. Data
+that leaves a flop and reaches the next one through no logic, as in a
+scan chain, then needs a hold buffer. Four rules keep that rare:
+
+- Shift neighbours share a clock gate (see Scan), so their hold check
+  shares the clock path down to the gate.
+- Global routing repairs no hold. Its estimate put a deep clock branch
+  up to 65 ps later than the routed wires and a shallow one 26 ps later,
+  so buffers added on it were not needed once routed. Its setup repair
+  still mends the hold misses it sees.
+- At the top, the clock tree stage repairs only ends that miss. Padded
+  at each stage, a path from a tile output to the reorder's capture
+  registers gained a buffer or two every time and ended with four or
+  five of them and 50 to 150 ps to spare.
+- The routed ECO stage repairs every level to the 5 ps margin on
+  extracted wires.
+
+A skew limit on the tile's tree was tried and not kept: at 10 ps it cut
+the tile's hold buffers to 1,008 but drew 2.2 mW more clock power a
+tile at full load. The tile's ECO stage aims setup at 20 ps, so that
+sign-off's setup slack stays at or above release 1.3's. The SRAM clock
+pins stay on the register tree as described above. Hold buffers are
+counted at each level from the cells that hold repair names, and each
+class of path they sit on is listed from the routed layout at FF on
+sign-off's extraction, with its buffers' power in the full-load run
+(``make hold-classes-LEVEL``). ``make check-hold-LEVEL`` fails above
+half of release 1.3's count (1,269 in the tile, 4,627 at the top).
 
 Clock gating
 ------------
@@ -325,7 +390,15 @@ Scan
 
 Flops are swapped to ASAP7's SDFH scan flops after the floorplan and
 stitched by location after a first global placement. The tile has eight
-chains. At the top, chains 0 to 7 run through the same chain of every
+chains. Within a chain the flops go by clock gate: each gate's flops
+form a group, and flops behind no gate form groups of a square of 10 um
+in the tile and 20 um at the top. The groups are walked by their
+centres in rows of alternating direction, each group's flops by nearest
+neighbour, and the walk is cut into chains of equal length. A shift
+path then crosses between clock gates only where one group ends. A
+chain's first and last flops can stand anywhere in the die, away from
+the scan pins on the pin edge, which shift at 200 MHz leaves ample time
+for. At the top, chains 0 to 7 run through the same chain of every
 tile in turn and then through the top's own ``clk`` flops, and chain 8
 holds the ``hclk`` flops. No chain crosses between clocks or ends on
 the first stage of a synchronizer. ``scan_en`` drives the test enable of
