@@ -86,8 +86,9 @@ set port_register_window 20           ;# ps after the mean at SS, against sign-o
 # ECO REPAIR
 # On the routed top the layout's extraction read the worst port paths 5 to 7 ps
 # better than sign-off's (in_data to the splitter +5.0 against -1.7 ps, out_ready
-# to the output register +14.3 against +9.6), so setup repair there aims higher.
-set eco_setup_margin 10               ;# ps
+# to the output register +14.3 against +9.6, and on top-62 out_ready to the skid
+# buffer +10.0 against +5.0), so setup repair there aims higher.
+set eco_setup_margin 15               ;# ps
 
 # REPAIR
 set hold_margin 5                     ;# ps, at SS and FF
