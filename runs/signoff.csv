@@ -5,18 +5,18 @@ mlse_tile,bench_idle_end_ns,1583
 mlse_tile,bench_idle_start_ns,223
 mlse_tile,bench_steady_end_ns,5268
 mlse_tile,bench_steady_start_ns,3092
-mlse_tile,cell_area_um2,5039.64
+mlse_tile,cell_area_um2,4904.27
 mlse_tile,core_area_um2,7621.94
 mlse_tile,die_area_um2,7621.94
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,2
-mlse_tile,hold_slack_ns,0.008108
+mlse_tile,hold_slack_ns,0.004339
 mlse_tile,period_ns,0.68
-mlse_tile,power_mw,19.3558
-mlse_tile,setup_slack_ns,0.019298
+mlse_tile,power_mw,18.9051
+mlse_tile,setup_slack_ns,0.024427
 mlse_tile,synth_cells,28710
 mlse_tile,timed_endpoints,23856
-mlse_tile,wire_length_um,136804
+mlse_tile,wire_length_um,139213
 mlse_top,bench_cycles,7304
 mlse_top,bench_decided_per_kcycle,6400
 mlse_top,bench_idle_end_ns,1583
