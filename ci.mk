@@ -1,7 +1,8 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.
 CI_STEPS := model-test bench-mlse_tile bench-mlse_top bench-queue bench-frameclear bench-more bench-isolation flow \
-  gate-mlse_tile gate-mlse_top equiv-mlse_tile equiv-mlse_top equiv-mutant early-mlse_tile early-mlse_top
+  gate-mlse_tile gate-mlse_top gatesim-frameclear equiv-mlse_tile equiv-mlse_top equiv-mutant early-mlse_tile \
+  early-mlse_top
 
 ci:
 	python3 scripts/ci.py $(CI_STEPS)
@@ -43,6 +44,18 @@ bench-frameclear:
 	@grep -qE "^frame clear with error in cycle: [1-9]" $(DIRECTED_DIR)/frameclear.log \
 	  && grep -qx "BENCH PASS" $(DIRECTED_DIR)/frameclear.log
 
+# The frameclear run on the top's routed netlist with the tiles' own, on the
+# kit's cell models, from an unknown start: the FRAME_ERR clear in gates.
+GATE_SIM_NETLISTS = build/checks/mlse_tile/final/sim.v build/checks/mlse_top/final/sim.v
+
+gatesim-frameclear: $(GATE_SIM_NETLISTS)
+	@mkdir -p $(DIRECTED_DIR)
+	$(call simulate_gates,mlse_top_tb,rtl/mlse_pkg.sv $(GATE_SIM_NETLISTS) $(filter-out tb/mlse_queue_probe.sv,$(TOP_BENCH)) \
+	  +test=frameclear +seed=13,$(CELL_MODELS) $(SRAM_MODELS)) > $(DIRECTED_DIR)/gatesim_frameclear.log 2>&1 \
+	  || { tail -5 $(DIRECTED_DIR)/gatesim_frameclear.log; exit 1; }
+	@grep -E "^BENCH|FIGURE clears" $(DIRECTED_DIR)/gatesim_frameclear.log
+	@grep -qx "BENCH PASS" $(DIRECTED_DIR)/gatesim_frameclear.log
+
 # The sign-off bench takes at most twelve runs. These four run here instead, on
 # the RTL with the same bench: the second seeds of gaps, resets and setchange,
 # and the sweep of every unmapped word.
@@ -71,7 +84,7 @@ bench-isolation:
 	  grep -qx "BENCH PASS" $$log || exit 1; \
 	done
 
-.PHONY: bench-queue bench-frameclear bench-more bench-isolation
+.PHONY: bench-queue bench-frameclear bench-more bench-isolation gatesim-frameclear
 
 # CONSTRAINTS AND TAPS ON THE PLACED LEVELS
 early-%: build/%/place.odb
