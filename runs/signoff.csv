@@ -17,25 +17,27 @@ mlse_tile,setup_slack_ns,0.024427
 mlse_tile,synth_cells,28710
 mlse_tile,timed_endpoints,23856
 mlse_tile,wire_length_um,139213
+mlse_top,bench_clears,49
+mlse_top,bench_clears_with_error_in_cycle,23
 mlse_top,bench_cycles,7304
 mlse_top,bench_decided_per_kcycle,6400
 mlse_top,bench_idle_end_ns,1583
 mlse_top,bench_idle_start_ns,223
 mlse_top,bench_steady_end_ns,5268
 mlse_top,bench_steady_start_ns,3092
-mlse_top,cell_area_um2,12318.1
+mlse_top,cell_area_um2,11774.2
 mlse_top,core_area_um2,94470.3
 mlse_top,die_area_um2,94470.3
 mlse_top,excepted_endpoints,276
 mlse_top,exceptions,8
-mlse_top,hold_slack_ns,0.010604
+mlse_top,hold_slack_ns,0.006177
 mlse_top,max_delays_ns,0.68
 mlse_top,period_ns,0.68
-mlse_top,power_mw,194.56
-mlse_top,setup_slack_ns,0.007113
-mlse_top,synth_cells,53550
+mlse_top,power_mw,263.922
+mlse_top,setup_slack_ns,0.007534
+mlse_top,synth_cells,53338
 mlse_top,timed_endpoints,91030
-mlse_top,wire_length_um,481913
+mlse_top,wire_length_um,495198
 mlse_top_eco,bench_clears,49
 mlse_top_eco,bench_clears_with_error_in_cycle,23
 mlse_top_eco,bench_cycles,7304
