@@ -429,7 +429,7 @@ medium (a target or a test is at risk) or low.
    * - 52
      - Every boundary between groups, every hop from one tile's chain to the next and from the last tile to the top's flops is a shift path between branches, and needs hold buffers or lockup latches.
      - medium
-     - Hold buffers serve, because shift at 200 MHz leaves ample setup. The scan-shift class of the hold listing counts them (363 buffers at the top of top-59 against 6,631 on eco-04). No lockup latch is added.
+     - Hold buffers serve, because shift at 200 MHz leaves ample setup. The scan-shift class of the hold listing counts them (351 buffers at the top of top-63 against 6,631 on eco-04). No lockup latch is added.
      - ``make check-hold-mlse_top``; scan shift through every chain
    * - 53
      - The setup of the register gates' enables, whose clock pins stand a subtree ahead, is not budgeted in the plan.

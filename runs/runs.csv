@@ -76,3 +76,17 @@ top-56,mlse_top,final,12.3,0.0,11.2,,0,12426.0,72348,0.618,7eb2b8d: ECO setup ma
 top-56b,mlse_top,final,12.3,0.0,11.2,,0,12426.0,72348,0.618,the 1.2 top rebuilt from rtl/ with eco/release-1.2-control.patch; final DEF e6e1058b as top-56,fa5f6fa
 eco-03,mlse_top_eco,final,12.3,0.0,11.2,,0,12426.0,72348,0.618,metal-only ECO on top-56b: 34 pins on 28 spares; +19.8 ps setup and +95.3 ps hold through the patch; failed sign-off equiv on 4 registers (look-alike reset input),2b482e0
 eco-04,mlse_top_eco,final,12.3,0.0,11.2,,0,12426.0,72348,0.618,inputs from one repeater chain; +17.5 ps setup and +95.7 ps hold through the patch; the release 1.3 top,94983a5
+tile-27,mlse_tile,final,9.4,0.0,7.0,,0,4967.9,32742,0.652,scan chains by clock gate; 1147 hold buffers; utilization from cell area over the core,c30e439
+tile-28,mlse_tile,final,9.9,0.0,9.7,,0,4976.5,32943,0.653,"chains in strips first, by gate within each; 1411 hold buffers; utilization from cell area over the core",b32f6cd
+tile-29,mlse_tile,final,10.5,0.0,8.4,,0,5035.4,33310,0.661,tree skew limit 20 ps; 1328 hold buffers; utilization from cell area over the core,ee3f724
+tile-30,mlse_tile,final,15.8,0.0,10.5,,0,5033.8,32951,0.660,"tree skew limit 10 ps; 1008 hold buffers; 29.270 mW at full load, not kept; utilization from cell area over the core",de6524c
+tile-31,mlse_tile,final,15.8,0.0,10.5,,0,5033.8,32951,0.660,tile-30 with an ECO setup aim of 10 ps; the same DEF as tile-30; utilization from cell area over the core,482bf6d
+tile-32,mlse_tile,final,20.2,0.0,7.0,,0,4967.9,32742,0.652,"unbounded tree, ECO setup aim 20 ps; 1147 hold buffers; 26.882 mW at full load; utilization from cell area over the core",c3743b0
+tile-33,mlse_tile,final,20.0,0.0,9.3,,0,4938.5,32375,0.648,no hold repair at global routing; 780 hold buffers; the release 1.4 tile (final.def md5 98251ced); utilization from cell area over the core,9d81c2b
+top-57,mlse_top,final,16.6,0.0,12.4,,0,11923.6,66375,0.593,1.4 RTL; scan chains by clock gate; on tile-27; 3089 hold buffers; utilization from cell area over the free area,c30e439
+top-58,mlse_top,eco,10.0,0.0,11.0,,0,11936.1,66564,0.594,tree stage repairs hold misses only; on tile-30; 2771 hold buffers; utilization from cell area over the free area,482bf6d
+top-59,mlse_top,final,9.5,0.0,8.0,,0,11899.6,66245,0.592,the same on tile-32; 3254 hold buffers; utilization from cell area over the free area,635e8e6
+top-60,mlse_top,final,10.0,0.0,9.4,,0,12010.3,67469,0.597,hold margin 5 ps at every stage; on tile-32; 4495 hold buffers; utilization from cell area over the free area,c3743b0
+top-61,mlse_top,final,11.1,0.0,11.3,,0,11931.9,66686,0.594,"no hold repair at global routing; on tile-33; 3397 hold buffers; pins placed anew by the pin placer (173 of 199 moved against 1.3), not kept; utilization from cell area over the free area",9d81c2b
+top-62,mlse_top,final,10.0,0.0,9.1,,0,11881.9,65902,0.591,"pins kept from release 1.3; on tile-33; 2823 hold buffers; sign-off setup +5.0 ps (out_ready), under 1.3's +6.8; utilization from cell area over the free area",fab295e
+top-63,mlse_top,final,15.0,0.0,9.1,,0,11882.1,65902,0.591,ECO setup aim 15 ps; on tile-33; 2823 hold buffers; the release 1.4 top (final.def md5 c4994a8c); utilization from cell area over the free area,b7dba84
