@@ -310,9 +310,9 @@ hold-classes-%: flow/hold_classes.tcl scripts/hold_classes.py FORCE
 HOLD_BUFFER_LIMIT_mlse_tile := 1269
 HOLD_BUFFER_LIMIT_mlse_top := 4627
 
-check-hold-%: hold-classes-%
+# Pattern rules never serve a .PHONY target, so these are not declared so.
+check-hold-%: hold-classes-% FORCE
 	python3 scripts/hold_classes.py --level $* --max-buffers $(HOLD_BUFFER_LIMIT_$*) \
 	  --buffers build/$*/reports/hold.chains.buffers --power $(call power_out,$*,workload)/power/instances.tsv \
 	  build/$*/reports/hold.chains
 
-.PHONY: check-hold-mlse_tile check-hold-mlse_top
