@@ -12,25 +12,18 @@ port on ``hclk`` at 2.5 ns, and the two clocks are asynchronous. The
 ports and registers are defined in the interface specification and the
 floorplan in the implementation plan, section Floorplan.
 
-Release 1.3 is the 1.2 block with one functional change made in metal:
-a write to ``FRAME_ERR`` clears the framing-error count (interface
-specification, Control port). The top's change is a metal-only ECO on
-the 1.2 top, eco-04, built on top-56 with the tile layout tile-26
-unchanged inside it (section Release 1.3 below). Every figure below is
-of release 1.2 unless it names eco-04 or release 1.3, and the ECO left
-it unchanged: no cell was added, removed, moved or resized, and only
-M1 to M4 and the vias between them differ. The 1.2 figures come from
-the top layout top-56 (commit ``7eb2b8d``) with the tile layout tile-26
-(commit ``dd85ccc``) inside it, and from the sign-off runs of both
-levels on those layouts. Figures read from the layouts or the hand-off
-views outside sign-off say so. The figures of releases 1.0 to 1.2 are
-in the release notes (Releases).
+Release 1.4 is the 1.3 block laid out again from its RTL at both
+levels: tile-33 and top-63 (section Release 1.4 below). The function,
+the constraints, the outline, the signal pins with their layers and
+boxes, and the port sides are those of release 1.3, which the floorplan
+and pin checks hold. Figures in the sections after Release 1.4 are of
+release 1.2's top-56 and tile-26 unless they name a 1.4 layout; where
+the Release 1.4 section gives a figure anew, that one holds for 1.4.
+The figures of releases 1.0 to 1.3 are in the release notes (Releases).
 
-Both levels of release 1.3 are signed off with ``SIGNOFF PASS``: the
-tile on tile-26 as in 1.2, and the changed top on eco-04 with the
-frozen check against top-56, in runs recorded with ``--record`` and
-repeated with ``--release`` in the clean ``make signoff`` of release 1.3
-(the run record Release 1.3).
+Both levels of release 1.4 are signed off with ``SIGNOFF PASS`` in runs
+recorded with ``--record`` and repeated with ``--release`` in the clean
+``make signoff`` of release 1.4 (the run record Release 1.4).
 
 An access to 0x01C to 0x7FC, outside the register map, gets the
 two-cycle ERROR response (the interface specification, section Control
@@ -39,35 +32,52 @@ the change as an ECO on top-35 (layout eco-02), and release 1.2 carries
 it in the RTL, so top-56 was laid out with it. The bench test
 ``unmapped`` passes in the top sign-off run of top-56.
 
-Release 1.3
+Release 1.4
 -----------
 
-The tile's views of release 1.3 are those of 1.2, unchanged. The top's
-views are written from eco-04 into ``build/handoff/mlse_top_eco``. Its
-GDS and DEF differ from those of top-56 on these layers only:
+Both levels are new layouts of the same RTL, constraints and outlines,
+so every view is written anew: GDS, DEF, LEF, netlists, SPEF, SDC and
+Liberty of the top (top-63) and of the tile (tile-33), into
+``build/handoff/mlse_top`` and ``build/handoff/mlse_tile``. For the
+integrator:
 
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - change
-   * - M1
-     - via pads of the new and rerouted nets
-   * - V1, M2, V2, M3, V3, M4
-     - wires and vias of 28 new nets, 24 nets routed again and 4 nets
-       with branches cut (the run record Release 1.3 metal-only ECO)
-
-Every mask from V4 up, the base layers, the pins, the outline, the ports
-and the clock tree are those of top-56, which sign-off's frozen check
-holds. 28 spare cells of the top are used (section Spare
-cells). The netlist, SPEF and Liberty model of the top are written from
-eco-04 and its sign-off run.
+- Pins and outline. The top's 199 signal pins keep the layer and box
+  that release 1.3 gave each of them, and the supply pins, the M8 and M9
+  mesh and the outline are unchanged (``make top-final-check`` compares
+  every pin with the kept list). The tile's pins and outline are those
+  of tile-26.
+- Tile timing views. The tile's insertion delay grew by 13 to 18 ps. For
+  a rising edge with a 20 ps transition at its clock pin, the tile-33
+  views give a clock tree path of 269.2 to 314.9 ps at SS, 196.8 to
+  230.6 ps at TT and 153.0 to 184.2 ps at FF, against 256 to 297, 185 to
+  218 and 139 to 173 ps for tile-26. Each view is written in a session
+  with its corner alone.
+- Top timing. The top sign-off run of top-63 puts the mean register
+  arrival of ``clk`` at 549.6 ps at SS, 398.4 ps at TT and 311.9 ps at
+  FF (528.3, 386.6 and 304.0 ps on top-56), and of ``hclk`` at 181.8,
+  130.7 and 102.0 ps. Registers on port paths stand within 32.0 ps of the
+  mean at SS, against 34 ps allowed (23.9 ps on top-56). The worst setup
+  slack is +7.5 ps at SS, on ``out_ready`` to the reorder's skid buffer,
+  and the worst hold slack +6.2 ps at FF. The hand-off model's insertion
+  delays are in the run record Release 1.4.
+- Power. A tile draws 26.73 mW in its full-load run (tile-33,
+  ``test=workload``, seed 1, typical corner), and sign-off's IR analysis
+  of the top counts each tile at 28 mW, that figure rounded up to the
+  whole mW. At full load the block's standard cells draw
+  228.05 mW (eight tiles of 26.73 mW and the top's own 14.23 mW) and the
+  SRAMs 12.23 mW by their views, 240.28 mW in all, against 233.13 mW of
+  standard cells in release 1.3 (the release run's power runs). Sign-off's
+  top run counts 263.92 mW, with each tile at 28 mW and each SRAM at its
+  Liberty power plus 1.5 mW.
+- Hold buffers: 780 in the tile (2,539 in tile-26) and 2,823 at the top
+  (9,255 in eco-04), listed by class in the run record Hold repair at
+  its cause.
 
 Software that writes every register word in a loop, such as a save
-and restore of the register map, now clears ``FRAME_ERR`` when it
-writes 0x014, and should leave that word out. A write to ``FRAME_ERR``
-while framing errors arrive may or may not count an error that the
-input port took during the write's wait states.
+and restore of the register map, clears ``FRAME_ERR`` when it writes
+0x014, as in release 1.3, and should leave that word out. A write to
+``FRAME_ERR`` while framing errors arrive may or may not count an error
+that the input port took during the write's wait states.
 
 Pins
 ----
@@ -208,35 +218,28 @@ were taken as ideal supplies (top sign-off configuration, section
 power). A chip grid that feeds the block more sparsely than this needs
 the drop checked again.
 
-The top draws 194.6 mW at TT in the workload run (``test=workload``,
-seed 1), which is 278 mA on each rail at 0.7 V and about 6.2 mA a
-bump. This figure counts each tile with the 19.36 mW (27.7 mA) of the
-tile sign-off run of tile-26, and each SRAM with its Liberty power and
-the 1.5 mW per SRAM that the requirements give for the IR analysis. It
-comes from the top sign-off run of top-56, only the typical corner was
-analysed, and the IR drop below rests on it.
+In release 1.4 sign-off's IR analysis counts each tile at 28 mW, its
+full-load power rounded up, and each SRAM at its Liberty power plus the
+1.5 mW per SRAM that the requirements give. On top-63 it reads 1.20% (8.42 mV) on VDD at
+``u_tile_7`` and 1.61% (11.30 mV) on VSS at the west end of the input
+channel, within the top's 2%. The project's
+own check (``make ir-full-load``) analyses the same grid at full load in
+the layout tool, whose solver spreads each tile's current over its pin
+segments where sign-off's ties them to one node, and adds the tile's
+own drop scaled to 28 mW. On top-63 it reads 2.37% on VDD at ``u_tile_3``
+and 2.11% on VSS at ``u_tile_0`` for the top alone, and 2.81% and 2.54%
+with the tile's 0.44% and 0.43% added, within the 3%. The chip's supply and its drop
+should be judged against the full-load figures.
 
-The power runs of the run record Power recovery for release 1.2 run the
-top's bench on each level's final netlist, with sign-off's parasitics at
-TT, over the interval that each run prints. At full load they give
-27.38 mW a tile and 245.3 mW for the block with the SRAMs by their views,
-which is 350 mA a rail and about 7.8 mA a bump. Sign-off's IR analysis
-was fed the lower sign-off figure, so the project's own check
-(``make eco-ir-full-load``) analyses the top's grid again at full load:
-the top's cells at their power in the full-load run, each tile at its
-own full-load total of 27.38 mW and each SRAM at 1.5 mW, 251.1 mW in
-all. On eco-04 it reads 2.32% (16.25 mV) on VDD at ``u_tile_3`` and
-2.15% (15.01 mV) on VSS at the west edge, over the top's share of 2%
-and within the 3% of the requirements. It is a listed miss. The same
-analysis fed sign-off's own powers reads 1.64% and 1.71%, against
-sign-off's 1.10% and 1.35%, so its setup is the more pessimistic, by a
-cause not found. The chip's supply and its drop should be judged against
-the full-load figure.
+Release 1.2's figures, for comparison: the top drew 194.6 mW at TT in
+the workload run, counting each tile with the 19.36 mW of the tile
+sign-off run of tile-26, and the full-load power runs gave 27.38 mW a
+tile and 245.3 mW for the block with the SRAMs by their views.
 
-At half load (``SLOT_EN = 0x155``) the block draws 56.79% of its
-full-load standard-cell power and 56.50% of its total power (59.48% with
-every SRAM at 1.5 mW), and when idle 3.44% of its standard-cell power
-(the same record, top-56 on tile-26).
+At half load (``SLOT_EN = 0x155``) the block draws 56.93% of its
+full-load standard-cell power and 56.62% of its total power (59.65% with
+every SRAM at 1.5 mW), and when idle 3.65% of its standard-cell power
+(the release run of 1.4, top-63 on tile-33).
 
 The drop requirement is 3% per rail. It is split as 1% in the tile
 and 2% at the top, because the drops of the two levels add. The chip's
@@ -252,19 +255,19 @@ shares.
      - run
    * - tile
      - 1% (7 mV)
-     - 0.30% (2.07 mV) on VDD, 0.30% (2.12 mV) on VSS, both at a clock
-       buffer near the tile's south-west corner
-     - tile sign-off of tile-26
+     - 0.29% (2.05 mV) on VDD and on VSS, at clock buffers near the
+       tile's south-west corner, at the tile's own run power (18.9 mW)
+     - tile sign-off of tile-33
    * - top
      - 2% (14 mV)
-     - 1.10% (7.70 mV) on VDD at a reorder SRAM in the spine, 1.35%
-       (9.43 mV) on VSS at the input buffer of ``in_data[47]`` at the west
-       edge
-     - top sign-off of top-56
+     - 1.20% (8.42 mV) on VDD at ``u_tile_7``, 1.61% (11.30 mV) on VSS at
+       the west end of the input channel, each tile at 28 mW
+     - top sign-off of top-63
    * - whole block
      - 3% (21 mV)
-     - at most 1.40% on VDD and 1.65% on VSS, the two worst drops added
-     -
+     - 2.81% on VDD and 2.54% on VSS, the top by the layout tool's solver
+       at full load and the tile's drop scaled to 28 mW, added
+     - ``make ir-full-load`` in the release run of 1.4
 
 The analysis feeds a hardened block's current in at the centre of each
 of its supply pin shapes. The tile's abstract therefore writes each M5
@@ -641,24 +644,22 @@ tied, the spare cells draw leakage alone, 0.029 uW for the 312 cells of
 a tile and 0.073 uW for the 793 cells of the top at TT (the run record
 Power recovery for release 1.2).
 
-Release 1.3 used 28 of the top's spare cells, two NAND2x1 and two INVx1
-in each of the groups 11, 12, 13, 16, 17, 18 and 28 near the
-framing-error counter (the run record Release 1.3 metal-only ECO). They
-keep their places. Their inputs left the tie nets, and their outputs
-drive the moved pins. 765 of the top's spares and all of the tiles' are
-left.
+Release 1.3 used 28 of the top's spare cells for the ``FRAME_ERR``
+clear. Release 1.4 builds that logic in the base layout, so all 793 of
+the top's spares and all 312 of each tile's are free again.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the top into
-``build/handoff/mlse_top_eco`` and those of the tile into
+``build/handoff/mlse_top`` and those of the tile into
 ``build/handoff/mlse_tile``. Each set is written from the level's final
-database and from its whole sign-off run (``build/signoff/mlse_top_eco``
+database and from its whole sign-off run (``build/signoff/mlse_top``
 or ``build/signoff/mlse_tile``), which must have read the same final DEF.
-The views of release 1.3 are those written from eco-04 and tile-26; the
-table below describes those of release 1.2, which differ only as
-section Release 1.3 says.
+The views of release 1.4 are written from top-63 and tile-33. The table
+below describes those of release 1.2 (top-56, tile-26); the 1.4 views
+have the same kinds, pins and arcs, and the counts that differ are in
+section Release 1.4.
 Their GDS and netlists hold the spare cells, like every other instance
 of the final database. The views are:
 

@@ -541,9 +541,222 @@ Left open by release 1.2 (nothing was in the sign-off pending list):
 Release 1.3
 -----------
 
-Release 1.3 is the current release. Its notes, targets and figures are in
-the README, its ECO is the run record Release 1.3 metal-only ECO, and its
-clean ``make signoff`` is the run record Release 1.3. It adds the
-``FRAME_ERR`` clear to the 1.2 function, in ``rtl/`` and as a metal-only
-ECO on the routed 1.2 top, which the flow of head rebuilds from ``rtl/``
-with ``eco/release-1.2-control.patch`` applied. The tile is that of 1.2.
+Release 1.3 is the design of commit ``8ac7d83``. It adds one
+function to release 1.2: a write to ``FRAME_ERR`` (0x014) clears the
+framing-error count (the interface document, Control port). ``rtl/`` holds
+the 1.3 function. The top's change is a metal-only ECO on the routed
+1.2 top, which the flow rebuilds from ``rtl/`` with
+``eco/release-1.2-control.patch`` applied: 34 pins move onto logic built
+from 28 spare cells, and only M1 to M4 and their vias change
+(the run record Release 1.3 metal-only ECO). The tile is the 1.2 tile, unchanged. The tile
+(tile-26) and the changed top (eco-04) are signed off with
+``SIGNOFF PASS``, the top with the frozen check against the 1.2 top, and
+passed again with ``--release`` in one clean ``make signoff`` of the
+release commit, which rebuilt every layout byte for byte
+(the run record Release 1.3). Every own check of that run passes but one,
+a listed miss, so the run exits 2: the top's static IR drop at
+full-load power is 2.32% on VDD and 2.15% on VSS, over the top's 2%
+and within the specification's 3% (``signoff/pending``). CI (``.ci/run``,
+the test command ``make ci``) passed all 18 steps in 28 minutes on a
+clean clone of ``d443c97`` with an empty HOME; the commits after
+``8ac7d83`` mend the equivalence targets of CI, which the release run does
+not use, and add records and documents (the run record Release 1.3).
+
+Targets and results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile figures come from tile-26 and top figures from eco-04, which
+``make flow`` of commit ``8ac7d83`` builds. Sign-off figures of the top come
+from its record run on eco-04 (committed in ``b3a1b2d``), and the tile's
+from the 1.2 record of tile-26, both repeated by the ``--release`` runs of
+the clean ``make signoff`` of ``8ac7d83`` (the run record Release 1.3), which
+also made the figures that name it.
+
+.. list-table:: Targets and results of release 1.3
+   :header-rows: 1
+   :widths: 24 22 32 22
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - decided symbols per 1000 cycles
+     - at least 6400
+     - 6400
+     - bench ``test=workload``, top sign-off
+   * - FRAME_ERR cleared by a write, the clear winning over a framing error
+     - interface, Control port
+     - ``frameclear`` passes (49 clears, 23 with an error in their cycle); probe in ``bench-frameclear``
+     - top sign-off on eco-04, CI
+   * - changed top frozen against the 1.2 top
+     - no cell added, removed, resized or moved; V4 and above unchanged
+     - 0, 0, 0, 0 cells; 56 nets rerouted; masks V4 to M9 equal
+     - eco-04 sign-off (frozen)
+   * - tile sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - tile-26, the run record Release 1.3
+   * - top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - eco-04, the run record Release 1.3
+   * - tile clock, 680 ps
+     - setup and hold met
+     - +19.3 ps setup (SS), +8.1 ps hold (FF)
+     - tile-26 sign-off
+   * - top clock, 680 ps
+     - setup and hold met
+     - +6.8 ps setup (SS), +10.6 ps hold (FF)
+     - eco-04 sign-off
+   * - paths through the patch
+     - met
+     - +17.5 ps setup (SS), +95.7 ps hold (FF)
+     - eco-04, the layout's extraction
+   * - port registers from the mean clock arrival
+     - at most 5% of the period (34 ps)
+     - 24.0 ps (SS)
+     - eco-04 sign-off
+   * - clock slew
+     - at most 60 ps
+     - tile 31.2 ps, top 41.4 ps
+     - tile-26 and eco-04 sign-off
+   * - flat timing, top with eight tiles
+     - met in every mode and corner
+     - +19.30 ps setup (func SS), +8.11 ps hold (func FF)
+     - ``make eco-flat-timing``, the run record Release 1.3
+   * - tile and top utilization
+     - 68% and 62%
+     - 66.6% and 61.8%
+     - tile-26 sign-off, eco-04 floorplan check
+   * - outline
+     - 2:1, wider east-west
+     - 434.646 x 217.350 um
+     - eco-04 sign-off
+   * - static IR drop, sign-off
+     - tile at most 1%, top at most 2%
+     - tile 0.30%, top 1.10% VDD and 1.35% VSS
+     - tile-26 and eco-04 sign-off
+   * - static IR drop at full-load power
+     - top 2%, specification 3% per rail
+     - 2.32% VDD, 2.15% VSS: over 2%, within 3% (listed miss)
+     - ``make eco-ir-full-load`` on eco-04
+   * - SLVT share of logic cells
+     - at most 25%
+     - tile 10.4%, top 4.4%, chip 9.1%
+     - ``make eco-checks``, the run record Release 1.3
+   * - flops behind clock gates
+     - at least 92%
+     - tile 99.93%, top 95.53%, chip 98.55%
+     - ``make eco-checks``, the run record Release 1.3
+   * - idle / full load, standard cells
+     - at most 15%
+     - 3.44%
+     - ``make eco-power-ratios``
+   * - half / full load, standard cells
+     - at most 57% (1.2 target)
+     - 56.79%
+     - ``make eco-power-ratios``
+   * - half / full load, total with the SRAMs by their views
+     - at most 57% (1.2 target)
+     - 56.50%
+     - ``make eco-power-ratios``
+   * - half / full load, total with every SRAM at 1.5 mW
+     - at most 60% (1.2 target)
+     - 59.47%
+     - ``make eco-power-ratios``
+   * - full-load standard-cell power, chip
+     - at most 97% of 1.1 (249.875 mW)
+     - 233.126 mW
+     - ``make eco-power-ratios``
+   * - spare cells left
+     - 
+     - top 765 of 793 (28 used), tile 312 of 312
+     - eco-04 floorplan check
+   * - unmapped addresses
+     - ERROR in two cycles, no effect
+     - ``unmapped`` and ``unmapped_all`` (all 505 words, SEQ beats, behind waiting accesses) pass
+     - top bench, CI ``bench-more``
+   * - mutants caught
+     - 85% and 70%
+     - top 27 of 30 and 18 of 20, tile 26 of 30 and 17 of 20 by the tile bench alone
+     - eco-04 and tile-26 sign-off
+   * - coverage, lines and branches
+     - 90%
+     - top 99.6% and 98.4%, tile 100% and 94.7%
+     - eco-04 and tile-26 sign-off
+   * - hand-off files against sign-off's worst slacks
+     - project target 1 ps
+     - 0.00 ps, tile and top, 12 slacks each
+     - ``make handoff-spef-check``, the run record Release 1.3
+   * - top's model against flat timing
+     - project tolerance 5 ps
+     - within 1.12 ps (``scan_out[3]`` setup at SS), resets within 0.05 ps
+     - ``make handoff-check``, the run record Release 1.3
+
+Closed and left open by release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed by release 1.3:
+
+- The FRAME_ERR clear in the interface, the RTL and the bench, reviewed
+  before the RTL (the design review, rows 29 to 44), and made on
+  the routed 1.2 top in metal alone, on spare cells, signed off with the
+  frozen check (the run record Release 1.3 metal-only ECO).
+- Mutants: the top's survivor in the reorder queue's stamp bit is killed
+  by ``bankmeet``, and the tile's root clock gate with an inverted clock by
+  ``ringphase`` in the top bench. The others have a written argument that
+  they cannot change an output (the run record Mutant campaigns).
+- Unmapped addresses: ``unmapped_all`` covers all 505 words, read and
+  written, SEQ beats, and accesses behind a waiting one.
+- The full-load IR check (``make eco-ir-full-load``), with tests on bad
+  inputs. Its result is a listed miss, below.
+- The ECO scripts have tests (``tests/test_eco.py``), and CI runs the
+  changed top's layout gate, a gate-level ``frameclear`` run on the routed
+  netlists and its equivalence with ``rtl/``.
+- Each new row of ``runs/runs.csv`` names the commit that rebuilds it.
+
+Left open by release 1.3:
+
+- The top's static IR drop at full-load power (251.1 mW) is 2.32% on VDD
+  and 2.15% on VSS, over the top's 2% and within the specification's 3%
+  (``signoff/pending``). The same analysis fed sign-off's own power reads
+  1.64% and 1.71%, where sign-off's ir check reads 1.10% and 1.35%; the
+  cause of that gap is not found. A metal-only release cannot change the
+  grid.
+- The sign-off bench takes at most twelve runs, so the second seeds of
+  ``gaps``, ``resets`` and ``setchange`` and ``unmapped_all`` run in the CI step
+  ``bench-more`` and take no part in the mutant and coverage runs.
+- Mutant survivors with an argument, not a test: at the top the tile
+  model's start write (2), a cross-sum bit and a reorder stamp bit
+  stuck at 1, and a feeder slot's ``active`` flag stuck at 1; in the tile
+  the start write (3), an intensity bit, a saturation constant and a
+  field register bit (the run record Mutant campaigns).
+- The patch is found by random simulation and proved only by the
+  equivalence checks: the first sign-off of the ECO failed on a reset
+  input that only simulated alike (the run record Release 1.3 metal-only ECO).
+- Near the counter, the spare groups have no NAND2 or INV left but in
+  group 29.
+- Two ECO attempts ran on uncommitted drafts of the scripts and left
+  only their outcome, like the earlier experiment layouts top-43, -45
+  and -46.
+- From release 1.2, unchanged: hold buffers rose with the gated subtrees
+  (tile 2,539, top 9,255); thin power margins (0.21 points on the cell
+  ratio); the top's setup margin at sign-off is 6.8 ps, on the input
+  ports; the tile's rtl check leaves 519 of 5,885 registers to random
+  runs; crosstalk is not analysed; the SRAM views are typical only, so
+  figures resting on them are estimates; the SPEF check compares worst
+  slacks only.
+
+Release 1.4 rebuilds both levels from ``rtl/``, so head no longer
+builds the 1.2 top, the ECO or the changed top; they are built from
+commit ``8ac7d83`` with that commit's README.
+
+Release 1.4
+-----------
+
+Release 1.4 is the current release. Its notes, targets and figures are
+in the README, its hold work is the run record Hold repair at its
+cause, and its clean ``make signoff`` is the run record Release 1.4. It
+lays both levels out again from ``rtl/`` with the 1.3 function, keeps
+the top's pins, outline and port sides, and judges the top's IR drop at
+full-load power in sign-off.

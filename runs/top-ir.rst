@@ -400,3 +400,14 @@ repository, because release 1.3's top configuration left head. The own
 check's first analyses were run by hand with the environment of its
 make rule, and the solver comparison with the resistances written into
 the technology instead of the platform's per-length values.
+
+Release 1.4
+~~~~~~~~~~~
+
+On top-63 with tile-33 inside, sign-off's ir check with each tile at
+28 mW read 1.20% (8.42 mV) on VDD at ``u_tile_7`` and 1.61% (11.30 mV)
+on VSS at the west end of the input channel (top sign-off of top-63).
+The chip-level check of the release run of 1.4 read the top alone at
+2.37% and 2.11% with the layout tool's solver, and 2.81% and 2.54% with
+the tile's 0.29%, scaled to 0.44% and 0.43% at 28 mW, added. The grid
+was not changed.
