@@ -100,8 +100,9 @@ tile's scan ports get 3 ns of the 5 ns period.
 The top's port paths are the closest to their limit, because each has
 only its pin buffer and the hold buffers ahead of one register. On the
 routed top the layout's extraction read them 5 to 7 ps better than
-sign-off (top-55: ``in_data`` to the splitter +5.0 against -1.7 ps), so
-the top's ECO stage aims setup repair 10 ps above zero. Port registers
+sign-off (top-55: ``in_data`` to the splitter +5.0 against -1.7 ps;
+top-62: ``out_ready`` to the skid buffer +10.0 against +5.0 ps), so the
+top's ECO stage aims setup repair 15 ps above zero. Port registers
 later than 20 ps after the mean arrival at SS are moved up their tree by
 one buffer in the same stage, against sign-off's 34 ps.
 
