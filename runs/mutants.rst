@@ -214,3 +214,20 @@ sum bit and the follow stamp bit) and control survivors 95 and 103 (the
 feeder flag and the start write of tile 7), all in the table above. The
 tile's campaign, repeated on tile-26 with the unchanged tile bench,
 caught 26 of 30 and 17 of 20 by the tile bench alone.
+
+Release 1.4 campaigns
+---------------------
+
+The release run of 1.4 drew the mutants on tile-33 and top-63, from the
+same RTL as 1.3. Sign-off counts the tile at 29 of 30 and 18 of 20,
+with the top's bench, and its own bench alone caught 26 of 30 and 17 of
+20 (2 and 2 more proved equivalent). The top caught 27 of 30 (1 set
+aside) and 18 of 20 (1 proved equivalent, 1 hung and counted caught).
+The tile bench's survivors and the top's are mutation sites of the
+table above: in the tile the root clock gate with its
+clock inverted (7), bit 10 of the intensity write (17), bit 5 of the
+saturation constant (18), bit 8 of ``field_re[118]`` (28) and the start
+write (96, control); at the top the start write of tile 0 (1), bit 2 of
+``cross_sum`` (28), bit 29 of a follow stamp (30) and the feeder's
+``active[7]`` (95, control). Their tests or arguments are those given
+above.

@@ -67,7 +67,7 @@ builds, and from the clean `make signoff` of that commit
 | full-load standard-cell power, chip | at most 1.3's 233.126 mW | 228.046 mW | `make power-ratios` |
 | keep-out | no cell and no wiring below M5 | 0 cells, 0 wiring shapes on M1 to M4 and V1 to V4 | `make top-final-check`, top-63 |
 | spare cells left | | tile 312 of 312, top 793 of 793 | floorplan checks |
-| mutants caught | 85% and 70% | top 27 of 30 and 18 of 20, tile 29 of 30 and 18 of 20 | top-63 and tile-33 sign-off |
+| mutants caught | 85% and 70% | top 27 of 30 and 18 of 20, tile 29 of 30 and 18 of 20 (26 and 17 by the tile bench alone) | top-63 and tile-33 sign-off |
 | coverage, lines and branches | 90% | top 99.6% and 98.4%, tile 100% and 94.7% | top-63 and tile-33 sign-off |
 | hand-off files against sign-off's worst slacks | project target 1 ps | 0.00 ps, tile and top, 12 slacks each | `make handoff-spef-check` |
 | top's model against flat timing | project tolerance 5 ps | within 0.94 ps (`hrdata[31]` setup at SS), resets within 0.07 ps | `make handoff-check` |
