@@ -227,7 +227,8 @@ The tile bench's survivors and the top's are mutation sites of the
 table above: in the tile the root clock gate with its
 clock inverted (7), bit 10 of the intensity write (17), bit 5 of the
 saturation constant (18), bit 8 of ``field_re[118]`` (28) and the start
-write (96, control); at the top the start write of tile 0 (1), bit 2 of
-``cross_sum`` (28), bit 29 of a follow stamp (30) and the feeder's
-``active[7]`` (95, control). Their tests or arguments are those given
+write (96, 104 and 108, control); at the top the start write of tile 0
+(1), bit 2 of ``cross_sum`` (28), bit 29 of a follow stamp (30), the
+feeder's ``active[7]`` (95, control) and the start write of tile 7
+(103, control). Their tests or arguments are those given
 above.
