@@ -99,8 +99,10 @@ Trial layouts
 Each idea was judged by the hold buffers after the clock tree stage and
 at the end, by the flow's setup slack, and for the tile also by
 sign-off's timing group (``--only timing``) and the full-load power
-run where it was close to a choice. Each row names the commit that
-rebuilds the layout.
+run where it was close to a choice. Each row names the commit whose
+flow files built the layout, in a folder of its own with the earlier
+stages copied in. Only tile-33 and top-63 were built again from their
+commits and compared, byte for byte, in CI and in the release run.
 
 .. list-table:: Tile
    :header-rows: 1
