@@ -10,9 +10,10 @@ control-port section of the interface document and the plan's section
 on the change, and a fifth on release 1.4's hold repair and power grid
 (rows 45 to 56), which read only the requirements and the plan's
 sections on the power grid, the clock trees and scan. The fifth came
-after the trial layouts tile-27 to tile-33 and top-57 to top-60 and
-before the release layouts; it read the plan with the tile's skew limit
-of 10 ps, which was dropped afterwards (row 56). Each row gives the failing
+after the trial layouts tile-27 to tile-31 and top-57 and top-58, while
+tile-32, top-59 and top-60 were being built, and before tile-33 and
+top-61 to top-63; it read the plan with the tile's skew limit of 10 ps,
+which was dropped afterwards (row 56). Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run
 that covers it. Severity is high (the design fails or misses a target),
 medium (a target or a test is at risk) or low.

@@ -112,8 +112,8 @@ Open or noted:
   where sign-off's reads 1.20% and 1.61%; neither solver has been checked
   against a reference, and the tile's drop is scaled linearly to 28 mW,
   not analysed there.
-- The design review of 1.4 came after the trial layouts, before the
-  release layouts. Trial figures of timing and power come from sign-off's
+- The design review of 1.4 came after the first trial layouts, before
+  the release layouts. Trial figures of timing and power come from sign-off's
   timing and power groups, not whole sign-offs.
 - The scan chains' first and last flops stand anywhere in the die.
 - The metal-only ECO scripts of 1.3 stay with their tests, without make
