@@ -90,8 +90,10 @@ Changes
 The top's pin placer had ordered 173 of the 199 signal pins anew for
 the 1.4 netlist on top-61. From ``fab295e`` on, the pins stand where
 release 1.3 had them, which changed the top's placement and its hold
-buffers once more (top-62). Tile-33 and top-62 are the layouts of
-release 1.4.
+buffers once more (top-62). Top-63 is top-62 with the ECO stage's
+setup aim raised to 15 ps (``b7dba84``), which brought sign-off's setup
+slack at the top from +5.0 ps back above release 1.3's. Tile-33 and
+top-63 are the layouts of release 1.4.
 
 Trial layouts
 -------------
@@ -203,6 +205,11 @@ tile-30 (the same DEF), because its setup slack was already above 10 ps.
      - pins kept where release 1.3 had them (``fab295e``)
      - 1,511 / 2,043 / 2,823
      - 10.0
+     - tile-33
+   * - top-63
+     - ECO stage aims setup at 15 ps (``b7dba84``); release 1.4
+     - 1,511 / 2,043 / 2,823
+     - 15.0
      - tile-33
 
 Tried and not kept

@@ -37,7 +37,7 @@ Release run (``dc99490``)
 -------------------------
 
 ``make signoff SIGNOFF_OPTIONS=--release`` ran once, as one command, in a
-fresh clone of ``b0b9bc5`` with an empty build folder and the locked
+fresh clone of ``dc99490`` with an empty build folder and the locked
 files beside the clone, from 16:01 to 17:19 (77 minutes), at the
 pinned eight threads. It rebuilt both levels from the RTL to GDS, ran
 the sign-off command with ``--release`` on the tile and the top, then
