@@ -9,7 +9,15 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # CLOCK
+# The core period is 680 ps (1.47 GHz) unless CORE_PERIOD sets it: the 1.60 GHz
+# grade's sign-off modes set 625, and so does the layout flow, which closes the
+# layout at the faster grade so that one layout serves both.
 set period 680
+if {[info exists ::CORE_PERIOD]} {
+  set period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set period $::env(CORE_PERIOD)
+}
 if {$mode eq "shift"} {
   set period 5000
 }

@@ -9,8 +9,19 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # CLOCKS
+# The core period is 680 ps (1.47 GHz) unless CORE_PERIOD sets it: the 1.60 GHz
+# grade's sign-off modes set 625, and so does the layout flow, which closes the
+# layout at the faster grade so that one layout serves both. The port delays
+# below stay absolute.
 set core_period 680
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 set bus_period 2500
+# Crossings and resets keep the functional core period as their bound in every mode.
+set crossing_bound $core_period
 if {$mode eq "shift"} {
   set core_period 5000
   set bus_period 5000
@@ -24,9 +35,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # clk and hclk are asynchronous. Every crossing passes a two-flop synchronizer or
 # a handshake whose data are held while the request is, so each path is bounded
 # to one core period regardless of the clock trees, and carries no hold check.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Bound from the bus clock to the core clock, for the same reason.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning; the bound above covers setup.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Hold from the bus clock to the core clock, as above.
@@ -35,7 +46,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # ASYNCHRONOUS RESETS
 # rst_n and hresetn are asynchronous at the pins and enter only through their
 # two-flop synchronizers, so their paths are bounded to one core period.
-set_max_delay 680 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # No hold check on the asynchronous resets, as above.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
