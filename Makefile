@@ -50,6 +50,14 @@ export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 
 STAMP := python3 scripts/stamp.py
 
+# CLOCK
+# The constraints take the core period from CORE_PERIOD (ps), 680 when unset.
+# Synthesis and layout close at the 1.60 GHz grade's 625 ps, and sign-off then
+# judges the same layout at 625 ps and at 680 ps. The value is part of every
+# stage's stamp, as the constraints are.
+export CORE_PERIOD := 625
+SDC_VARS := CORE_PERIOD=$(CORE_PERIOD)
+
 # LEVELS
 LEVELS := mlse_tile mlse_top
 RTL_COMMON := rtl/mlse_pkg.sv rtl/mlse_clock_gate.sv rtl/mlse_sync.sv
@@ -97,7 +105,7 @@ FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/spares.tcl tools/layout_hooks.
 build/%/synth.stamp: $$($$*_SYNTH_SOURCE) FORCE
 	@$(STAMP) $@ THREADS=$(THREADS) "DONT_USE=$(DONT_USE_CELLS)" "UNGATED=$($*_UNGATED_REGISTERS)" \
 	  "GATE_MAX_BITS=$($*_CLOCK_GATE_MAX_BITS)" $($*_SYNTH_RTL) $($*_MACRO_LIBS) \
-	  constraints/$*.sdc $(SYNTH_SCRIPT) tools/tools.mk
+	  constraints/$*.sdc $(SDC_VARS) $(SYNTH_SCRIPT) tools/tools.mk
 
 build/%/synth.v: build/%/synth.stamp
 	@mkdir -p build/$*/logs
@@ -114,7 +122,7 @@ layout_env = LEVEL=$* BUILD_DIR=build/$* SDC_FILE=constraints/$*.sdc \
   MACRO_LEFS="$($*_MACRO_LEFS)" MACRO_LIBS="$($*_MACRO_LIBS)"
 
 build/%/floorplan.stamp: build/%/synth.v $$($$*_MACRO_LEFS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) constraints/$*.sdc $(FLOW_COMMON) flow/$*/config.tcl flow/$*/floorplan.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) constraints/$*.sdc $(SDC_VARS) $(FLOW_COMMON) flow/$*/config.tcl flow/$*/floorplan.tcl
 
 build/%/floorplan.odb: build/%/floorplan.stamp
 	@mkdir -p build/$*/logs build/$*/reports
@@ -127,7 +135,7 @@ build/%/pdn.odb: build/%/pdn.stamp
 	$(layout_env) $(LAYOUT_RUN) flow/$*/pdn.tcl > build/$*/logs/pdn.log 2>&1
 
 build/%/place.stamp: build/%/pdn.odb $$($$*_PLACE_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) constraints/$*.sdc $(FLOW_COMMON) flow/$*/config.tcl flow/$*/place.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) constraints/$*.sdc $(SDC_VARS) $(FLOW_COMMON) flow/$*/config.tcl flow/$*/place.tcl
 
 build/%/place.odb: build/%/place.stamp
 	$(layout_env) PLACE_VIEWS="$($*_PLACE_VIEWS)" $(LAYOUT_RUN) flow/$*/place.tcl > build/$*/logs/place.log 2>&1
@@ -138,7 +146,7 @@ build/%/place.odb: build/%/place.stamp
 clocked_env = PLACE_VIEWS="$($*_PLACE_VIEWS)" FAST_VIEWS="$($*_FAST_VIEWS)"
 
 build/%/cts.stamp: build/%/place.odb $$($$*_FAST_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) constraints/$*.sdc $(FLOW_COMMON) flow/$*/config.tcl flow/$*/cts.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) constraints/$*.sdc $(SDC_VARS) $(FLOW_COMMON) flow/$*/config.tcl flow/$*/cts.tcl
 
 build/%/cts.odb: build/%/cts.stamp
 	$(layout_env) $(clocked_env) $(LAYOUT_RUN) flow/$*/cts.tcl > build/$*/logs/cts.log 2>&1
@@ -151,7 +159,7 @@ build/%/cts.odb: build/%/cts.stamp
 # the same scripts with their own settings.
 define routed_stage
 build/%/$(1).stamp: build/%/$(2).odb FORCE
-	@$$(STAMP) $$@ build/$$*/$(2).odb $$($$*_PLACE_VIEWS) $$($$*_FAST_VIEWS) constraints/$$*.sdc $$(FLOW_COMMON) \
+	@$$(STAMP) $$@ build/$$*/$(2).odb $$($$*_PLACE_VIEWS) $$($$*_FAST_VIEWS) constraints/$$*.sdc $$(SDC_VARS) $$(FLOW_COMMON) \
 	  flow/$$*/config.tcl flow/$(1).tcl
 
 build/%/$(1).odb: build/%/$(1).stamp
@@ -200,7 +208,7 @@ build/mlse_tile/mlse_tile.lef: build/mlse_tile/abstract.stamp
 TILE_CORNERS := slow typical fast
 
 build/mlse_tile/timing_%.stamp: build/mlse_tile/final.odb FORCE
-	@$(STAMP) $@ CORNER=$* build/mlse_tile/final.odb flow/views.tcl constraints/mlse_tile.sdc $(FLOW_COMMON) \
+	@$(STAMP) $@ CORNER=$* build/mlse_tile/final.odb flow/views.tcl constraints/mlse_tile.sdc $(SDC_VARS) $(FLOW_COMMON) \
 	  flow/mlse_tile/config.tcl
 
 build/mlse_tile/mlse_tile_%.lib: build/mlse_tile/timing_%.stamp
