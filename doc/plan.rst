@@ -584,3 +584,94 @@ and moves those 33 reset pins onto it. The clear strobe takes a few
 gates from the existing ``busy``, ``access_write`` and address nets.
 These are built from the spare groups nearest the control port in the
 spine, and no cell is added, moved or resized.
+
+Speed grade (release 1.5)
+-------------------------
+
+Release 1.5 is a 1.60 GHz grade of the same design: one layout per
+level, closed at 625 ps at SS, and signed off twice on that layout,
+with the grade's limits at 625 ps and with the specification's at
+680 ps. Uncertainty (20 ps setup, 8 ps hold), the 5% derates, the
+function, the ten-cycle recursion, M = 3, the memories, the outlines,
+the top's pins and the keep-out stay as in release 1.4.
+
+Period
+~~~~~~
+
+Both SDCs take the core period from ``CORE_PERIOD`` (ps), 680 when it
+is unset. Synthesis and every layout stage run with 625, and the
+grade's sign-off configurations set it in their functional mode. The
+top's port delays stay absolute (270 and 340 ps, 1.1 ns on the AHB
+port), so its stream ports lose the whole 55 ps, while the crossing and
+reset bounds follow the period. ``hclk`` (400 MHz) and the 200 MHz scan
+shift do not change.
+
+Tile port budgets at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's budgets stay a share of the period, 60% to the top's side.
+At 625 ps that is 375 ps to the top and 230 ps, after uncertainty, to
+the tile from its pin to its port register. The tile's side is a pin
+buffer and at most a few repeaters ahead of one register, which the
+tile's own sign-off judges against these budgets. The top's side is a
+register at the tile's pin end, up to 60 um of channel and the
+repeaters: on release 1.4's flat timing (tile-33 in top-63, func SS)
+the worst path across a tile edge kept 62.3 ps at 680 ps, which leaves
+about 7 ps at 625 ps if nothing moves. Flat timing of the top with its
+eight tiles judges both periods, and the top's repair sees these paths
+at 625 ps through the tile's timing view.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's timing group at 625 ps on the release 1.4 layouts reads
+-30.6 ps in the tile (715 endpoints, the branch metrics' error to
+metric path first) and -47.5 ps at the top (73 endpoints, ``out_ready``
+to the skid buffer first), and the top's check of the tile view's
+minimum period fails by 35 ps. The endpoints by class are in the run
+record Speed grade.
+
+- Tile. The tile's stages were repaired to the ECO stage's 20 ps aim at
+  680 ps, so most classes end 20 to 30 ps above zero there and lose the
+  same 55 ps at 625 ps. Synthesis at 625 ps maps the datapath faster
+  (2.4% more cell area in the netlist) and the layout repairs to 625 ps
+  with the same aims. Repair may move cells to SLVT up to the limit of
+  a quarter of the cells; release 1.4 used 9.8%.
+- ``out_ready``. The pin's 340 ps input delay, the 28 ps setup of the
+  scan flop, uncertainty and the 5% derates on both clock paths leave
+  about 180 ps for the logic from the pin to a register whose clock
+  arrives at the mean. On top-63 six gates stood between the pin and
+  the skid pointers (184 ps), because synthesis folded ``out_ready``
+  into the pointer and count logic. The reorder now forms each next
+  value of the output register, the skid pointers and the count twice
+  from registers, once for ``out_ready`` high and once for low, and
+  ``out_ready`` selects in the last gate. The cycle behaviour at the
+  pins is unchanged, and the equivalence of the new RTL with release
+  1.4's netlist shows it.
+- Port registers. Registers on port paths must stand within 5% of the
+  period of the mean arrival, 31.25 ps at 625 ps against 34 ps. The
+  ECO stage's rule moves a port register that is later than 20 ps after
+  the mean up its tree by one buffer; that stays, and the bound is
+  judged by sign-off at each grade.
+
+Power and the grid
+~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so a tile at full load draws
+about 28 mW x 1.60/1.47 = 30.5 mW at 1.60 GHz before the faster logic
+adds its share. The top's configuration for the grade counts each tile
+at its full-load power at 1.60 GHz rounded up, and ``make
+tile-power-check`` judges it for each grade. At 1.47 GHz the chip-level
+own check read 2.81% on VDD on top-63, so at 1.60 GHz it comes to about
+3.1% against 3% if the grid stays. The worst points are at the die's
+east and west edges, beyond the outermost bump columns of each rail
+(VDD at x = 395 um with the die 434.6 um wide, VSS at x = 40 um). If
+the check at 1.60 GHz is over 3%, the grid is strengthened there within
+the M8 and M9 plan, and the change is derived in Power grid.
+
+Hold and scan
+~~~~~~~~~~~~~
+
+Hold does not depend on the period, so the hold repair, its margins and
+the bounds on the hold buffer count (1,269 in the tile and 4,627 at the
+top) stay. Scan shift runs at 5,000 ps at both corners in both grades.
