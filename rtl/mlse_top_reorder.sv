@@ -119,6 +119,18 @@ module mlse_top_reorder (
   logic [1:0]             skid_count;
   logic [1:0]             count_on_load;
   logic [1:0]             count_on_hold;
+  logic                   has_beat;
+  logic [1:0]             fill_on_ready;  // next values with out_ready high and low
+  logic [1:0]             fill_on_wait;
+  logic [1:0]             read_on_ready;
+  logic [1:0]             read_on_wait;
+  logic [1:0]             count_on_wait;
+  logic                   valid_on_wait;
+  logic                   next_last;
+  logic                   last_on_wait;
+  logic [15:0]            next_data;
+  logic [15:0]            data_on_ready;
+  logic [15:0]            data_on_wait;
   logic [15:0]            skid_data [2];
   logic [1:0]             skid_last;
   logic [15:0]            skid_head_data;
@@ -466,18 +478,25 @@ module mlse_top_reorder (
   end
 
   // OUTPUT QUEUE
-  // The output register and two skid entries stand at the pins. out_ready steers only their
-  // loads and pointers, one or two gates from the pin. A sent beat goes straight to the output
-  // register when that is free, else into the skid, whose entry is written in any case and kept
-  // only then.
+  // The output register and two skid entries stand at the pins. A sent beat goes straight to
+  // the output register when that is free, else into the skid, whose entry is written in any
+  // case and kept only then. Every register that out_ready steers has both of its next values
+  // formed from registers, and out_ready picks one in the last gate ahead of the register, so
+  // that the pin's 340 ps input delay leaves the select and the register's setup.
   assign out_load = !out_valid_q || out_ready;
   assign out_drain = out_valid_q && out_ready;
   assign skid_take = out_load && skid_count != 2'd0;
   assign skid_keep = send_valid && !(out_load && skid_count == 2'd0);
+  assign has_beat = skid_count != 2'd0 || send_valid;
 
-  // Both outcomes of the count are formed from registers, and out_ready picks one at the end.
   assign count_on_load = skid_count == 2'd0 ? 2'd0 : skid_count - 2'd1 + 2'(send_valid);
   assign count_on_hold = skid_count + 2'(send_valid);
+  assign count_on_wait = out_valid_q ? count_on_hold : count_on_load;
+
+  assign fill_on_ready = send_valid && skid_count != 2'd0 ? {skid_fill[0], skid_fill[1]} : skid_fill;
+  assign fill_on_wait = send_valid && !(!out_valid_q && skid_count == 2'd0) ? {skid_fill[0], skid_fill[1]} : skid_fill;
+  assign read_on_ready = skid_count != 2'd0 ? {skid_read[0], skid_read[1]} : skid_read;
+  assign read_on_wait = !out_valid_q && skid_count != 2'd0 ? {skid_read[0], skid_read[1]} : skid_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -485,13 +504,9 @@ module mlse_top_reorder (
       skid_read <= 2'b01;
       skid_count <= 2'd0;
     end else begin
-      if (skid_keep) begin
-        skid_fill <= {skid_fill[0], skid_fill[1]};
-      end
-      if (skid_take) begin
-        skid_read <= {skid_read[0], skid_read[1]};
-      end
-      skid_count <= out_load ? count_on_load : count_on_hold;
+      skid_fill <= out_ready ? fill_on_ready : fill_on_wait;
+      skid_read <= out_ready ? read_on_ready : read_on_wait;
+      skid_count <= out_ready ? count_on_load : count_on_wait;
     end
   end
 
@@ -507,11 +522,18 @@ module mlse_top_reorder (
   assign skid_head_data = skid_read[0] ? skid_data[0] : skid_data[1];
   assign skid_head_last = skid_read[0] ? skid_last[0] : skid_last[1];
 
+  assign valid_on_wait = out_valid_q || has_beat;
+  assign next_last = skid_count != 2'd0 ? skid_head_last : send_valid && send_last;
+  assign last_on_wait = out_valid_q ? out_last_q : next_last;
+  assign next_data = skid_count != 2'd0 ? skid_head_data : send_data;
+  assign data_on_ready = has_beat ? next_data : out_data_q;
+  assign data_on_wait = !out_valid_q && has_beat ? next_data : out_data_q;
+
   always_ff @(posedge clk) begin
     if (!port_rst_n || !rst_n) begin
       out_valid_q <= 1'b0;
-    end else if (out_load) begin
-      out_valid_q <= skid_count != 2'd0 || send_valid;
+    end else begin
+      out_valid_q <= out_ready ? has_beat : valid_on_wait;
     end
   end
 
@@ -519,15 +541,13 @@ module mlse_top_reorder (
   always_ff @(posedge clk) begin
     if (!port_rst_n || !rst_n) begin
       out_last_q <= 1'b0;
-    end else if (out_load) begin
-      out_last_q <= skid_count != 2'd0 ? skid_head_last : send_valid && send_last;
+    end else begin
+      out_last_q <= out_ready ? next_last : last_on_wait;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load && (skid_count != 2'd0 || send_valid)) begin
-      out_data_q <= skid_count != 2'd0 ? skid_head_data : send_data;
-    end
+    out_data_q <= out_ready ? data_on_ready : data_on_wait;
   end
 
   // The credit of the word buffer leaves room for every beat in flight.
