@@ -294,7 +294,7 @@ FORCE:
   build/%/grt.stamp build/%/grt.odb build/%/route.stamp build/%/route.odb build/%/eco.stamp build/%/eco.odb \
   build/%/final.stamp build/%/final.odb build/mlse_tile/abstract.stamp build/mlse_tile/timing_%.stamp
 
-include checks.mk ci.mk equiv.mk power.mk
+include checks.mk ci.mk equiv.mk power.mk timing.mk
 include handoff.mk
 include prerequisites.mk
 

@@ -9,7 +9,7 @@ ci:
 
 # MODEL AND CHECK SCRIPTS
 model-test:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_checks.py tests/test_eco.py tests/test_tile_power.py tests/test_ir_chip.py tests/test_keepout.py tests/test_pins.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_checks.py tests/test_eco.py tests/test_tile_power.py tests/test_ir_chip.py tests/test_keepout.py tests/test_pins.py tests/test_setup_classes.py
 
 # SIGN-OFF GROUPS ON THE SOURCES
 bench-%:
