@@ -60,7 +60,7 @@ Clocks and modes
      - ``hclk``
      - ``scan_en``
    * - ``func``
-     - 680 ps
+     - 680 ps, or 625 ps in the 1.60 GHz grade
      - 2,500 ps
      - 0 (case analysis)
    * - ``shift``
@@ -76,9 +76,9 @@ paths.
 
 ``clk`` and ``hclk`` are asynchronous. Every crossing passes a two-flop
 synchronizer or a handshake whose data are held while the request is
-high, so each crossing path is bounded to one core period
-(``set_max_delay 680 -ignore_clock_latency``) with its hold check
-removed. ``rst_n`` and ``hresetn`` enter only through their
+high, so each crossing path is bounded to one functional core period
+(``set_max_delay`` of 680 or 625 ps with ``-ignore_clock_latency``) with
+its hold check removed. ``rst_n`` and ``hresetn`` enter only through their
 synchronizers and carry the same bound.
 
 Port budgets
@@ -93,8 +93,9 @@ The tile's ports face the central channel, where the top's feeder
 outputs and decision inputs have pipeline registers at the pin end of
 each tile. The wire between a top register and a tile pin is at most
 about 60 um of channel with repeaters, so we give the top side 60% of
-the period (408 ps) each way and leave the tile 252 ps, after
-uncertainty, from its pin to its own port register. In ``shift`` the
+the period each way (408 ps at 680 ps, 375 ps at 625 ps) and leave the
+tile the rest after uncertainty (252 and 230 ps) from its pin to its own
+port register. In ``shift`` the
 tile's scan ports get 3 ns of the 5 ns period.
 
 The top's port paths are the closest to their limit, because each has
@@ -104,7 +105,8 @@ sign-off (top-55: ``in_data`` to the splitter +5.0 against -1.7 ps;
 top-62: ``out_ready`` to the skid buffer +10.0 against +5.0 ps), so the
 top's ECO stage aims setup repair 15 ps above zero. Port registers
 later than 20 ps after the mean arrival at SS are moved up their tree by
-one buffer in the same stage, against sign-off's 34 ps.
+one buffer in the same stage, against sign-off's 5% of the period
+(34 ps at 680 ps, 31.25 ps at 625 ps).
 
 Floorplan
 ---------
@@ -278,7 +280,8 @@ channel, and a balanced trunk along the channel reaches the eight tile
 clock pins and the top's own registers. The top's tree allows for the
 tiles' insertion delay from their timing views. The tree is built with
 a skew limit of 50 ps. The registers on port paths must stay within 5%
-of the period (34 ps) of the mean arrival, which the limit alone does
+of the period (34 ps, or 31.25 ps in the 1.60 GHz grade) of the mean
+arrival, which the limit alone does
 not ensure; sign-off's clock check judges it. Every SRAM clock pin is
 behind its own clock gate, which hangs on the register tree. ``hclk``
 serves only the AHB slave at the north end of the spine.
