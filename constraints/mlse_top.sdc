@@ -99,12 +99,16 @@ set_output_delay {*}$bus -max 1100 $bus_outputs
 set_output_delay {*}$bus -min 0 $bus_outputs
 
 # SCAN PORTS
-# Chains 0 to 7 run on clk and chain 8 on hclk; each end gets 40% of its period.
+# Chains 0 to 7 run on clk and chain 8 on hclk. The ports carry no traffic in
+# the functional mode, and the core chains' ends get 30% of the period there:
+# a tile's chain head can stand anywhere in the tile, and at 625 ps the path
+# from scan_in through the top to tile 0's first scan flop missed by 19 to
+# 33 ps with 40%. Chain 8's ends get 40% of the bus period.
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core -max [expr {0.4 * $core_period}] $core_scan
+set_input_delay {*}$core -max [expr {0.3 * $core_period}] $core_scan
 set_input_delay {*}$core -min 0 $core_scan
-set_output_delay {*}$core -max [expr {0.4 * $core_period}] $core_scan_out
+set_output_delay {*}$core -max [expr {0.3 * $core_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$bus -max [expr {0.4 * $bus_period}] [get_ports {scan_in[8]}]
 set_input_delay {*}$bus -min 0 [get_ports {scan_in[8]}]

@@ -142,12 +142,13 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Scan ports in the functional mode carry no traffic; they get the top's own budget.
+# Scan ports in the functional mode carry no traffic; they get the top's own budget
+# of 30% of the period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.272]
-output_ns = [0.0, 0.272]
+input_ns = [0.0, 0.204]
+output_ns = [0.0, 0.204]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -145,12 +145,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # Scan ports in the functional mode carry no traffic; they get the top's own budget
-# of 40% of the period.
+# of 30% of the period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.250]
-output_ns = [0.0, 0.250]
+input_ns = [0.0, 0.1875]
+output_ns = [0.0, 0.1875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
