@@ -117,20 +117,20 @@ module mlse_top_reorder (
   logic [1:0]             skid_fill;      // one-hot write pointer
   logic [1:0]             skid_read;      // one-hot read pointer
   logic [1:0]             skid_count;
-  logic [1:0]             count_on_load;
+  (* keep *) logic [1:0]             count_on_load;
   logic [1:0]             count_on_hold;
   logic                   has_beat;
-  logic [1:0]             fill_on_ready;  // next values with out_ready high and low
-  logic [1:0]             fill_on_wait;
-  logic [1:0]             read_on_ready;
-  logic [1:0]             read_on_wait;
-  logic [1:0]             count_on_wait;
-  logic                   valid_on_wait;
-  logic                   next_last;
-  logic                   last_on_wait;
+  (* keep *) logic [1:0]             fill_on_ready;  // next values with out_ready high and low
+  (* keep *) logic [1:0]             fill_on_wait;
+  (* keep *) logic [1:0]             read_on_ready;
+  (* keep *) logic [1:0]             read_on_wait;
+  (* keep *) logic [1:0]             count_on_wait;
+  (* keep *) logic                   valid_on_wait;
+  (* keep *) logic                   next_last;
+  (* keep *) logic                   last_on_wait;
   logic [15:0]            next_data;
-  logic [15:0]            data_on_ready;
-  logic [15:0]            data_on_wait;
+  (* keep *) logic [15:0]            data_on_ready;
+  (* keep *) logic [15:0]            data_on_wait;
   logic [15:0]            skid_data [2];
   logic [1:0]             skid_last;
   logic [15:0]            skid_head_data;
