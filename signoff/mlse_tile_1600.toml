@@ -15,6 +15,7 @@ vars = { CORE_PERIOD = "625" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/mlse_tile.sdc"]
+vars = { CORE_PERIOD = "625" }
 
 # Port budgets derived from the top floorplan in the plan (Tile port budgets):
 # 60% of the 625 ps period for the top's side.

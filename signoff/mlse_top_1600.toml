@@ -15,6 +15,7 @@ vars = { CORE_PERIOD = "625" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/mlse_top.sdc"]
+vars = { CORE_PERIOD = "625" }
 
 [[macro]]
 name = "fakeram_256x64"
