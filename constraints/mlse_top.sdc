@@ -122,4 +122,8 @@ if {$mode eq "flow"} {
   # After the tree the bound to hclk would count the core clock's latency into
   # these paths, so the few hclk flops are left to the buffer tree alone.
   set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
+  # The layout's extraction read out_ready's hold 4.4 ps better than sign-off
+  # (top-69, -0.7 ps at SS), so the flow repairs the stream inputs' hold
+  # against 10 ps more than the ports' own minimum.
+  set_input_delay {*}$core -min 10 [get_ports {in_valid in_data* in_tag* out_ready}]
 }
