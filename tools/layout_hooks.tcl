@@ -9,5 +9,8 @@ proc hook_constraints {} {
   # sign-off does not time: at the top that took 6,900 buffers, 5% of the cell area.
   if {$::level eq "mlse_top"} {
     set_signoff_parts -noise_cures 0
+    # At 625 ps repair stopped where 1% of the period was worth 1.3% of area
+    # (RSZ-9933), 18 to 48 ps short on the stream ports; at 20 it met them.
+    set_opt_config -area_per_period 20
   }
 }
