@@ -233,9 +233,16 @@ check-tile-abstract: build/mlse_tile/mlse_tile.lef flow/mlse_tile/abstract_check
 check-floorplan-%: build/%/place.odb
 	MACRO_LEFS="$($*_MACRO_LEFS)" python3 scripts/check_floorplan.py --level $* --def build/$*/place.def
 
-# The finished level is held to the same floorplan and scan targets.
-check-final-%: build/%/final.odb
+# The finished level is held to the same floorplan and scan targets, and must
+# have been closed at the period that the Makefile gives.
+check-final-%: build/%/final.odb check-period-%
 	MACRO_LEFS="$($*_MACRO_LEFS)" python3 scripts/check_floorplan.py --level $* --stage final --def build/$*/final.def
+
+check-period-%: build/%/final.odb
+	@for stage in place cts grt eco final; do \
+	  grep -qx "period_ps $(CORE_PERIOD).0" build/$*/reports/$$stage.summary \
+	    || { echo "PERIOD FAIL $*: the $$stage stage did not close at $(CORE_PERIOD) ps"; exit 1; }; \
+	done; echo "PERIOD PASS $*: every stage closed at $(CORE_PERIOD) ps"
 
 # The top's pins stand where release 1.3 had them (flow/mlse_top/pins.tcl).
 check-pins-mlse_top: build/mlse_top/final.odb scripts/pins_from_def.py flow/mlse_top/pins.tcl
@@ -280,7 +287,7 @@ clock-load-%: build/%/cts.odb flow/clock_load.tcl
 	@cat build/$*/reports/cts.clock_load
 
 flow:
-	$(MAKE) -k tile-check tile-final tile-views top-check top-final top-final-check
+	$(MAKE) -k tile-check tile-final check-period-mlse_tile tile-views top-check top-final top-final-check
 
 
 FORCE:

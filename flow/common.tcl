@@ -121,6 +121,7 @@ proc write_summary {stage started} {
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
   set summary [open $::build_dir/reports/$stage.summary w]
+  puts $summary "period_ps [format %.1f [get_property [get_clocks clk] period]]"
   puts $summary "cells $cells"
   puts $summary "cell_area_um2 [format %.1f $area]"
   puts $summary "slvt_share [format %.3f [expr {double($slvt) / $cells}]]"
