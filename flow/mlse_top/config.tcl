@@ -53,6 +53,14 @@ set cross_strap_pitch 10.800
 set mesh_width 2.000                  ;# M8 and M9
 set mesh_spacing 1.000
 set mesh_pitch 16.000
+# East of the last VDD bump column (x = 395) and west of the first VSS column
+# (x = 40) a rail's current reaches the die edge mostly along its M8 straps,
+# which the kit allows no wider than 2 um. Over these spans the rail's M8 straps
+# stand at half the mesh pitch.
+set edge_mesh_spans {
+  VDD 394.000 434.646
+  VSS 0.000 41.000
+}
 # Pins and SRAM pin edges keep this far from the straps on their layers.
 set strap_clearance 0.500
 

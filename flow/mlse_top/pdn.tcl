@@ -44,6 +44,99 @@ define_pdn_grid -name tiles -macro -cells mlse_tile \
 add_pdn_connect -grid tiles -layers {M5 M6}
 pdngen
 
+# EDGE STRAPS
+# An added strap is as wide as the mesh and crosses the rail's M7 and M9 straps
+# as the mesh does, so it takes copies of the vias that pdngen placed there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set mesh_layer [[ord::get_db_tech] findLayer M8]
+set width [expr {round($mesh_width * $dbu)}]
+set clearance [expr {round(($mesh_width + $mesh_spacing) * $dbu)}]
+set half_pitch [expr {round($mesh_pitch / 2 * $dbu)}]
+
+set mesh_rows {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $mesh_layer} {
+        dict lappend mesh_rows $net_name [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+
+foreach {net_name x_low x_high} $edge_mesh_spans {
+  set x_low [expr {round($x_low * $dbu)}]
+  set x_high [expr {round($x_high * $dbu)}]
+  set swires [[$block findNet $net_name] getSWires]
+
+  # Crossing straps and their vias
+  set crossings {}
+  set vias {}
+  foreach swire $swires {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} continue
+        if {[$via getTopLayer] eq $mesh_layer} {
+          dict set vias [[$via getBottomLayer] getName] $via
+        } elseif {[$via getBottomLayer] eq $mesh_layer} {
+          dict set vias [[$via getTopLayer] getName] $via
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$layer in {M7 M9} && $x >= $x_low && $x <= $x_high} {
+        lappend crossings [list $layer $x [$box yMin] [$box yMax]]
+      }
+    }
+  }
+
+  # Rows midway between the rail's straps, clear of every strap and of the die edge
+  set rows {}
+  foreach row [lsort -integer -unique [dict get $mesh_rows $net_name]] {
+    foreach y [list [expr {$row - $half_pitch}] [expr {$row + $half_pitch}]] {
+      if {$y - $width / 2 < [$die yMin] || $y + $width / 2 > [$die yMax] || $y in $rows} continue
+      set clear 1
+      dict for {other centres} $mesh_rows {
+        foreach centre $centres {
+          if {abs($centre - $y) < $clearance} {
+            set clear 0
+          }
+        }
+      }
+      if {$clear} {
+        lappend rows $y
+      }
+    }
+  }
+
+  # A row that no crossing strap spans whole, such as one below the ends of the
+  # M7 straps, is left out.
+  set straps 0
+  foreach y $rows {
+    set joins {}
+    foreach crossing $crossings {
+      lassign $crossing layer x y1 y2
+      if {$y1 <= $y - $width / 2 && $y2 >= $y + $width / 2} {
+        lappend joins $layer $x
+      }
+    }
+    if {[llength $joins] == 0} continue
+    set swire [lindex $swires 0]
+    odb::dbSBox_create $swire $mesh_layer $x_low [expr {$y - $width / 2}] \
+      $x_high [expr {$y + $width / 2}] STRIPE
+    foreach {layer x} $joins {
+      odb::dbSBox_create $swire [dict get $vias $layer] $x $y STRIPE
+    }
+    incr straps
+  }
+  puts "edge straps: $straps on $net_name from x = [expr {$x_low / double($dbu)}]\
+    to [expr {$x_high / double($dbu)}] um"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
