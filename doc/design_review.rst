@@ -13,7 +13,13 @@ sections on the power grid, the clock trees and scan. The fifth came
 after the trial layouts tile-27 to tile-31 and top-57 and top-58, while
 tile-32, top-59 and top-60 were being built, and before tile-33 and
 top-61 to top-63; it read the plan with the tile's skew limit of 10 ps,
-which was dropped afterwards (row 56). Each row gives the failing
+which was dropped afterwards (row 56). A sixth, on release 1.5's speed
+grade (rows 57 to 68), read only the requirements, the plan's sections
+on clocks and modes, port budgets, the power grid, the clock trees and
+the new Speed grade section, and the interface document's sections on
+the stream ports and resets. It was given the plan of commit
+``697e807``, before the first 1.5 layout (tile-34), and its findings
+came in while tile-34 and top-64 were being built. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run
 that covers it. Severity is high (the design fails or misses a target),
 medium (a target or a test is at risk) or low.
@@ -452,3 +458,64 @@ medium (a target or a test is at risk) or low.
      - low
      - The skew limit was dropped after trial tile-30 for its clock power (2.2 mW a tile more at full load). Hold binds at FF, where the listing reads; at SS hold has more in hand.
      - the release's power runs; ``make hold-classes-LEVEL``
+
+   * - 57
+     - The chip-level IR figure at 1.60 GHz comes to about 3.1% on VDD against 3%, with tiles at about 31 mW, and the Speed grade section promises a grid change that Power grid does not derive.
+     - high
+     - The grid is strengthened at the die's east and west edges beyond the outermost bump column of each rail, and the change is derived in Power grid; the figures at each grade are in the run record Speed grade.
+     - ``make ir-full-load`` at each grade; sign-off's ir check in both configurations
+   * - 58
+     - The tile's 1% share is never judged at full load: its own sign-off reads the bench's average power, and the chip figure does not show the tile's part apart from the top's.
+     - medium
+     - The chip-level check prints the top's part, the tile's part from its own run and the tile's part scaled to the configured full-load power, each rail apart, at each grade. The scaling is linear and not an analysis of the tile at full load, which stays an open item.
+     - ``make ir-full-load`` at each grade
+   * - 59
+     - 28 mW per tile may not cover the 1.5 tile at 1.47 GHz, and a full-load window given in ns would read low at 625 ps.
+     - medium
+     - ``make tile-power-check`` runs for each grade on the 1.5 layouts. No fault in the window: the bench prints its steady interval in the run itself (``steady_start_ns``, ``steady_end_ns``), and the power run reads it from that run at the signed-off period.
+     - ``make tile-power-check`` for each grade
+   * - 60
+     - Early port registers are never moved, and moving a late ``out_ready`` capture register up its tree costs that path's setup.
+     - medium
+     - Sign-off's clock check judges the window both ways at each grade. The ECO stage's move read later arrivals on estimated wires and moved 20 registers on top-64 (-318 ps); it now reads every arrival first and routes moved registers before repair (``c668203``). On the release top it moved none.
+     - sign-off's clocks check at 625 and 680 ps; the ECO stage's log
+   * - 61
+     - The ``out_ready`` rewrite covers only the output queue; other registers that change on a transfer, and clock gates that synthesis may infer on the hold form, are not listed.
+     - medium
+     - Every endpoint of ``out_ready`` is in the stream port class of ``make setup-classes-mlse_top`` (the output register, the skid pointers and count, ``out_valid``, ``out_last`` and ``sent_at_port``). Synthesis folded the select back into enable logic at first (top-64 to top-67), so the next values are kept as nets of their own (``249e83d``).
+     - ``make setup-classes-mlse_top``; sign-off's slack check at 625 ps
+   * - 62
+     - Hold buffers on port paths lengthen the paths that must gain setup, and the hold bounds were kept without a 1.5 count.
+     - medium
+     - Seen on top-64: global routing's setup repair padded ``in_data`` with six to seven buffers that the routed layout did not need. The hold buffer counts of the 1.5 layouts are judged against the same bounds and reported against 1.4's, and the flow repairs the stream inputs' hold against 10 ps more than their minimum (``aef62d5``).
+     - ``make check-hold-LEVEL``; sign-off's hold at SS and FF
+   * - 63
+     - A share of the period is the wrong rule at the tile's edge, where each part of a path has a fixed delay, and flat timing and the block budgets can disagree.
+     - medium
+     - The share stays, because the top's side holds one register, the channel wire and repeaters, and the tile's side a pin buffer ahead of one register, both well inside their shares at 625 ps. Flat timing of the top with its eight tiles is judged at both periods, which covers the case where the budgets pass and the paths fail.
+     - ``make flat-timing`` at 625 and 680 ps
+   * - 64
+     - A stage or view that misses ``CORE_PERIOD`` silently closes at 680 ps.
+     - medium
+     - Each stage's summary records its period, and ``check-period-LEVEL`` fails unless every stage closed at the Makefile's period. Every sign-off and hand-off recipe passes the period of its grade.
+     - ``make check-period-mlse_tile``, ``make top-final-check``
+   * - 65
+     - Closure of the tile at 625 ps was asserted without a run.
+     - medium
+     - Tile-34, synthesized and laid out at 625 ps, read +16.6 ps setup and +8.2 ps hold in sign-off's timing group at 625 ps, with 17.1% SLVT.
+     - runs/runs.csv tile-34; the tile's sign-off at 625 ps
+   * - 66
+     - The interface document does not say what a core reset does to a beat offered or taken in the cycle of the reset.
+     - low
+     - No change: a core reset clears the output register, so ``out_valid`` falls without a transfer, and clears the reorder's state, as in every earlier release. The interface document is left as it is; the bench's ``resets`` runs reset the core in mid-traffic.
+     - the bench's ``resets`` runs
+   * - 67
+     - Clocks and modes, Port budgets and Clock trees still gave 680 ps figures alone.
+     - low
+     - Both grades' figures are given there (``3e657d8``).
+     - this document
+   * - 68
+     - The flow times scan paths at the core period with ``scan_en`` free, which costs buffers on paths that only shift at 5 ns.
+     - low
+     - Kept, so that the shift paths get hold repair in the flow. The top's core scan ports get 30% of the period in the functional mode (``669993c``).
+     - sign-off's shift mode at SS and FF

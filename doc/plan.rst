@@ -262,6 +262,60 @@ current over its pin segments, and adds the tile's own drop from its
 sign-off run, scaled linearly to 28 mW. On eco-04 it reads 2.80% on VDD
 and 2.62% on VSS against the 3%.
 
+Edge straps (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.60 GHz a tile draws about 31 mW, 44.3 mA a rail. The last VDD
+bump column stands at x = 395 um and the first VSS column at x = 40 um,
+about 40 um from the die edge, and 55% of ``u_tile_3`` and ``u_tile_7``
+(VDD) and of ``u_tile_0`` and ``u_tile_4`` (VSS) lie beyond them, so
+about 41 mA of each rail leaves its outer bump column sideways. M7 and
+M9 run north to south, so the current crosses that strip on M8, with a
+fifth of it on M6. The kit allows M8 no wider than 2 um, so the rail's
+M8 straps in the strip stand at 8 um instead: each added strap lies
+midway between two of the mesh's, 3 um from the other rail's strap,
+runs from the bump column's M9 strap to the die edge, and joins the
+rail's M7 and M9 straps with copies of the mesh's own vias.
+
+The figures are for VDD from the chip-level check's solver at 1.60 GHz
+powers (each tile 31 mW, the top's cells at 1.60/1.47 of their 1.4
+power), on top-63 and on a trial of top-63 with the edge straps. VSS
+mirrors them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 22 22
+
+   * - Layer
+     - Straps
+     - Current
+     - Drop
+   * - M8 past the bump column, mesh alone (top-63)
+     - 13 straps, 2 um at 16 um, 8 ohm over the 40 um run
+     - 32 mA, 1.6 to 3.7 mA a strap
+     - 9.7 mV on average, 13.7 mV at most
+   * - M8 with the edge straps
+     - 26 straps at 8 um
+     - 36 mA, 0.6 to 2.4 mA a strap
+     - 5.6 mV on average, 8.6 mV at most
+   * - M9 from the pad down to M8
+     - 2 um
+     - up to 4.9 mA
+     - 4.9 mV, under 0.1 mV where an edge strap passes under the pad
+   * - M7 above the last VDD M8 strap
+     - 0.544 um at 10.8 um
+     - up to 0.45 mA a strap
+     - 2.4 mV at the corner of ``u_tile_3``, 1.7 mV with the added strap at y = 211 um
+
+On top-63 the chip-level check reads 3.11% on VDD and 2.82% on VSS at
+1.60 GHz; on the trial 2.25% and 2.17%, and 2.06% and 1.97% at
+1.47 GHz. Sign-off's ir check on the trial, with each tile at 28 mW,
+reads 1.12% on VDD and 1.37% on VSS against top-63's 1.20% and 1.61%.
+Wider M8 was not kept, because the router flags a 3 um strap as over
+the kit's maximum width, and wider M9 over the edge columns moved the
+check by under 0.02%, since M9 carries no current east to west. The
+figures of the release layouts are in the run record Speed grade.
+
 Note that the IR analysis feeds a hardened block's current in at the
 centre of each of its supply pin shapes. With each tile strap written
 as one 105 um shape, a tile's whole current entered two M6 straps at
@@ -668,9 +722,9 @@ tile-power-check`` judges it for each grade. At 1.47 GHz the chip-level
 own check read 2.81% on VDD on top-63, so at 1.60 GHz it comes to about
 3.1% against 3% if the grid stays. The worst points are at the die's
 east and west edges, beyond the outermost bump columns of each rail
-(VDD at x = 395 um with the die 434.6 um wide, VSS at x = 40 um). If
-the check at 1.60 GHz is over 3%, the grid is strengthened there within
-the M8 and M9 plan, and the change is derived in Power grid.
+(VDD at x = 395 um with the die 434.6 um wide, VSS at x = 40 um). The
+rail's M8 straps there stand at half the mesh pitch, as derived in
+Power grid (Edge straps).
 
 Hold and scan
 ~~~~~~~~~~~~~
