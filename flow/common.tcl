@@ -60,6 +60,39 @@ proc read_constraints {} {
   }
 }
 
+# PORT REFERENCE
+# Sign-off times each corner in a session of its own, and its port budgets
+# count from the register whose clock arrives nearest that corner's mean. With
+# both corners loaded, one register serves both, and on top-73 it stood 13 ps
+# off the mean at SS, where the stream ports' setup and hold bind. The flow's
+# constraints therefore take the register nearest the mean at SS.
+proc clock_arrival_at {pin_name corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin_name]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at $pin_name"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc slow_corner_reference {clock_name} {
+  set mean [mean_clock_arrival $clock_name slow]
+  set best ""
+  set best_gap 0
+  foreach pin [all_registers -rise_clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    set gap [expr {abs([clock_arrival_at [get_full_name $pin] slow] - $mean)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $pin
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    return [list -clock $clock_name]
+  }
+  list -clock $clock_name -reference_pin $best
+}
+
 # ROUTING LAYERS
 # Set once the tracks exist; placement and repair read them for congestion.
 proc set_layer_ranges {} {

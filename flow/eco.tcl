@@ -2,6 +2,10 @@ source flow/common.tcl
 load_clocked_stage route
 set started [clock seconds]
 extract_routed
+# The port budgets' reference register is picked again on the extracted clock
+# wires, and the wires are extracted again, since the loads come with it.
+read_constraints
+extract_routed
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -10,14 +14,6 @@ report_tns -digits 1
 # Sign-off holds the registers on port paths within 5% of the period of the
 # mean register arrival. A port register later than the window at the corner
 # is moved up its tree by one buffer. Arrivals come from the loaded parasitics.
-proc clock_arrival_at {pin_name corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin_name]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clk arrival at $pin_name"
-  }
-  expr {($early + $late) / 2}
-}
-
 proc move_late_port_registers {inputs outputs corner window} {
   set block [ord::get_db_block]
   set pins [concat [get_fanout -from [get_ports $inputs] -endpoints_only] \
