@@ -78,6 +78,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # INPUT STREAM
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
+# With both corners loaded, the layout flow counts the budgets from the
+# register nearest the mean arrival at SS, as sign-off's SS session does.
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built
+    && [info commands slow_corner_reference] ne ""} {
+  set core [slow_corner_reference clk]
+}
 set_input_delay {*}$core -max 270 [get_ports {in_valid in_data* in_tag*}]
 set_input_delay {*}$core -min 0 [get_ports {in_valid in_data* in_tag*}]
 set_output_delay {*}$core -max 340 [get_ports in_ready]
