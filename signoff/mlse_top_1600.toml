@@ -36,9 +36,9 @@ gds = "build/mlse_tile/final.gds"
 lib = { slow = "build/mlse_tile/mlse_tile_slow.lib", typical = "build/mlse_tile/mlse_tile_typical.lib", fast = "build/mlse_tile/mlse_tile_fast.lib" }
 
 [power]
-# Each tile counts at its full-load power from the tile's workload run (27.38 mW
-# on release 1.3), rounded up to the whole mW, in place of its own run's 19.36 mW.
-macro_mw.mlse_tile = 28.0
+# Each tile counts at its full-load power at 1.60 GHz from the tile's workload
+# run (30.165 mW on tile-36), rounded up to the whole mW.
+macro_mw.mlse_tile = 31.0
 
 # Bumps stand 48 um apart in x and 45 um in y for each rail, in rows at
 # y = 18.7 + 45k um, VDD on the M9 straps at x = 11 + 48k and VSS at x = 40 + 48k.
