@@ -90,3 +90,17 @@ top-60,mlse_top,final,10.0,0.0,9.4,,0,12010.3,67469,0.597,hold margin 5 ps at ev
 top-61,mlse_top,final,11.1,0.0,11.3,,0,11931.9,66686,0.594,"no hold repair at global routing; on tile-33; 3397 hold buffers; pins placed anew by the pin placer (173 of 199 moved against 1.3), not kept; utilization from cell area over the free area",9d81c2b
 top-62,mlse_top,final,10.0,0.0,9.1,,0,11881.9,65902,0.591,"pins kept from release 1.3; on tile-33; 2823 hold buffers; sign-off setup +5.0 ps (out_ready), under 1.3's +6.8; utilization from cell area over the free area",fab295e
 top-63,mlse_top,final,15.0,0.0,9.1,,0,11882.1,65902,0.591,ECO setup aim 15 ps; on tile-33; 2823 hold buffers; the release 1.4 top (final.def md5 c4994a8c); utilization from cell area over the free area,b7dba84
+tile-34,mlse_tile,final,20.0,0.0,8.2,,0,5043.7,33460,0.662,"synthesis and layout at 625 ps; sign-off at 625 ps +16.6 ps setup, +8.2 ps hold; SLVT 17.1%; utilization from cell area over the core",9f8613d
+top-64,mlse_top,final,-318.2,-21517.2,10.8,,0,12084.3,68499,0.601,"first top at 625 ps, on tile-34, out_ready select in the RTL; the ECO stage read late port registers on estimated clock wires after its first move, moved 20 and padded out_ready's paths; not kept; utilization from cell area over the free area",9f8613d
+top-65,mlse_top,final,-48.8,-905.8,10.8,,0,11960.5,67165,0.595,"ECO stage reads every port register first and routes moved ones before repair; on tile-34; out_ready to out_data_q -48.8 ps, in_data -38.1 ps behind six hold buffers from global routing's setup repair; utilization from cell area over the free area",c668203
+top-66,mlse_top,final,-33.3,-580.6,10.6,,0,12003.4,67578,0.597,"top-65 with global routing's setup repair ended before its last steps (-skip_last_gasp): fewer hold buffers there, but the reorder's age matrix -25 ps; not kept; utilization from cell area over the free area",c668203
+top-67,mlse_top,final,-48.8,-905.8,10.8,,0,11960.5,67165,0.595,"top-65 with a hold margin of -40 ps on global routing's setup repair: the same layout as top-65, the option does not reach that repair's hold pass; not kept; utilization from cell area over the free area",c668203
+top-68,mlse_top,final,-19.3,-170.9,5.0,,0,11970.6,67266,0.595,"output queue's next values kept as nets of their own; out_ready -18.2 ps, scan_in to tile 0 -19.3 ps; built with top-67's global routing option, which changes nothing; utilization from cell area over the free area",249e83d
+top-69,mlse_top,final,16.2,0.0,3.7,,0,12203.4,68490,0.607,"top-68 with 30% of the period on the core scan ports and the top's repair at 20% of area per period (7477ec9's setting); SLVT 15.6%; sign-off at 625 ps +19.9 ps setup, -0.7 ps hold at SS (out_ready to out_data_q[6]); utilization from cell area over the free area",249e83d
+top-70,mlse_top,final,18.5,0.0,-10.4,,0,12195.5,68805,0.607,"top-69 without the area setting: SLVT 7.0%, hold -10.4 ps at out_data_q left by repair; not kept; utilization from cell area over the free area",669993c
+top-71,mlse_top,final,14.6,0.0,7.0,,0,12178.9,68555,0.606,"top-69 with the flow's minimum input delay of 10 ps on the stream inputs; sign-off at 625 ps -7.7 ps hold at SS (out_ready to out_data_q[6]); utilization from cell area over the free area",7477ec9
+tile-35,mlse_tile,final,6.0,0.0,5.9,,0,5038.0,33293,0.661,"tile-34 with the layout tool's timer not letting gate inputs switch together (3b13957's setting); sign-off at 625 ps +4.2 ps setup; not kept; utilization from cell area over the core",7477ec9
+top-72,mlse_top,final,15.4,0.0,10.3,,0,12287.7,69780,0.611,"top-71's flow on tile-35 with the same timer setting; sign-off's timing group at 625 ps passed; not kept with tile-35; utilization from cell area over the free area",7477ec9
+tile-36,mlse_tile,final,19.4,0.0,8.3,,0,5065.4,33527,0.665,"tile-35 with repair at 20% of area per period; sign-off at 625 ps +21.5 ps setup, +6.4 ps hold; SLVT 18.3%; full-load power at 1.60 GHz 30.165 mW; utilization from cell area over the core",3b13957
+top-73,mlse_top,final,2.5,0.0,5.7,,0,12078.6,68257,0.601,"on tile-36, both levels' timer and area settings, built without the edge straps of e31a5f0; sign-off at 625 ps -4.9 ps hold at SS (out_ready to skid_fill[1]); utilization from cell area over the free area",3b13957
+top-74,mlse_top,final,2.5,0.0,5.7,,0,12078.6,68257,0.601,"top-73 with the edge straps of the grid: cells, placement and wires as top-73; utilization from cell area over the free area",3b13957
