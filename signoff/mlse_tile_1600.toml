@@ -41,6 +41,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched in the layout after the floorplan"
 
+# The bench runs clk at design.json's 680 ps unless a plusarg sets the period.
+[power]
+workload = "test=workload,seed=1 +period_ns=0.625"
+
 [[extra_bench]]
 top = "mlse_tile_tb"
 files = ["tb/mlse_tb_pkg.sv", "tb/mlse_tile_tb.sv"]

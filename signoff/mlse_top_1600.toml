@@ -36,6 +36,9 @@ gds = "build/mlse_tile/final.gds"
 lib = { slow = "build/mlse_tile/mlse_tile_slow.lib", typical = "build/mlse_tile/mlse_tile_typical.lib", fast = "build/mlse_tile/mlse_tile_fast.lib" }
 
 [power]
+# The bench runs clk at design.json's 680 ps unless a plusarg sets the period.
+workload = "test=workload,seed=1 +period_ns=0.625"
+
 # Each tile counts at its full-load power at 1.60 GHz from the tile's workload
 # run (30.165 mW on tile-36), rounded up to the whole mW.
 macro_mw.mlse_tile = 31.0
