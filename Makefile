@@ -58,6 +58,20 @@ STAMP := python3 scripts/stamp.py
 export CORE_PERIOD := 625
 SDC_VARS := CORE_PERIOD=$(CORE_PERIOD)
 
+# GRADES
+# Each level has a sign-off configuration for each period: signoff/LEVEL.toml
+# at the specification's 680 ps and signoff/LEVEL_1600.toml at 625 ps. Every
+# rule after the layout that reads the constraints sets CORE_PERIOD itself,
+# because the export above would otherwise turn a 680 ps run into a 625 ps one.
+GRADE_PERIODS := 680 625
+grade_suffix_680 :=
+grade_suffix_625 := _1600
+# $(call grade_config,LEVEL,PERIOD), such as mlse_top_1600 for mlse_top at 625
+grade_config = $(1)$(grade_suffix_$(2))
+# $(call config_period,CONFIG) and $(call config_level,CONFIG)
+config_period = $(if $(filter %_1600,$(1)),625,680)
+config_level = $(1:%_1600=%)
+
 # LEVELS
 LEVELS := mlse_tile mlse_top
 RTL_COMMON := rtl/mlse_pkg.sv rtl/mlse_clock_gate.sv rtl/mlse_sync.sv
@@ -311,12 +325,15 @@ include prerequisites.mk
 # HOLD_DIR and HOLD_SPEF name another layout of the level, such as release 1.3's
 # changed top (build/mlse_top_eco, build/signoff/mlse_top_eco/parasitics/FF.spef),
 # and HOLD_POWER a power run's instance table for each class's power.
+# The buffers belong to the layout, not to a grade, so they are counted once,
+# with the specification's period, extraction and full-load power.
 hold-classes-%: HOLD_DIR = build/$*
 hold-classes-%: HOLD_SPEF = build/signoff/$*/parasitics/FF.spef
 hold-classes-%: HOLD_POWER =
 hold-classes-%: flow/hold_classes.tcl scripts/hold_classes.py FORCE
 	$(layout_env) BUILD_DIR=$(HOLD_DIR) FAST_VIEWS="$($*_FAST_VIEWS)" STAGE=final SPEF_FILE=$(HOLD_SPEF) \
-	  OUT_FILE=$(HOLD_DIR)/reports/hold.chains $(LAYOUT_RUN) flow/hold_classes.tcl > $(HOLD_DIR)/logs/hold_classes.log 2>&1
+	  CORE_PERIOD=680 OUT_FILE=$(HOLD_DIR)/reports/hold.chains $(LAYOUT_RUN) flow/hold_classes.tcl \
+	  > $(HOLD_DIR)/logs/hold_classes.log 2>&1
 	python3 scripts/hold_classes.py --level $* --buffers $(HOLD_DIR)/reports/hold.chains.buffers \
 	  $(if $(HOLD_POWER),--power $(HOLD_POWER)) $(HOLD_DIR)/reports/hold.chains | tee $(HOLD_DIR)/reports/hold.classes
 

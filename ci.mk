@@ -1,8 +1,8 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := model-test bench-mlse_tile bench-mlse_top bench-queue bench-frameclear bench-more bench-isolation flow \
-  gate-mlse_tile gate-mlse_top gatesim-frameclear equiv-mlse_tile equiv-mlse_top equiv-mutant early-mlse_tile \
-  early-mlse_top
+CI_STEPS := model-test bench-mlse_tile bench-mlse_top lock-mlse_tile_1600 lock-mlse_top_1600 bench-queue \
+  bench-frameclear bench-more bench-isolation flow gate-mlse_tile gate-mlse_top gatesim-frameclear equiv-mlse_tile \
+  equiv-mlse_top equiv-mutant early-mlse_tile early-mlse_top early-mlse_tile_1600 early-mlse_top_1600
 
 ci:
 	python3 scripts/ci.py $(CI_STEPS)
@@ -12,8 +12,20 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_checks.py tests/test_eco.py tests/test_tile_power.py tests/test_ir_chip.py tests/test_keepout.py tests/test_pins.py tests/test_setup_classes.py
 
 # SIGN-OFF GROUPS ON THE SOURCES
+# Each sign-off command gets CORE_PERIOD for its configuration, since the
+# Makefile exports 625 ps to every recipe.
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_$* -j $(THREADS)
+	CORE_PERIOD=$(call config_period,$*) signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage \
+	  --out build/ci/signoff_$* -j $(THREADS)
+
+# The grade's configurations take design.json, the bench and its extra runs
+# from the specification's, and the bench runs every clock at design.json's
+# period (signoff help function). bench, coverage and mutants would only repeat
+# the runs above, which take some 15 of CI's 25 minutes, so the grade's
+# configurations get the lock and design groups alone.
+lock-%:
+	CORE_PERIOD=$(call config_period,$*) signoff run signoff/$*.toml --only lock,design --out build/ci/signoff_$* \
+	  -j $(THREADS)
 
 # DIRECTED RUNS
 # The chunk queue's worst case, the cycle of a FRAME_ERR clear and the tile's
@@ -87,8 +99,10 @@ bench-isolation:
 .PHONY: bench-queue bench-frameclear bench-more bench-isolation gatesim-frameclear
 
 # CONSTRAINTS AND TAPS ON THE PLACED LEVELS
-early-%: build/%/place.odb
-	signoff run signoff/$*.toml --early build/$*/place.def --out build/ci/early_$* -j $(THREADS)
+# Each configuration, the grade's too, on its level's placed layout.
+early-%: build/$$(call config_level,$$*)/place.odb
+	CORE_PERIOD=$(call config_period,$*) signoff run signoff/$*.toml --early build/$(call config_level,$*)/place.def \
+	  --out build/ci/early_$* -j $(THREADS)
 
 # ROUTING AND TIMING GATES ON THE LAST STAGE
 # Negative slack or router markers pass only where signoff/pending lists them.
@@ -102,15 +116,18 @@ gate-%: build/%/final.odb scripts/flow_gate.py
 
 # WHOLE SIGN-OFF
 # Both levels from the sources to GDS, the sign-off command on the tile and
-# the top, then the project's own checks on both, flat timing, power, the hold
-# buffer counts and the hand-off checks. Outside CI.
-# The top's run reads the tile's, so the two run in turn. The own checks and
-# the six power runs then share the cores, three at a time.
+# the top at both periods, then the project's own checks, flat timing, power,
+# the hold buffer counts and the hand-off checks of both grades. Outside CI.
+# The top's runs read the tile's, and each whole run takes most of the
+# machine, so the four run in turn, each into build/signoff/CONFIG. The own
+# checks and the twelve power runs then share the cores, three at a time.
 signoff: prerequisites
 	@status=0; \
 	$(MAKE) flow || status=1; \
 	$(MAKE) signoff-mlse_tile || status=1; \
+	$(MAKE) signoff-mlse_tile_1600 || status=1; \
 	$(MAKE) signoff-mlse_top || status=1; \
+	$(MAKE) signoff-mlse_top_1600 || status=1; \
 	$(MAKE) -k -j3 checks flat-timing power-runs || status=1; \
 	$(MAKE) -k -j3 power-ratios tile-power-check ir-full-load check-hold-mlse_tile check-hold-mlse_top handoff-check \
 	  handoff-spef-check handoff-check-bad handoff-spef-check-bad || status=1; \
@@ -121,6 +138,6 @@ signoff: prerequisites
 SIGNOFF_OPTIONS ?=
 
 signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+	CORE_PERIOD=$(call config_period,$*) signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 
 .PHONY: signoff

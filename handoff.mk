@@ -12,6 +12,16 @@ HANDOFF_SETS := $(HANDOFF_TOP_SET) mlse_tile
 mlse_tile_DESIGN := mlse_tile
 mlse_top_DESIGN := mlse_top
 
+# The 1.60 GHz grade's sets hold constraints alone, written at 625 ps on the
+# netlist, parasitics and Liberty of the level's own set. Each set is named
+# after the sign-off configuration whose run it is checked against.
+HANDOFF_GRADE_TOP_SET := mlse_top_1600
+HANDOFF_GRADE_SETS := $(HANDOFF_GRADE_TOP_SET) mlse_tile_1600
+mlse_tile_1600_DESIGN := mlse_tile
+mlse_tile_1600_VIEWS := mlse_tile
+mlse_top_1600_DESIGN := mlse_top
+mlse_top_1600_VIEWS := mlse_top
+
 handoff_libs_slow = $(SLOW_LIBS)
 handoff_libs_typical = $(TYPICAL_LIBS)
 handoff_libs_fast = $(FAST_LIBS)
@@ -28,11 +38,14 @@ mlse_tile_STRAP_LAYERS := M5
 mlse_tile_SUPPLY_PIN_LAYERS := M1 M2 M5
 
 handoff_design = $($(1)_DESIGN)
-handoff_session = LEVEL=$(call handoff_design,$(1)) BUILD_DIR=build/$(1) \
+# The set whose netlist, parasitics and Liberty a set reads, and its layout's build folder
+handoff_views = $(or $($(1)_VIEWS),$(1))
+handoff_build = build/$(call handoff_views,$(1))
+handoff_session = LEVEL=$(call handoff_design,$(1)) BUILD_DIR=$(call handoff_build,$(1)) \
   MACRO_LEFS="$($(call handoff_design,$(1))_MACRO_LEFS)" MACRO_LIBS="$($(call handoff_design,$(1))_MACRO_LIBS)" \
   $(handoff_views_$(call handoff_design,$(1))) THREADS=$(HANDOFF_THREADS) HANDOFF_STEP=$(2) \
   $(LAYOUT_RUN) flow/handoff.tcl
-handoff_inputs = build/$(1)/final.odb flow/handoff.tcl flow/handoff_ports.tcl $(FLOW_COMMON) \
+handoff_inputs = $(call handoff_build,$(1))/final.odb flow/handoff.tcl flow/handoff_ports.tcl $(FLOW_COMMON) \
   flow/$(call handoff_design,$(1))/config.tcl
 
 # A stem MODE_CORNER names one constraint session.
@@ -44,7 +57,9 @@ stem_corner = $(lastword $(subst _, ,$(1)))
 # The SPEF is sign-off's own extraction, from the set's whole sign-off run in
 # build/signoff/SET. The hand-off files are then timed in the open timer that
 # sign-off runs, with the settings of its own timing runs, and each mode and
-# corner must give sign-off's worst setup and hold slack within 1 ps.
+# corner must give sign-off's worst setup and hold slack within 1 ps. A grade's
+# set is timed on the level's SPEF, which is the same layout's, against the
+# grade's own run.
 HANDOFF_SIGNOFF_DIR := build/signoff
 HANDOFF_SPEF_TOLERANCE_PS := 1
 HANDOFF_STA := sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
@@ -53,11 +68,15 @@ HANDOFF_OPENROAD := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -ex
 # Liberty of one corner: the kit's cells and SRAMs, and at the top the tile's hand-off views.
 handoff_liberty = $(handoff_libs_$(2)) $($(call handoff_design,$(1))_MACRO_LIBS) \
   $(if $(filter mlse_top,$(call handoff_design,$(1))),$(HANDOFF_DIR)/mlse_tile/mlse_tile_$(2).lib)
-handoff_liberty_files = $(HANDOFF_DIR)/$(1)/liberty/files.tsv $(if $(filter mlse_top,$(call handoff_design,$(1))), \
+handoff_liberty_files = $(HANDOFF_DIR)/$(call handoff_views,$(1))/liberty/files.tsv \
+  $(if $(filter mlse_top,$(call handoff_design,$(1))), \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mlse_tile/mlse_tile_$(corner).lib))
-handoff_spef = $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(2).spef
-handoff_timer = LIBERTY_FILES="$(call handoff_liberty,$(1),$(2))" LIBERTY_DIR=$(HANDOFF_DIR)/$(1)/liberty \
-  NETLIST=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).v DESIGN=$(call handoff_design,$(1)) \
+handoff_spef = $(HANDOFF_DIR)/$(call handoff_views,$(1))/$(call handoff_design,$(1))_$(2).spef
+handoff_spefs = $($(call handoff_views,$(1))_HANDOFF_SPEFS)
+handoff_netlist = $(HANDOFF_DIR)/$(call handoff_views,$(1))/$(call handoff_design,$(1)).v
+handoff_timer = LIBERTY_FILES="$(call handoff_liberty,$(1),$(2))" \
+  LIBERTY_DIR=$(HANDOFF_DIR)/$(call handoff_views,$(1))/liberty \
+  NETLIST=$(call handoff_netlist,$(1)) DESIGN=$(call handoff_design,$(1)) \
   SPEF=$(or $(5),$(call handoff_spef,$(1),$(2))) SDC_FILE=$(3) $(4)
 handoff_sta = $(handoff_timer) $(HANDOFF_STA) scripts/handoff_spef_check.tcl
 handoff_openroad = $(handoff_timer) LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $($(call handoff_design,$(1))_MACRO_LEFS)" \
@@ -65,22 +84,20 @@ handoff_openroad = $(handoff_timer) LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $($(call
 
 define handoff_level
 $(1)_HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).spef)
-$(1)_HANDOFF_SDCS := $(foreach stem,$(handoff_stems),$(HANDOFF_DIR)/$(1)/$(2)_$(stem).sdc)
 $(1)_HANDOFF_FILES := $(HANDOFF_DIR)/$(1)/$(2).gds $(HANDOFF_DIR)/$(1)/$(2).lef \
   $(HANDOFF_DIR)/$(1)/reports/abstract.txt $(HANDOFF_DIR)/$(1)/$(2).v $(HANDOFF_DIR)/$(1)/$(2).pg.v \
-  $$($(1)_HANDOFF_SPEFS) $(HANDOFF_DIR)/$(1)/liberty/files.tsv $$($(1)_HANDOFF_SDCS) \
-  $(foreach stem,$(handoff_stems),$(HANDOFF_DIR)/$(1)/reports/sdc_$(stem).txt) \
-  $(HANDOFF_DIR)/$(1)/reports/spef_check.txt \
+  $$($(1)_HANDOFF_SPEFS) $(HANDOFF_DIR)/$(1)/liberty/files.tsv \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).lib)
 
-$(HANDOFF_DIR)/$(1)/$(2).gds: build/$(1)/final.gds
+$(HANDOFF_DIR)/$(1)/$(2).gds: $(call handoff_build,$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/reports/abstract.txt: $(HANDOFF_DIR)/$(1)/$(2).lef build/$(1)/final.def scripts/handoff_lef.py
+$(HANDOFF_DIR)/$(1)/reports/abstract.txt: $(HANDOFF_DIR)/$(1)/$(2).lef $(call handoff_build,$(1))/final.def \
+  scripts/handoff_lef.py
 	@mkdir -p $$(@D)
-	python3 scripts/handoff_lef.py check $$< --def build/$(1)/final.def --strap-layers $($(2)_STRAP_LAYERS) \
-	  --supply-layers $($(2)_SUPPLY_PIN_LAYERS) | tee $$@
+	python3 scripts/handoff_lef.py check $$< --def $(call handoff_build,$(1))/final.def \
+	  --strap-layers $($(2)_STRAP_LAYERS) --supply-layers $($(2)_SUPPLY_PIN_LAYERS) | tee $$@
 
 # NETLISTS
 # The netlist that equivalence reads, and one with supply pins for layout comparison.
@@ -94,23 +111,30 @@ $(HANDOFF_DIR)/$(1)/$(2).v $(HANDOFF_DIR)/$(1)/$(2).pg.v &: $(call handoff_input
 # very layout. Sign-off reads its own copies of the kit's sequential cells, in
 # which the clock gates' clock arcs have no condition, and they go with the views.
 $$($(1)_HANDOFF_SPEFS) $(HANDOFF_DIR)/$(1)/liberty/files.tsv &: $(HANDOFF_SIGNOFF_DIR)/$(1)/report.json \
-  build/$(1)/final.def scripts/handoff_spef_check.py
+  $(call handoff_build,$(1))/final.def scripts/handoff_spef_check.py
 	@mkdir -p $(HANDOFF_DIR)/$(1)
-	python3 scripts/handoff_spef_check.py source --run $(HANDOFF_SIGNOFF_DIR)/$(1) --def build/$(1)/final.def \
+	python3 scripts/handoff_spef_check.py source --run $(HANDOFF_SIGNOFF_DIR)/$(1) \
+	  --def $(call handoff_build,$(1))/final.def \
 	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$(1)/$(2)_$(corner).spef) \
 	  --liberty-dir $(HANDOFF_DIR)/$(1)/liberty
+endef
 
 # CONSTRAINTS
 # Sign-off's constraints are read on the hand-off netlist and parasitics for
-# each mode and corner, in the tool that sign-off runs, and written again with
-# the port delays as plain numbers. Both copies are timed there, and every port
-# must time as before.
+# each mode and corner, in the tool that sign-off runs, at the set's period,
+# and written again with the port delays as plain numbers. Both copies are
+# timed there, and every port must time as before.
+define handoff_constraints
+$(1)_HANDOFF_SDCS := $(foreach stem,$(handoff_stems),$(HANDOFF_DIR)/$(1)/$(2)_$(stem).sdc)
+$(1)_CONSTRAINT_FILES := $$($(1)_HANDOFF_SDCS) \
+  $(foreach stem,$(handoff_stems),$(HANDOFF_DIR)/$(1)/reports/sdc_$(stem).txt) $(HANDOFF_DIR)/$(1)/reports/spef_check.txt
+
 $(HANDOFF_DIR)/$(1)/work/$(2)_%.raw.sdc $(HANDOFF_DIR)/$(1)/work/$(2)_%.arrivals \
-  $(HANDOFF_DIR)/$(1)/work/$(2)_%.signoff.slacks &: $(HANDOFF_DIR)/$(1)/$(2).v $$($(1)_HANDOFF_SPEFS) \
+  $(HANDOFF_DIR)/$(1)/work/$(2)_%.signoff.slacks &: $(call handoff_netlist,$(1)) $(call handoff_spefs,$(1)) \
   constraints/$(2).sdc $(call handoff_liberty_files,$(1)) scripts/handoff_spef_check.tcl flow/handoff_ports.tcl
 	@mkdir -p $(HANDOFF_DIR)/$(1)/work $(HANDOFF_DIR)/$(1)/logs
-	$$(call handoff_openroad,$(1),$$(call stem_corner,$$*),constraints/$(2).sdc,HANDOFF_STEP=constraints \
-	  SIGNOFF_MODE=$$(call stem_mode,$$*) RAW_SDC=$(HANDOFF_DIR)/$(1)/work/$(2)_$$*.raw.sdc \
+	$$(call handoff_openroad,$(1),$$(call stem_corner,$$*),constraints/$(2).sdc,CORE_PERIOD=$(call config_period,$(1)) \
+	  HANDOFF_STEP=constraints SIGNOFF_MODE=$$(call stem_mode,$$*) RAW_SDC=$(HANDOFF_DIR)/$(1)/work/$(2)_$$*.raw.sdc \
 	  ARRIVALS=$(HANDOFF_DIR)/$(1)/work/$(2)_$$*.arrivals PORT_SLACKS=$(HANDOFF_DIR)/$(1)/work/$(2)_$$*.signoff.slacks) \
 	  > $(HANDOFF_DIR)/$(1)/logs/constraints_$$*.log 2>&1
 
@@ -120,8 +144,8 @@ $(HANDOFF_DIR)/$(1)/$(2)_%.sdc: $(HANDOFF_DIR)/$(1)/work/$(2)_%.raw.sdc $(HANDOF
 	  --mode $$(call stem_mode,$$*) --corner $$(call stem_corner,$$*) --out $$@
 
 $(HANDOFF_DIR)/$(1)/work/$(2)_%.sta.slacks $(HANDOFF_DIR)/$(1)/work/$(2)_%.worst &: $(HANDOFF_DIR)/$(1)/$(2)_%.sdc \
-  $(HANDOFF_DIR)/$(1)/$(2).v $$($(1)_HANDOFF_SPEFS) $(call handoff_liberty_files,$(1)) scripts/handoff_spef_check.tcl \
-  flow/handoff_ports.tcl
+  $(call handoff_netlist,$(1)) $(call handoff_spefs,$(1)) $(call handoff_liberty_files,$(1)) \
+  scripts/handoff_spef_check.tcl flow/handoff_ports.tcl
 	$$(call handoff_sta,$(1),$$(call stem_corner,$$*),$$<,HANDOFF_STEP=timing \
 	  PORT_SLACKS=$(HANDOFF_DIR)/$(1)/work/$(2)_$$*.sta.slacks WORST_SLACKS=$(HANDOFF_DIR)/$(1)/work/$(2)_$$*.worst) \
 	  > $(HANDOFF_DIR)/$(1)/logs/sta_$$*.log 2>&1
@@ -133,13 +157,15 @@ $(HANDOFF_DIR)/$(1)/reports/sdc_%.txt: $(HANDOFF_DIR)/$(1)/work/$(2)_%.signoff.s
 	  --label "$(1) $$*" | tee $$@
 
 $(HANDOFF_DIR)/$(1)/reports/spef_check.txt: $(foreach stem,$(handoff_stems),$(HANDOFF_DIR)/$(1)/work/$(2)_$(stem).worst) \
-  $(HANDOFF_SIGNOFF_DIR)/$(1)/report.json scripts/handoff_spef_check.py
+  $(HANDOFF_SIGNOFF_DIR)/$(1)/report.json $(call handoff_build,$(1))/final.def scripts/handoff_spef_check.py
 	@mkdir -p $$(@D)
 	python3 scripts/handoff_spef_check.py compare --run $(HANDOFF_SIGNOFF_DIR)/$(1) --label $(1) \
-	  --tolerance $(HANDOFF_SPEF_TOLERANCE_PS) \
+	  --def $(call handoff_build,$(1))/final.def --tolerance $(HANDOFF_SPEF_TOLERANCE_PS) \
 	  $(foreach stem,$(handoff_stems),--worst $(stem)=$(HANDOFF_DIR)/$(1)/work/$(2)_$(stem).worst) | tee $$@
 endef
 $(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_level,$(set),$(call handoff_design,$(set)))))
+$(foreach set,$(HANDOFF_SETS) $(HANDOFF_GRADE_SETS), \
+  $(eval $(call handoff_constraints,$(set),$(call handoff_design,$(set)))))
 
 # ABSTRACTS
 # The top's abstract is written anew. Its supply pins from the writer are the
@@ -155,11 +181,13 @@ $(HANDOFF_DIR)/$(1)/mlse_top.lef: $(call handoff_inputs,$(1)) scripts/handoff_le
 	python3 scripts/handoff_lef.py open $$@ --tech $(TECH_LEF)
 
 # TIMING MODELS
+# One model serves both grades: written at 625 ps and at 680 ps from top-63,
+# the slow corner's model was the same file byte for byte.
 $(HANDOFF_DIR)/$(1)/mlse_top_%.lib: $(call handoff_inputs,$(1)) $$($(1)_HANDOFF_SPEFS) constraints/mlse_top.sdc \
   $(handoff_view_files_mlse_top)
 	@mkdir -p $(HANDOFF_DIR)/$(1)/work $(HANDOFF_DIR)/$(1)/logs
-	CORNER=$$* SIGNOFF_MODE=func SDC_FILE=constraints/mlse_top.sdc SPEF=$(HANDOFF_DIR)/$(1)/mlse_top_$$*.spef \
-	  MODEL_SDC=$(HANDOFF_DIR)/$(1)/work/model_$$*.sdc MODEL=$$@ \
+	CORNER=$$* SIGNOFF_MODE=func CORE_PERIOD=$(call config_period,$(1)) SDC_FILE=constraints/mlse_top.sdc \
+	  SPEF=$(HANDOFF_DIR)/$(1)/mlse_top_$$*.spef MODEL_SDC=$(HANDOFF_DIR)/$(1)/work/model_$$*.sdc MODEL=$$@ \
 	  $(call handoff_session,$(1),model) > $(HANDOFF_DIR)/$(1)/logs/model_$$*.log 2>&1
 endef
 $(eval $(call handoff_top,$(HANDOFF_TOP_SET)))
@@ -172,15 +200,17 @@ $(HANDOFF_DIR)/mlse_tile/mlse_tile_%.lib: build/mlse_tile/mlse_tile_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(foreach set,$(HANDOFF_SETS),$($(set)_HANDOFF_FILES))
-	@ls -l $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/$(set)) | grep -v "^d"
+handoff: $(foreach set,$(HANDOFF_SETS),$($(set)_HANDOFF_FILES)) \
+  $(foreach set,$(HANDOFF_SETS) $(HANDOFF_GRADE_SETS),$($(set)_CONSTRAINT_FILES))
+	@ls -l $(foreach set,$(HANDOFF_SETS) $(HANDOFF_GRADE_SETS),$(HANDOFF_DIR)/$(set)) | grep -v "^d"
 
-handoff-spef-check: $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/$(set)/reports/spef_check.txt)
+handoff-spef-check: $(foreach set,$(HANDOFF_SETS) $(HANDOFF_GRADE_SETS),$(HANDOFF_DIR)/$(set)/reports/spef_check.txt)
 
 # SELF-CHECK ON BAD PARASITICS
 # The tile's slow corner timed with a copy of sign-off's SPEF in which every
 # capacitance is 10% higher, about as far as the layout tool's extraction
-# stood from sign-off's, must fail the comparison.
+# stood from sign-off's, must fail the comparison. This and the bad models
+# below test the checks, not a grade, so they run at 680 ps alone.
 HANDOFF_SPEF_BAD_DIR := $(HANDOFF_DIR)/check/spef_bad
 
 $(HANDOFF_SPEF_BAD_DIR)/mlse_tile_slow.spef: $(HANDOFF_DIR)/mlse_tile/mlse_tile_slow.spef scripts/handoff_spef_check.py
@@ -221,6 +251,7 @@ HANDOFF_PORT_CLASSES := --class "resets=rst_n,hresetn" --class "input stream=in_
 HANDOFF_RESET_CLOCKS := rst_n=clk hresetn=hclk
 
 mlse_top_CHECK_DIR := $(HANDOFF_DIR)/check
+mlse_top_1600_CHECK_DIR := $(HANDOFF_DIR)/check_1600
 
 handoff_parent = PARENT=mlse_parent BLOCK=mlse_top PARENT_NETLIST=$($(1)_CHECK_DIR)/parent.v \
   ABSTRACT=$(HANDOFF_DIR)/$(1)/mlse_top.lef MODEL=$(2) CORNER_LIBS="$(handoff_libs_$(3))" \
@@ -231,16 +262,26 @@ handoff_parent_inputs = $($(1)_CHECK_DIR)/parent.v $(HANDOFF_DIR)/$(1)/mlse_top.
 handoff_compare = python3 scripts/handoff_check.py model --flat $($(1)_CHECK_DIR)/flat_$(2).slacks --model $(3) \
   --label "$(1) func $(2)" --tolerance $(HANDOFF_TOLERANCE_PS) $(HANDOFF_PORT_CLASSES)
 
+# Each grade's plain constraints must give every port the budget, driver and
+# load of the grade's own sign-off configuration.
+define handoff_budgets
+$($(1)_CHECK_DIR)/budgets_%.txt: $(HANDOFF_DIR)/$(1)/mlse_top_func_%.sdc $(HANDOFF_DIR)/$(1)/work/mlse_top_func_%.arrivals \
+  signoff/$(1).toml signoff/$(1).limits.toml scripts/handoff_check.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_check.py budgets --config signoff/$(1).toml --mode func --sdc $$< \
+	  --arrivals $(HANDOFF_DIR)/$(1)/work/mlse_top_func_$$*.arrivals | tee $$@
+
+$(1)_BUDGET_FILES := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$($(1)_CHECK_DIR)/budgets_$(corner).txt)
+endef
+$(foreach set,$(HANDOFF_TOP_SET) $(HANDOFF_GRADE_TOP_SET),$(eval $(call handoff_budgets,$(set))))
+
+# The model is compared at 680 ps alone. It is the same file at both periods
+# (Timing models above), and both sides of the comparison read the same
+# constraints, so the period moves both alike.
 define handoff_model_check
 $($(1)_CHECK_DIR)/parent.v: $(HANDOFF_DIR)/$(1)/mlse_top.v scripts/handoff_parent.py
 	@mkdir -p $$(@D)/logs
 	python3 scripts/handoff_parent.py --netlist $$< --module mlse_top --parent mlse_parent --out $$@
-
-$($(1)_CHECK_DIR)/budgets_%.txt: $(HANDOFF_DIR)/$(1)/mlse_top_func_%.sdc $(HANDOFF_DIR)/$(1)/work/mlse_top_func_%.arrivals \
-  signoff/$(1).toml signoff/mlse_top.limits.toml scripts/handoff_check.py
-	@mkdir -p $$(@D)
-	python3 scripts/handoff_check.py budgets --config signoff/$(1).toml --mode func --sdc $$< \
-	  --arrivals $(HANDOFF_DIR)/$(1)/work/mlse_top_func_$$*.arrivals | tee $$@
 
 $($(1)_CHECK_DIR)/model_%.sdc: $(HANDOFF_DIR)/$(1)/mlse_top_func_%.sdc scripts/handoff_resets.py
 	@mkdir -p $$(@D)
@@ -258,12 +299,12 @@ $($(1)_CHECK_DIR)/parent_%.slacks: $(HANDOFF_DIR)/$(1)/mlse_top_%.lib $$$$(call 
 $($(1)_CHECK_DIR)/model_%.txt: $($(1)_CHECK_DIR)/parent_%.slacks $($(1)_CHECK_DIR)/flat_%.slacks scripts/handoff_check.py
 	$$(call handoff_compare,$(1),$$*,$$<) | tee $$@
 
-$(1)_CHECK_FILES := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$($(1)_CHECK_DIR)/budgets_$(corner).txt \
-  $($(1)_CHECK_DIR)/model_$(corner).txt)
+$(1)_CHECK_FILES := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$($(1)_CHECK_DIR)/model_$(corner).txt)
 endef
 $(eval $(call handoff_model_check,$(HANDOFF_TOP_SET)))
 
-handoff-check: $($(HANDOFF_TOP_SET)_CHECK_FILES)
+handoff-check: $($(HANDOFF_TOP_SET)_BUDGET_FILES) $($(HANDOFF_TOP_SET)_CHECK_FILES) \
+  $($(HANDOFF_GRADE_TOP_SET)_BUDGET_FILES)
 
 # SELF-CHECK ON A BAD MODEL
 # A copy of the slow model with 30 ps more on the clock arcs of out_valid must
@@ -283,8 +324,9 @@ $(HANDOFF_BAD_DIR)/reset_slow.lib: $(HANDOFF_DIR)/$(HANDOFF_TOP_SET)/mlse_top_sl
 $(HANDOFF_BAD_DIR)/driven_slow.lib: $(call handoff_inputs,$(HANDOFF_TOP_SET)) $($(HANDOFF_TOP_SET)_HANDOFF_SPEFS) \
   constraints/mlse_top.sdc $(handoff_view_files_mlse_top)
 	@mkdir -p $(@D)
-	HANDOFF_KEEP_DRIVERS=1 CORNER=slow SIGNOFF_MODE=func SDC_FILE=constraints/mlse_top.sdc \
-	  SPEF=$(HANDOFF_DIR)/$(HANDOFF_TOP_SET)/mlse_top_slow.spef MODEL_SDC=$(HANDOFF_BAD_DIR)/driven_slow.sdc MODEL=$@ \
+	HANDOFF_KEEP_DRIVERS=1 CORNER=slow SIGNOFF_MODE=func CORE_PERIOD=$(call config_period,$(HANDOFF_TOP_SET)) \
+	  SDC_FILE=constraints/mlse_top.sdc SPEF=$(HANDOFF_DIR)/$(HANDOFF_TOP_SET)/mlse_top_slow.spef \
+	  MODEL_SDC=$(HANDOFF_BAD_DIR)/driven_slow.sdc MODEL=$@ \
 	  $(call handoff_session,$(HANDOFF_TOP_SET),model) > $(HANDOFF_BAD_DIR)/driven_slow.log 2>&1
 
 handoff-check-bad-%: $(HANDOFF_BAD_DIR)/%_slow.lib $(call handoff_parent_inputs,$(HANDOFF_TOP_SET),slow) \
@@ -301,8 +343,8 @@ handoff-check-bad: handoff-check-bad-skewed handoff-check-bad-reset
 
 # Session outputs stay for inspection.
 handoff_work_kinds := raw.sdc arrivals signoff.slacks sta.slacks worst
-.SECONDARY: $(foreach set,$(HANDOFF_SETS),$(foreach stem,$(handoff_stems),$(foreach kind,$(handoff_work_kinds), \
-  $(HANDOFF_DIR)/$(set)/work/$(call handoff_design,$(set))_$(stem).$(kind)))) \
+.SECONDARY: $(foreach set,$(HANDOFF_SETS) $(HANDOFF_GRADE_SETS),$(foreach stem,$(handoff_stems), \
+  $(foreach kind,$(handoff_work_kinds),$(HANDOFF_DIR)/$(set)/work/$(call handoff_design,$(set))_$(stem).$(kind)))) \
   $(foreach corner,$(HANDOFF_CHECK_CORNERS),$($(HANDOFF_TOP_SET)_CHECK_DIR)/parent_$(corner).slacks \
   $($(HANDOFF_TOP_SET)_CHECK_DIR)/flat_$(corner).slacks $($(HANDOFF_TOP_SET)_CHECK_DIR)/model_$(corner).sdc) \
   $(HANDOFF_BAD_DIR)/skewed_slow.lib $(HANDOFF_BAD_DIR)/reset_slow.lib $(HANDOFF_BAD_DIR)/driven_slow.lib \

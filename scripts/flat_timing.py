@@ -38,11 +38,11 @@ def mended_library(path, folder):
     return str(copy)
 
 
-def session(args, mode, corner, libraries, inputs):
-    folder = args.out / f"{mode}_{corner}"
-    shutil.rmtree(folder, ignore_errors=True)
-    folder.mkdir(parents=True)
-    environment = os.environ | {
+def session_environment(args, mode, corner, libraries, inputs, folder):
+    """The timer's environment. CORE_PERIOD is always set, because the
+    constraints fall back on one from the caller's environment."""
+    return os.environ | {
+        "CORE_PERIOD": f"{args.core_period:g}",
         "FLAT_MODE": mode,
         "FLAT_REPORTS": str(folder),
         "FLAT_LIBS": " ".join(libraries),
@@ -54,6 +54,13 @@ def session(args, mode, corner, libraries, inputs):
         "FLAT_TILES": " ".join(args.tiles),
         "FLAT_SDC": str(args.sdc),
     }
+
+
+def session(args, mode, corner, libraries, inputs):
+    folder = args.out / f"{mode}_{corner}"
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    environment = session_environment(args, mode, corner, libraries, inputs, folder)
     log = folder / "sta.log"
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(TCL)]
     try:
@@ -62,10 +69,13 @@ def session(args, mode, corner, libraries, inputs):
                                     timeout=args.minutes * 60).returncode
     except subprocess.TimeoutExpired:
         return {"mode": mode, "corner": corner, "log": log, "error": f"timed out after {args.minutes} minutes"}
-    return parse(mode, corner, log, status)
+    core = (args.core_clock, args.core_period) if mode == args.func_mode else None
+    return parse(mode, corner, log, status, core)
 
 
-def parse(mode, corner, log, status):
+def parse(mode, corner, log, status, core=None):
+    """A session's figures from its log. core, a clock and its period in ps,
+    is what the constraints must have given that clock."""
     text = log.read_text(errors="replace")
     result = {"mode": mode, "corner": corner, "log": log, "error": None}
     figures = dict(re.findall(r"^FLAT (\S+) (.*)$", text, re.M))
@@ -86,6 +96,18 @@ def parse(mode, corner, log, status):
                 problems.append(f"no constrained path for {key}")
     except (KeyError, ValueError):
         problems.append("no time unit or slack in the log")
+
+    # Clock periods, as name and period pairs in the timer's unit
+    words = figures.get("clocks", "").split()
+    result["clocks"] = {}
+    try:
+        result["clocks"] = {name: float(value) * scale for name, value in zip(words[0::2], words[1::2])}
+    except ValueError:
+        problems.append("an unreadable clocks line in the log")
+    found = result["clocks"].get(core[0]) if core else None
+    if core and (found is None or abs(found - core[1]) > 0.01):
+        problems.append(f"{core[0]} has the period {'none' if found is None else f'{found:g} ps'}, "
+                        f"and CORE_PERIOD is {core[1]:g} ps")
     unannotated = figures.get("unannotated", "no count").split()
     if not unannotated or unannotated[0] != "0":
         problems.append(f"drivers with loads and no parasitics: {' '.join(unannotated)}")
@@ -113,6 +135,10 @@ def main():
     parser.add_argument("--sdc", type=Path, default=Path("constraints/mlse_top.sdc"))
     parser.add_argument("--libs", nargs=2, action="append", metavar=("CORNER", "FILES"), required=True,
                         help="a corner's name as the parasitics name it, and its Liberty files")
+    parser.add_argument("--core-period", type=float, required=True,
+                        help="CORE_PERIOD in ps, which every session gives the constraints")
+    parser.add_argument("--core-clock", default="clk", help="the clock that CORE_PERIOD sets in the functional mode")
+    parser.add_argument("--func-mode", default="func")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--tile-cell", default="mlse_tile")
     parser.add_argument("--top-cell", default="mlse_top")
@@ -161,7 +187,7 @@ def main():
 
     # SUMMARY
     print(f"tile: {inputs['tile_netlist']} with parasitics/CORNER.spef on {', '.join(args.tiles)}")
-    print(f"top:  {inputs['top_netlist']} with parasitics/CORNER.spef, {args.sdc}")
+    print(f"top:  {inputs['top_netlist']} with parasitics/CORNER.spef, {args.sdc} at CORE_PERIOD {args.core_period:g} ps")
     for corner, files in corners.items():
         print(f"{corner}: {len(files)} Liberty files, {files[0]} ...")
     print(f"{'mode':6} {'corner':6} {'setup ps':>9} {'hold ps':>9} {'unconstrained':>13} {'open drivers':>12}"
@@ -184,6 +210,7 @@ def main():
         print(f"{'':59}hold {result['worst_min']}")
         print(f"{'':59}setup between levels {result['boundary_max']}")
         print(f"{'':59}hold between levels {result['boundary_min']}")
+        print(f"{'':59}clocks {', '.join(f'{name} {period:g} ps' for name, period in result['clocks'].items())}")
     worst_setup = min((result for result in results if not result["error"]), key=lambda result: result["setup_ps"], default=None)
     worst_hold = min((result for result in results if not result["error"]), key=lambda result: result["hold_ps"], default=None)
     if worst_setup and worst_hold:

@@ -88,6 +88,7 @@ puts "FLAT unannotated [llength $missing] [lrange $missing 0 4]"
 # the mean clock arrival once the tree is built.
 set ::SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
+set ::CORE_PERIOD $::env(CORE_PERIOD)
 set ::clock_tree_built 1
 source $::env(FLAT_SDC)
 foreach clock [all_clocks] {
@@ -111,6 +112,7 @@ report_checks -path_delay min -through $boundary -format full_clock_expanded -fi
 check_setup -verbose -unconstrained_endpoints > $reports/check_setup.rpt
 
 puts "FLAT time_unit [sta::unit_scale time]"
+puts "FLAT clocks [join [lmap clock [all_clocks] { list [get_name $clock] [get_property $clock period] }]]"
 puts "FLAT setup [worst_slack -max]"
 puts "FLAT hold [worst_slack -min]"
 proc worst_path {label side args} {

@@ -2,7 +2,7 @@
 """Hand-off parasitics from a level's sign-off run, and the check of the
 hand-off files against that run's worst slacks:
 handoff_spef_check.py source --run RUN --def FINAL.def --spef ROLE=OUT.spef ... --liberty-dir DIR
-handoff_spef_check.py compare --run RUN --label L --tolerance PS --worst MODE_ROLE=FILE ... [--corners ROLE ...]
+handoff_spef_check.py compare --run RUN --label L --tolerance PS --worst MODE_ROLE=FILE ... [--corners ROLE ...] [--def FINAL.def]
 handoff_spef_check.py scale IN.spef --factor F --out OUT.spef"""
 
 import argparse
@@ -59,6 +59,14 @@ def digest(path):
     return sha.hexdigest()
 
 
+def judged_layout(report, run, def_file):
+    judged = [value for key, value in report["inputs"].items() if Path(key) == def_file]
+    if not judged:
+        raise CheckError(f"{run} did not read {def_file}")
+    if judged[0] != digest(def_file):
+        raise CheckError(f"{def_file} has changed since {run} judged it")
+
+
 def source(args):
     report = read_report(args.run)
     if report["not_run"]:
@@ -70,11 +78,7 @@ def source(args):
         raise CheckError(f"the parasitics check of {args.run} is '{parasitics}'")
 
     # The run must have judged this layout, or its wires belong to another one.
-    judged = [value for key, value in report["inputs"].items() if Path(key) == args.def_file]
-    if not judged:
-        raise CheckError(f"{args.run} did not read {args.def_file}")
-    if judged[0] != digest(args.def_file):
-        raise CheckError(f"{args.def_file} has changed since {args.run} judged it")
+    judged_layout(report, args.run, args.def_file)
 
     roles = corner_roles(args.run)
     copy_liberty(args.run, args.liberty_dir)
@@ -142,6 +146,10 @@ def read_worst(path):
 
 def compare(args):
     report = read_report(args.run)
+    # A grade's run is compared with hand-off files written from another run,
+    # which must have judged the same layout.
+    if args.def_file:
+        judged_layout(report, args.run, args.def_file)
     roles = corner_roles(args.run)
     figures = {}
     for name, figure in report["figures"].items():
@@ -235,6 +243,7 @@ def main():
     check.add_argument("--tolerance", required=True, type=float)
     check.add_argument("--worst", required=True, action="append", help="MODE_ROLE=FILE")
     check.add_argument("--corners", nargs="+", help="judge these roles alone")
+    check.add_argument("--def", dest="def_file", type=Path, help="the layout that the run must have judged")
     scaled = commands.add_parser("scale")
     scaled.add_argument("spef", type=Path)
     scaled.add_argument("--factor", required=True, type=float)

@@ -242,8 +242,8 @@ def prepare(args):
     pins = tile_abstract(args.abstract, args.tile_cell, args.tile_pin_layer, args.tile_pin_pitch,
                          out / f"{args.tile_cell}.lef")
 
-    top = read_run(args.top_run, "top", "workload", args.top_cell)
-    tile = read_run(args.tile_run, "tile", "workload", args.tile_cell)
+    top = read_run(args.top_run, "top", "workload", args.top_cell, args.period_ps)
+    tile = read_run(args.tile_run, "tile", "workload", args.tile_cell, args.period_ps)
     if top["bench_run"] != tile["bench_run"]:
         raise Missing(f"the top ran {top['bench_run']} and the tile {tile['bench_run']}")
     if tile["power"] <= 0:
@@ -569,6 +569,7 @@ def main():
     table.add_argument("--supply-volts", type=float, required=True)
     table.add_argument("--source-um", type=float, required=True)
     table.add_argument("--spec-pct", type=float, required=True)
+    table.add_argument("--period-ps", type=float, help="the core clock period at which both power runs must have run")
     table.add_argument("--signoff-power", action="store_true",
                        help="count each tile at the configured power.macro_mw and each SRAM at its Liberty power "
                             "plus power.macro_mw, as sign-off does")

@@ -13,6 +13,7 @@ WINDOWS = {"workload": ("steady_start_ns", "steady_end_ns"), "half": ("steady_st
 LEVELS = ("tile", "top")
 IDLE_LIMIT = 0.15
 HALF_LIMIT = 0.60
+CORE_CLOCK = "clk"
 
 
 class Missing(Exception):
@@ -40,7 +41,22 @@ def layout_digest(folder):
     return digest.hexdigest()
 
 
-def read_run(folder, level, load, top_name):
+def run_period(check, path):
+    """The core clock's period in ps at which the workload ran, from the power
+    check's item period/clk, or None where the check gives none."""
+    text = next((item.get("text", "") for item in check.get("items", []) if item.get("name") == f"period/{CORE_CLOCK}"), None)
+    if text is None:
+        return None
+    said = re.search(rf"runs {CORE_CLOCK} at ([0-9.]+) ns", text)
+    if not said:
+        raise Missing(f"{path}: the power check's item period/{CORE_CLOCK} reads '{text}', which this script does not parse")
+    return float(said[1]) * 1e3
+
+
+def read_run(folder, level, load, top_name, period_ps=None):
+    """A power run's figures. With period_ps the workload must have run the
+    core clock at that period, so that a run of one grade can't stand in for
+    the other's."""
     path = Path(folder) / "report.json"
     if not path.is_file():
         raise Missing(f"{path} does not exist; the {level}'s sign-off run with --only power on test={load} "
@@ -57,16 +73,24 @@ def read_run(folder, level, load, top_name):
     if check.get("status") != "pass":
         raise Missing(f"{path}: the power check did not pass ({check.get('status')})")
 
-    # Which bench run, corner and window gave the figure
+    # Which bench run, corner and window gave the figure. The run's name may be
+    # followed by plusargs of the power configuration, such as a period.
     total = next((item["text"] for item in check.get("items", []) if item.get("name") == "total"), "")
-    said = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", total)
+    said = re.search(r"on the run (\S+)((?: \+\S+)*), mode (\S+), corner (\S+)", total)
     if not said:
         raise Missing(f"{path}: the power check does not name its run and corner")
-    bench_run, mode, corner = said.groups()
+    bench_run, plusargs, mode, corner = said.groups()
     if f"test={load}," not in bench_run + ",":
         raise Missing(f"{path}: the power comes from the run {bench_run}, not from test={load}")
     if corner != "TT":
         raise Missing(f"{path}: the power is at the corner {corner}, not at the typical one")
+    # The bench's half periods are rounded to its time step, so a run at 625 ps
+    # reads 626. Sign-off allows 1%, and so does this check.
+    period = run_period(check, path)
+    if period_ps is not None and period is None:
+        raise Missing(f"{path}: the power check gives no period for {CORE_CLOCK}")
+    if period_ps is not None and abs(period - period_ps) > 0.01 * period_ps:
+        raise Missing(f"{path}: the workload ran {CORE_CLOCK} at {period:g} ps, not at {period_ps:g} ps")
     notes = check.get("notes", [])
     window = next((re.search(r"counted from (\S+) to (\S+) ns", note) for note in notes if "counted from" in note), None)
     if not window:
@@ -86,8 +110,10 @@ def read_run(folder, level, load, top_name):
         "level": level,
         "load": load,
         "bench_run": bench_run,
+        "plusargs": plusargs.strip(),
         "mode": mode,
         "window": (float(window[1]), float(window[2])),
+        "period_ps": period,
         "power": figure(report, "power_mw", path),
         "macro": figure(report, "macro_power_mw", path),
         "pad": figure(report, "pad_power_mw", path),
@@ -167,12 +193,18 @@ def main():
     parser.add_argument("--top-config", required=True, help="the top's sign-off configuration that the top runs used")
     parser.add_argument("--target", action="append", default=[], metavar="NAME=VALUE",
                         help="a release target: a ratio (idle_cells, half_cells, half_total, half_allowance) or full_cells_mw")
+    parser.add_argument("--unjudged-ratios", action="store_true",
+                        help="print the ratios without holding them to the specification's limits")
+    parser.add_argument("--period-ps", type=float, help="the core clock period at which every run must have run")
     args = parser.parse_args()
 
     names = {"tile": args.tile_cell, "top": args.top_cell}
     try:
         targets = parse_targets(args.target)
-        runs = {(level, load): read_run(getattr(args, f"{level}_{load}"), level, load, names[level])
+        if args.unjudged_ratios and set(targets) & set(RATIOS):
+            raise Missing(f"--unjudged-ratios leaves the ratios without a verdict, and the ratio targets "
+                          f"{', '.join(sorted(set(targets) & set(RATIOS)))} ask for one")
+        runs = {(level, load): read_run(getattr(args, f"{level}_{load}"), level, load, names[level], args.period_ps)
                 for level in LEVELS for load in LOADS}
         for level in LEVELS:
             layouts = {load: runs[level, load]["layout"] for load in LOADS}
@@ -209,10 +241,12 @@ def main():
         return 1
 
     # RUNS
-    print(f"{'level':6} {'load':9} {'window ns':>17} {'power mW':>10} {'cells mW':>10} {'layout':>12}  folder")
+    print(f"{'level':6} {'load':9} {'window ns':>17} {'clk ps':>7} {'power mW':>10} {'cells mW':>10} {'layout':>12}  folder")
     for (level, load), run in runs.items():
         window = f"{run['window'][0]:g}-{run['window'][1]:g}"
-        print(f"{level:6} {load:9} {window:>17} {run['power']:10.3f} {run['cell']:10.3f} {run['layout'][:12]}  {run['folder']}")
+        period = "?" if run["period_ps"] is None else f"{run['period_ps']:g}"
+        print(f"{level:6} {load:9} {window:>17} {period:>7} {run['power']:10.3f} {run['cell']:10.3f} "
+              f"{run['layout'][:12]}  {run['folder']}")
 
     # CHIP
     print()
@@ -225,7 +259,7 @@ def main():
               f"{row['top_cell']:10.3f} {row['sram_views']:11.3f} {row['top_own']:8.3f} {row['counted_each']:12.4g} "
               f"{row['allowance']:15.3f}")
 
-    lines, failed = judge(chip, targets)
+    lines, failed = judge(chip, targets, limits=not args.unjudged_ratios)
     print()
     print("\n".join(lines))
     return 1 if failed else 0
@@ -256,13 +290,17 @@ def parse_targets(texts):
     return targets
 
 
-def judge(chip, targets):
+def judge(chip, targets, limits=True):
     """The verdict lines and whether anything failed: every ratio against the
-    specification's limit, then each release target."""
+    specification's limit, or printed alone where limits is false, then each
+    release target."""
     full = chip["workload"]
     lines, failed = [], False
     for name, (label, load, key, limit) in RATIOS.items():
         ratio = chip[load][key] / full[key]
+        if not limits:
+            lines.append(f"      {label:53} {100 * ratio:6.2f} % (not judged)")
+            continue
         verdict = "PASS" if ratio <= limit else "FAIL"
         failed |= verdict == "FAIL"
         lines.append(f"{verdict}  {label:53} {100 * ratio:6.2f} % (at most {100 * limit:g} %)")
@@ -277,7 +315,7 @@ def judge(chip, targets):
         verdict = "MET   " if seen <= value else "MISSED"
         missed += verdict == "MISSED"
         lines.append(f"TARGET {verdict} {label:53} {shown} (target at most {wanted})")
-    lines.append("POWER RATIOS " + ("FAIL" if failed else "PASS"))
+    lines.append("POWER RATIOS " + ("NOT JUDGED" if not limits else "FAIL" if failed else "PASS"))
     if targets:
         lines.append("POWER TARGETS " + (f"MISSED {missed}" if missed else "MET"))
     return lines, failed or missed > 0

@@ -26,12 +26,13 @@ def main():
     parser.add_argument("--top-run", required=True, metavar="FOLDER", help="the top's full-load power run")
     parser.add_argument("--tile-cell", default="mlse_tile")
     parser.add_argument("--top-cell", default="mlse_top")
+    parser.add_argument("--period-ps", type=float, help="the core clock period at which both runs must have run")
     args = parser.parse_args()
 
     try:
         configured = configured_mw(args.config, args.tile_cell)
-        tile = read_run(args.tile_run, "tile", "workload", args.tile_cell)
-        top = read_run(args.top_run, "top", "workload", args.top_cell)
+        tile = read_run(args.tile_run, "tile", "workload", args.tile_cell, args.period_ps)
+        top = read_run(args.top_run, "top", "workload", args.top_cell, args.period_ps)
         if top["bench_run"] != tile["bench_run"]:
             raise Missing(f"the top ran {top['bench_run']} and the tile {tile['bench_run']}")
         if tile["power"] <= 0:
@@ -44,7 +45,8 @@ def main():
     verdict = "PASS" if margin >= 0 else "FAIL"
     start, end = tile["window"]
     print(f"configured  {configured:8.3f} mW  power.macro_mw.{args.tile_cell} in {args.config} and its includes")
-    print(f"full load   {tile['power']:8.3f} mW  {args.tile_run}, {tile['bench_run']} from {start:g} to {end:g} ns")
+    clock = "" if tile["period_ps"] is None else f", clk at {tile['period_ps']:g} ps"
+    print(f"full load   {tile['power']:8.3f} mW  {args.tile_run}, {tile['bench_run']} from {start:g} to {end:g} ns{clock}")
     print(f"{verdict}  margin {margin:+.3f} mW ({100 * margin / tile['power']:+.2f} % of the full-load figure)")
     print(f"TILE POWER {verdict}")
     return 0 if verdict == "PASS" else 1

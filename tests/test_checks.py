@@ -1,5 +1,6 @@
 import json
 import os
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -550,6 +551,80 @@ def test_power_ratios_refuse_an_unreadable_target(text):
         power_ratios.parse_targets([text])
 
 
+def test_power_ratios_unjudged_print_every_ratio_without_a_verdict():
+    lines, failed = power_ratios.judge(chip_power(half_cells=170.0), {"full_cells_mw": 250.5}, limits=False)
+    assert not failed
+    assert "half / full, standard cells" in lines[1] and lines[1].endswith("68.00 % (not judged)")
+    assert not any(line.startswith(("PASS", "FAIL")) for line in lines)
+    assert lines[-2:] == ["POWER RATIOS NOT JUDGED", "POWER TARGETS MET"]
+
+
+def test_power_ratios_unjudged_still_fail_a_missed_target():
+    lines, failed = power_ratios.judge(chip_power(), {"full_cells_mw": 249.0}, limits=False)
+    assert failed
+    assert lines[-1] == "POWER TARGETS MISSED 1"
+
+
+def run_power_ratios(folders, *options):
+    command = [sys.executable, str(ROOT / "scripts/power_ratios.py"), "--top-config", str(ROOT / "signoff/mlse_top.toml"),
+               *options]
+    for level in power_ratios.LEVELS:
+        for load in power_ratios.LOADS:
+            command += [f"--{level}-{load}", str(folders / f"{level}_{load}")]
+    return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+
+
+def test_power_ratios_unjudged_still_fail_on_missing_runs(tmp_path):
+    result = run_power_ratios(tmp_path, "--unjudged-ratios", "--target", "full_cells_mw=239.4")
+    assert result.returncode == 1
+    assert "POWER RATIOS ERROR" in result.stdout and "tile_workload/report.json does not exist" in result.stdout
+
+
+def test_power_ratios_unjudged_still_fail_on_an_unreadable_run(tmp_path):
+    (tmp_path / "tile_workload").mkdir()
+    (tmp_path / "tile_workload" / "report.json").write_text("{ cut off")
+    result = run_power_ratios(tmp_path, "--unjudged-ratios")
+    assert result.returncode == 1
+    assert "tile_workload/report.json is not readable" in result.stdout
+
+
+def test_power_ratios_refuse_a_ratio_target_left_unjudged(tmp_path):
+    result = run_power_ratios(tmp_path, "--unjudged-ratios", "--target", "half_cells=0.57")
+    assert result.returncode == 1
+    assert "the ratio targets half_cells ask for one" in result.stdout
+
+
+# POWER RUN PERIOD
+POWER_CASE = ROOT / "tests/cases/ir_chip/tile_run"
+
+
+def test_power_run_at_the_asked_period_is_read():
+    run = power_ratios.read_run(POWER_CASE, "tile", "workload", "mlse_tile", 680)
+    assert run["period_ps"] == pytest.approx(680)
+
+
+def test_power_run_at_another_period_is_refused():
+    with pytest.raises(power_ratios.Missing, match="ran clk at 680 ps, not at 625 ps"):
+        power_ratios.read_run(POWER_CASE, "tile", "workload", "mlse_tile", 625)
+
+
+@pytest.mark.parametrize("text, message", [
+    (None, "gives no period for clk"),
+    ("clk at a period of its own", "which this script does not parse"),
+])
+def test_power_run_without_a_readable_period_is_refused(tmp_path, text, message):
+    folder = tmp_path / "tile_run"
+    shutil.copytree(POWER_CASE, folder)
+    report = json.loads((folder / "report.json").read_text())
+    items = report["checks"]["power"]["items"]
+    items[:] = [item for item in items if item["name"] != "period/clk"]
+    if text is not None:
+        items.append({"name": "period/clk", "status": "pass", "text": text})
+    (folder / "report.json").write_text(json.dumps(report))
+    with pytest.raises(power_ratios.Missing, match=message):
+        power_ratios.read_run(folder, "tile", "workload", "mlse_tile", 625)
+
+
 # POWER SPLIT
 SPLIT_FIGURES = {"clock_power_mw": 4.0, "sequential_power_mw": 9.4, "combinational_power_mw": 5.9,
                  "leakage_power_mw": 0.04, "macro_power_mw": 0.0, "power_mw": 19.4}
@@ -763,3 +838,75 @@ def test_hold_classes_fail_on_a_buffer_without_power(tmp_path):
     result = run_hold_classes(tmp_path, rows, "--buffers", str(buffers), "--power", str(power))
     assert result.returncode != 0
     assert "no power for hold buffer hold2" in result.stderr
+
+
+# FLAT TIMING
+import flat_timing  # noqa: E402
+
+FLAT_LOG = ROOT / "tests/cases/flat_timing/sta.log"
+
+
+def test_flat_session_gives_the_timer_its_own_period(monkeypatch, tmp_path):
+    monkeypatch.setenv("CORE_PERIOD", "625")
+    args = flat_timing.argparse.Namespace(core_period=680.0, top_cell="mlse_top", tiles=["u_tile_0"],
+                                          sdc=Path("constraints/mlse_top.sdc"))
+    inputs = {"tile_netlist": "tile.v", "top_netlist": "top.v", ("tile_spef", "SS"): "tile.spef",
+              ("top_spef", "SS"): "top.spef"}
+    environment = flat_timing.session_environment(args, "func", "SS", ["a.lib"], inputs, tmp_path)
+    assert environment["CORE_PERIOD"] == "680"
+
+
+def test_flat_session_at_its_period_passes():
+    result = flat_timing.parse("func", "SS", FLAT_LOG, 0, ("clk", 680.0))
+    assert result["error"] is None
+    assert result["clocks"]["clk"] == pytest.approx(680.0) and result["clocks"]["hclk"] == pytest.approx(2500.0)
+    assert result["setup_ps"] == pytest.approx(19.297, abs=1e-3)
+
+
+@pytest.mark.parametrize("core, message", [
+    (("clk", 625.0), "clk has the period 680 ps, and CORE_PERIOD is 625 ps"),
+    (("core_clk", 625.0), "core_clk has the period none"),
+])
+def test_flat_session_at_another_period_fails(core, message):
+    result = flat_timing.parse("func", "SS", FLAT_LOG, 0, core)
+    assert message in result["error"]
+
+
+def test_flat_session_without_clocks_fails(tmp_path):
+    log = tmp_path / "sta.log"
+    log.write_text("".join(line for line in FLAT_LOG.read_text().splitlines(True) if not line.startswith("FLAT clocks")))
+    result = flat_timing.parse("func", "SS", log, 0, ("clk", 680.0))
+    assert "clk has the period none" in result["error"]
+
+
+# HAND-OFF PARASITICS AGAINST A GRADE'S RUN
+SPEF_CASE = ROOT / "tests/cases/handoff_spef"
+
+
+def run_spef_compare(folder, *options):
+    command = [sys.executable, str(ROOT / "scripts/handoff_spef_check.py"), "compare", "--run", "run", "--label", "test",
+               "--tolerance", "1", "--worst", "func_slow=func_slow.worst", *options]
+    return subprocess.run(command, capture_output=True, text=True, cwd=folder)
+
+
+def test_spef_compare_passes_on_the_run_of_the_layout(tmp_path):
+    shutil.copytree(SPEF_CASE, tmp_path / "case")
+    result = run_spef_compare(tmp_path / "case", "--def", "final.def")
+    assert result.returncode == 0, result.stderr
+    assert "SPEF CHECK PASS" in result.stdout
+
+
+def test_spef_compare_refuses_a_run_of_another_layout(tmp_path):
+    shutil.copytree(SPEF_CASE, tmp_path / "case")
+    (tmp_path / "case" / "final.def").write_text("VERSION 5.8 ;\nDESIGN mlse_tile ;\nEND DESIGN\n")
+    result = run_spef_compare(tmp_path / "case", "--def", "final.def")
+    assert result.returncode == 1
+    assert "final.def has changed since run judged it" in result.stderr
+
+
+def test_spef_compare_refuses_a_run_that_did_not_read_the_layout(tmp_path):
+    shutil.copytree(SPEF_CASE, tmp_path / "case")
+    (tmp_path / "case" / "other.def").write_text((SPEF_CASE / "final.def").read_text())
+    result = run_spef_compare(tmp_path / "case", "--def", "other.def")
+    assert result.returncode == 1
+    assert "run did not read other.def" in result.stderr

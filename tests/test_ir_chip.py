@@ -90,6 +90,14 @@ def test_table_refuses_an_unusable_tile_figure(tmp_path, tile_line, message):
     assert "IR FULL LOAD ERROR" in result.stdout and message in result.stdout
 
 
+@pytest.mark.parametrize("period, verdict", [("680", 0), ("625", 1)])
+def test_table_holds_the_runs_to_the_grade_period(tmp_path, period, verdict):
+    result = table(tmp_path / "analysis", configuration(tmp_path), "--signoff-power", "--period-ps", period)
+    assert result.returncode == verdict, result.stdout
+    if verdict:
+        assert "IR FULL LOAD ERROR" in result.stdout and "ran clk at 680 ps, not at 625 ps" in result.stdout
+
+
 # CHIP VERDICT
 def test_chip_passes_within_the_specification(analysis):
     result = chip(analysis)

@@ -12,7 +12,7 @@ TILE_MW = 27.3835907821339
 WINDOW = (3092, 5268)
 
 
-def power_run(folder, top, power_mw, bench_run="test=workload,seed=1", macro_mw=0.0):
+def power_run(folder, top, power_mw, bench_run="test=workload,seed=1", macro_mw=0.0, period_ns=None):
     """A power run folder as sign-off writes it, with what the check reads."""
     (folder / "activity").mkdir(parents=True)
     (folder / "layout").mkdir()
@@ -28,6 +28,9 @@ def power_run(folder, top, power_mw, bench_run="test=workload,seed=1", macro_mw=
             "notes": [f"activity is counted from {WINDOW[0]} to {WINDOW[1]} ns of the run's 5887.41"],
         }},
     }
+    if period_ns is not None:
+        text = f"the workload {bench_run} runs clk at {period_ns:g} ns, and the mode func signs it off at {period_ns:g} ns"
+        report["checks"]["power"]["items"].append({"name": "period/clk", "status": "pass", "text": text})
     (folder / "report.json").write_text(json.dumps(report))
     return folder
 
@@ -48,8 +51,9 @@ def configuration(tmp_path, tile_line="macro_mw.mlse_tile = 28.0", in_include=Fa
     return config
 
 
-def check(config, tile, top):
-    command = [sys.executable, str(SCRIPT), "--config", str(config), "--tile-run", str(tile), "--top-run", str(top)]
+def check(config, tile, top, *options):
+    command = [sys.executable, str(SCRIPT), "--config", str(config), "--tile-run", str(tile), "--top-run", str(top),
+               *options]
     return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
 
 
@@ -116,3 +120,30 @@ def test_tile_figure_missing_from_the_run_fails(tmp_path, runs):
     result = check(configuration(tmp_path), tile, top)
     assert result.returncode == 1
     assert "has no figure power_mw" in result.stdout
+
+
+# GRADES
+@pytest.fixture
+def runs_at_625(tmp_path):
+    bench_run = "test=workload,seed=1 +period_ns=0.625"
+    tile = power_run(tmp_path / "mlse_tile_1600_workload", "mlse_tile", TILE_MW, bench_run, period_ns=0.626)
+    top = power_run(tmp_path / "mlse_top_1600_workload", "mlse_top", 199.1, bench_run, macro_mw=185.1, period_ns=0.626)
+    return tile, top
+
+
+def test_runs_at_the_grade_period_pass(tmp_path, runs_at_625):
+    result = check(configuration(tmp_path), *runs_at_625, "--period-ps", "625")
+    assert result.returncode == 0, result.stdout
+    assert "test=workload,seed=1 from 3092 to 5268 ns, clk at 626 ps" in result.stdout
+
+
+def test_runs_at_another_period_fail(tmp_path, runs_at_625):
+    result = check(configuration(tmp_path), *runs_at_625, "--period-ps", "680")
+    assert result.returncode == 1
+    assert "TILE POWER ERROR" in result.stdout and "ran clk at 626 ps, not at 680 ps" in result.stdout
+
+
+def test_runs_without_a_period_fail_when_one_is_asked(tmp_path, runs):
+    result = check(configuration(tmp_path), *runs, "--period-ps", "625")
+    assert result.returncode == 1
+    assert "gives no period for clk" in result.stdout
