@@ -75,6 +75,11 @@ proc clock_arrival_at {pin_name corner} {
 }
 
 proc slow_corner_reference {clock_name} {
+  # A session of the fast corner alone, such as the hold listing, keeps the
+  # sign-off procedure's pick.
+  if {"slow" ni [lmap scene [sta::scenes] { $scene name }]} {
+    return [at_mean_arrival $clock_name]
+  }
   set mean [mean_clock_arrival $clock_name slow]
   set best ""
   set best_gap 0

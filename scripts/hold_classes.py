@@ -36,6 +36,7 @@ KINDS = {
         (r"^u_reorder\.", "reorder queues"),
         (r"^g_lane\[\d+\]\.u_(loader|splitter|chunk_queue)", "loader, splitter and chunk queues"),
         (r"^u_(ahb|control)\.", "control port (AHB and registers)"),
+        (r"^prm_", "parameter broadcast to the tiles"),
         (r"^u_", "other top registers"),
         (r"^g_", "other top registers"),
     ],

@@ -910,3 +910,11 @@ def test_spef_compare_refuses_a_run_that_did_not_read_the_layout(tmp_path):
     result = run_spef_compare(tmp_path / "case", "--def", "other.def")
     assert result.returncode == 1
     assert "run did not read other.def" in result.stderr
+
+
+def test_hold_classes_name_the_parameter_broadcast(tmp_path):
+    rows = [hold_row(1, 2, "prm_addr\\[4\\]$_DFFE_PP_/D", "prm_addr[4]$_DFFE_PP_")]
+    result = run_hold_classes(tmp_path, rows, level="mlse_top")
+    assert result.returncode == 0, result.stderr
+    lines = {line.split("  ")[0]: line.split() for line in result.stdout.splitlines()}
+    assert lines["parameter broadcast to the tiles"][5:7] == ["1", "2"]
