@@ -2,6 +2,10 @@
 include = "signoff/mlse_tile_1600.limits.toml"
 design = "designs/mlse_tile.json"
 
+# The power configurations of the grade set the run and its window.
+[vars]
+power_run = "test=workload,seed=1"
+
 [files]
 synth = "build/mlse_tile/synth.v"
 def = "build/mlse_tile/final.def"
@@ -43,7 +47,7 @@ reason = "scan flops and chains are stitched in the layout after the floorplan"
 
 # The bench runs clk at design.json's 680 ps unless a plusarg sets the period.
 [power]
-workload = "test=workload,seed=1 +period_ns=0.625"
+workload = "$power_run +period_ns=0.625"
 
 [[extra_bench]]
 top = "mlse_tile_tb"

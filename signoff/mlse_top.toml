@@ -31,6 +31,8 @@ name = "mlse_tile"
 lef = "build/mlse_tile/mlse_tile.lef"
 gds = "build/mlse_tile/final.gds"
 lib = { slow = "build/mlse_tile/mlse_tile_slow.lib", typical = "build/mlse_tile/mlse_tile_typical.lib", fast = "build/mlse_tile/mlse_tile_fast.lib" }
+# The tile's sign-off run of the same period.
+report = "build/signoff/mlse_tile/report.json"
 
 [power]
 # Each tile counts at its full-load power from the tile's workload run (27.38 mW

@@ -2,6 +2,10 @@
 include = "signoff/mlse_top_1600.limits.toml"
 design = "designs/mlse_top.json"
 
+# The power configurations of the grade set the run and its window.
+[vars]
+power_run = "test=workload,seed=1"
+
 [files]
 synth = "build/mlse_top/synth.v"
 def = "build/mlse_top/final.def"
@@ -34,10 +38,12 @@ name = "mlse_tile"
 lef = "build/mlse_tile/mlse_tile.lef"
 gds = "build/mlse_tile/final.gds"
 lib = { slow = "build/mlse_tile/mlse_tile_slow.lib", typical = "build/mlse_tile/mlse_tile_typical.lib", fast = "build/mlse_tile/mlse_tile_fast.lib" }
+# The tile's sign-off run of the same period.
+report = "build/signoff/mlse_tile_1600/report.json"
 
 [power]
 # The bench runs clk at design.json's 680 ps unless a plusarg sets the period.
-workload = "test=workload,seed=1 +period_ns=0.625"
+workload = "$power_run +period_ns=0.625"
 
 # Each tile counts at its full-load power at 1.60 GHz from the tile's workload
 # run (30.165 mW on tile-36), rounded up to the whole mW.
