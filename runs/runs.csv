@@ -104,3 +104,5 @@ top-72,mlse_top,final,15.4,0.0,10.3,,0,12287.7,69780,0.611,"top-71's flow on til
 tile-36,mlse_tile,final,19.4,0.0,8.3,,0,5065.4,33527,0.665,"tile-35 with repair at 20% of area per period; sign-off at 625 ps +21.5 ps setup, +6.4 ps hold; SLVT 18.3%; full-load power at 1.60 GHz 30.165 mW; utilization from cell area over the core",3b13957
 top-73,mlse_top,final,2.5,0.0,5.7,,0,12078.6,68257,0.601,"on tile-36, both levels' timer and area settings, built without the edge straps of e31a5f0; sign-off at 625 ps -4.9 ps hold at SS (out_ready to skid_fill[1]); utilization from cell area over the free area",3b13957
 top-74,mlse_top,final,2.5,0.0,5.7,,0,12078.6,68257,0.601,"top-73 with the edge straps of the grid: cells, placement and wires as top-73; utilization from cell area over the free area",3b13957
+tile-37,mlse_tile,final,19.4,0.0,8.3,,0,5065.4,33527,0.665,"tile-36 with the ECO stage's constraints read again on its extracted wires; release 1.5 tile (final.def md5 35f2fa9b); sign-off +21.5 ps setup at 625 ps, +47.2 ps at 680 ps, +6.4 ps hold; utilization from cell area over the core",c845eff
+top-75,mlse_top,final,8.4,0.0,12.2,,0,12023.6,67544,0.598,"on tile-37, port budgets from the register nearest the SS mean in the flow; release 1.5 top (final.def md5 c01a9c70); sign-off +7.9 ps setup at 625 ps, +62.9 ps at 680 ps, +3.0 ps hold; SLVT 7.0%; 3047 hold buffers; utilization from cell area over the free area",c845eff
