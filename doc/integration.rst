@@ -7,23 +7,20 @@ hardened partition ``mlse_tile`` (``u_tile_0`` to ``u_tile_7``) and
 twelve SRAMs. The stream pins are on the west and east edges at the
 central channel, the clocks, resets, control port and scan pins on the
 north edge over the spine, and the supply comes in from above through
-the M8 and M9 mesh. The core runs on ``clk`` at 680 ps and the control
-port on ``hclk`` at 2.5 ns, and the two clocks are asynchronous. The
+the M8 and M9 mesh. The core runs on ``clk`` at 625 ps (1.60 GHz) or
+680 ps (1.47 GHz) and the control port on ``hclk`` at 2.5 ns, and the two clocks are asynchronous. The
 ports and registers are defined in the interface specification and the
 floorplan in the implementation plan, section Floorplan.
 
-Release 1.4 is the 1.3 block laid out again from its RTL at both
-levels: tile-33 and top-63 (section Release 1.4 below). The function,
-the constraints, the outline, the signal pins with their layers and
-boxes, and the port sides are those of release 1.3, which the floorplan
-and pin checks hold. Figures in the sections after Release 1.4 are of
-release 1.2's top-56 and tile-26 unless they name a 1.4 layout; where
-the Release 1.4 section gives a figure anew, that one holds for 1.4.
-The figures of releases 1.0 to 1.3 are in the release notes (Releases).
-
-Both levels of release 1.4 are signed off with ``SIGNOFF PASS`` in runs
-recorded with ``--record`` and repeated with ``--release`` in the clean
-``make signoff`` of release 1.4 (the run record Release 1.4).
+Release 1.5 is the same block in two speed grades of one layout:
+tile-37 and top-75, closed at 625 ps (1.60 GHz) and signed off at 625 ps
+and at 680 ps (section Release 1.5 below). The function, the outline,
+the signal pins with their layers and boxes, and the port sides are
+those of release 1.4, which the floorplan and pin checks hold. Figures
+in the sections after Release 1.4 are of older layouts unless they name
+a 1.5 layout; where the Release 1.5 or 1.4 section gives a figure anew,
+that one holds. The figures of releases 1.0 to 1.4 are in the release
+notes (Releases).
 
 An access to 0x01C to 0x7FC, outside the register map, gets the
 two-cycle ERROR response (the interface specification, section Control
@@ -31,6 +28,39 @@ port). Release 1.0 answered OKAY and read zero there. Release 1.1 made
 the change as an ECO on top-35 (layout eco-02), and release 1.2 carries
 it in the RTL, so top-56 was laid out with it. The bench test
 ``unmapped`` passes in the top sign-off run of top-56.
+
+Release 1.5
+-----------
+
+Both levels are new layouts of the 1.4 function at 625 ps, so every view
+is written anew into ``build/handoff/mlse_top`` and
+``build/handoff/mlse_tile``, with the constraints of the 1.60 GHz grade
+in ``build/handoff/mlse_top_1600`` and ``build/handoff/mlse_tile_1600``.
+For the integrator:
+
+- One layout serves both clocks. Use the grade's SDC (``clk`` at 625 ps,
+  the crossing and reset bounds at 625 ps) for 1.60 GHz and the 1.4 SDC
+  (680 ps) for 1.47 GHz. Port delays, ``hclk`` at 2.5 ns and the 5 ns
+  scan shift are the same in both; the core scan ports get 30% of the
+  period in the functional mode (40% in 1.4). GDS, LEF, netlists, SPEF
+  and Liberty are one set.
+- Pins, outline and LEF. Unchanged from release 1.4 (``make
+  top-final-check``). The top's grid adds M8 straps at half the mesh
+  pitch past the outermost bump column of each rail, near the east and
+  west edges (the implementation plan, Power grid).
+- Tile timing views. For a rising edge with a 20 ps transition at its
+  clock pin, the tile-37 views give a clock tree path of 253.2 to
+  305.8 ps at SS, 182.2 to 222.8 ps at TT and 140.3 to 176.8 ps at FF
+  (tile-33: 269.2 to 314.9, 196.8 to 230.6 and 153.0 to 184.2 ps). The
+  views hold no period, so they serve both grades.
+- Top timing. The top's mean register arrival of ``clk`` is 521.5 ps at
+  SS (549.6 on top-63), and registers on port paths stand within
+  22.3 ps of it (31.25 ps allowed at 625 ps). Setup slack at SS is
+  +7.9 ps at 625 ps and +62.9 ps at 680 ps, and hold slack +3.0 ps
+  (the top's record runs).
+- Power. POWER_INTEGRATION
+- Hold buffers: 746 in the tile and 3,047 at the top (780 and 2,823 in
+  1.4).
 
 Release 1.4
 -----------

@@ -232,3 +232,21 @@ write (96, 104 and 108, control); at the top the start write of tile 0
 feeder's ``active[7]`` (95, control) and the start write of tile 7
 (103, control). Their tests or arguments are those given
 above.
+
+Release 1.5 campaigns
+---------------------
+
+The record runs of 1.5 drew the mutants on tile-37 and top-75, at both
+grades with the same draws, since the bench runs at design.json's
+period in both. The tile's RTL is 1.4's; the top's differs only in the
+reorder's output queue, whose next values are formed twice and
+selected by ``out_ready``. The tile caught 29 of 30 (2 more proved
+equivalent) and 18 of 20 (2 proved equivalent); it kept bit 5 of the
+saturation constant (18) and the start write (104 and 108, control).
+The top caught 27 of 30 (1 set aside) and 18 of 20 (1 proved
+equivalent, 1 hung and counted caught); it kept the start write of
+tile 0 (1), bit 2 of ``cross_sum`` (28), bit 29 of a follow stamp (30),
+the feeder's ``active[7]`` (96, control) and the start write of tile 7
+(104, control). Every survivor is a mutation site of the table above,
+with the test or argument given there; none lies in the changed output
+queue.
