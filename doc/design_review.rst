@@ -492,7 +492,7 @@ medium (a target or a test is at risk) or low.
    * - 63
      - A share of the period is the wrong rule at the tile's edge, where each part of a path has a fixed delay, and flat timing and the block budgets can disagree.
      - medium
-     - The share stays, because the top's side holds one register, the channel wire and repeaters, and the tile's side a pin buffer ahead of one register, both well inside their shares at 625 ps. Flat timing of the top with its eight tiles is judged at both periods, which covers the case where the budgets pass and the paths fail.
+     - The share stays, because the top's side holds one register, the channel wire and repeaters, and the tile's side a pin buffer ahead of one register, both well inside their shares at 625 ps. Flat timing of the top with its eight tiles is judged at both periods, which covers the case where the budgets pass and the paths fail. On the 1.5 candidate the paths between levels keep +60.03 ps at 625 ps (func SS); flat timing fails there by 3.04 ps on ``out_ready``, a top port path whose reference register the flat session picks among the tiles' registers too (open, the run record Speed grade).
      - ``make flat-timing`` at 625 and 680 ps
    * - 64
      - A stage or view that misses ``CORE_PERIOD`` silently closes at 680 ps.

@@ -58,7 +58,15 @@ For the integrator:
   22.3 ps of it (31.25 ps allowed at 625 ps). Setup slack at SS is
   +7.9 ps at 625 ps and +62.9 ps at 680 ps, and hold slack +3.0 ps
   (the top's record runs).
-- Power. POWER_INTEGRATION
+- Power. A tile draws 30.17 mW at full load at 1.60 GHz and 27.80 mW
+  at 1.47 GHz (``test=workload``, seed 1, typical corner), and the top's
+  IR analysis counts each tile at 31 mW and 28 mW, those figures rounded
+  up. The block's standard cells draw 256.95 mW at full load at
+  1.60 GHz and 236.77 mW at 1.47 GHz (eight tiles and the top's own
+  15.63 and 14.38 mW), and the SRAMs 13.14 and 12.22 mW by their views
+  (the power runs of ``00f3884``'s layouts). The chip-level IR check
+  reads 2.33% on VDD and 2.21% on VSS at 1.60 GHz, and sign-off's top
+  ir 1.16% and 1.55%.
 - Hold buffers: 746 in the tile and 3,047 at the top (780 and 2,823 in
   1.4).
 

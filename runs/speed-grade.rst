@@ -251,13 +251,30 @@ What the grade costs
   top 3,047 (2,823 on top-63), both within the bounds of 1,269 and
   4,627. At the top the SRAM pins take 1,018, the feeder 921, scan
   shift 478 and the tile outputs 292.
-- Power. POWER_TEXT
+- Power. The chip's full-load standard-cell power is 256.951 mW at
+  1.60 GHz (target 260.6) and 236.773 mW at 1.47 GHz (target 239.4),
+  against 228.046 mW on release 1.4. A tile draws 30.165 mW at full load
+  at 1.60 GHz and 27.799 mW at 1.47 GHz (26.727 mW on tile-33), the
+  top's own cells 15.629 and 14.378 mW. Idle is 3.68% of full load and
+  half load 56.73%, 56.42% and 59.15% at 1.60 GHz (``make power-ratios``
+  on the release layouts in the working build).
 - Clock slew at the top rose from 40.9 to 55.2 ps, against 60 ps.
 - Hold at sign-off is thinner: +3.0 ps at the top (+6.2 on top-63),
   +6.4 ps in the tile (+4.3 on tile-33).
 
 What was left
 -------------
+
+- Flat timing of the top with its eight tiles at 625 ps misses by
+  3.04 ps on ``out_ready`` to ``sent_at_port`` (func SS), where the
+  top's own sign-off reads +7.9 ps. The flat session picks its port
+  reference from every register's clock arrival, the tiles' included,
+  and that reference, a tile register at 570.5 ps, stands 11 ps later
+  than the top's own (``u_splitter.beat_tag[2]`` side, mean 521.5 ps),
+  which sign-off and the hand-off SDC use. At 680 ps flat timing passes
+  with +51.96 ps setup and +5.03 ps hold. Registering ``out_ready`` at
+  its pin, with a skid entry for the added cycle, would leave the pin
+  one buffer from a register and clear both readings; it is not done.
 
 - The top's setup slack at 625 ps is +7.9 ps, on ``out_ready`` to
   ``sent_at_port``; its hold slack +3.0 ps at SS on the stream inputs.
