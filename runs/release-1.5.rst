@@ -36,7 +36,7 @@ Release run (``d811a20``)
 
 ``make signoff SIGNOFF_OPTIONS=--release`` ran once, as one command, in a
 fresh clone of ``d811a20`` with an empty build folder and the locked
-files beside it, from 21:03 to END, at the pinned eight threads. Two
+files beside it, from 21:03, at the pinned eight threads. Two
 earlier starts of the same script, on ``00f3884`` and ``56e0557``, were
 stopped in the flow stage, before any sign-off, once a fault was found
 in the hold listing's constraints and in the grade configurations'
@@ -65,5 +65,61 @@ every recorded figure:
 Own checks
 ----------
 
-OWN_CHECKS
+The own checks ran after the four sign-offs. Lines from the run's log:
+
+::
+
+  check_floorplan: PASS mlse_tile
+  check_floorplan: PASS mlse_top          (placed and final; keep-out wiring 0 shapes)
+  pins: 199 signal pins in build/mlse_top/final.def, 199 in flow/mlse_top/pins.tcl, 0 differ
+  PERIOD PASS mlse_tile: every stage closed at 625 ps
+  scan_shift: PASS mlse_tile, 8 chains
+  scan_shift: PASS mlse_top, 9 chains
+  xcheck: PASS rtl
+  clock_gating: final tile, final top chip 67568 of 68561 flops gated, 98.55%
+  vt_share: final tile, final top chip 322660 cells: RVT 192464 (59.6%), LVT 76433 (23.7%), SLVT 53763 (16.7%)
+  worst setup 51.96 ps (func SS), worst hold 5.03 ps (func SS)     [680 ps]
+  FLAT TIMING PASS
+  worst setup -3.04 ps (func SS), worst hold 5.03 ps (func SS)     [625 ps]
+  FLAT TIMING FAIL
+  TARGET MET    full load, standard cells (mW)                         256.951 (target at most 260.6)
+  TARGET MET    idle / full, standard cells                             3.68 % (target at most 15 %)
+  TARGET MET    half / full, standard cells                            56.73 % (target at most 57 %)
+  TARGET MET    half / full, total with the SRAMs by their views       56.42 % (target at most 57 %)
+  TARGET MET    half / full, total with every SRAM at the fixed power  59.15 % (target at most 60 %)
+  POWER RATIOS PASS                                                 [1.60 GHz]
+  TARGET MET    full load, standard cells (mW)                         236.773 (target at most 239.4)
+  POWER RATIOS NOT JUDGED                                           [1.47 GHz: 3.71, 56.84, 56.55, 59.48 %]
+  TILE POWER PASS (28 against 27.799 mW; 31 against 30.165 mW)
+  PASS  VDD  top and tile   14.986 mV   2.141 %    PASS  VSS  14.054 mV   2.008 %   [1.47 GHz]
+  PASS  VDD  top and tile   16.307 mV   2.330 %    PASS  VSS  15.470 mV   2.210 %   [1.60 GHz]
+  IR CHIP PASS
+  hold buffers: 746 (at most 1269) pass
+  hold buffers: 3047 (at most 4627) pass
+  MODEL CHECK PASS (three corners), PORT BUDGETS PASS, SPEF CHECK PASS (tile and top)
+  the skewed model, the reset model and the scaled parasitics fail their checks, as they must
+
+Flat timing at 625 ps fails on ``out_ready`` to ``sent_at_port``, a port
+path of the top alone: the flat session takes as its port reference a
+tile register (``u_tile_3``'s ``best_metric[7]``, 570.5 ps at SS, late
+derate) among every register of the chip, 11 ps later than the top's own
+reference, which its sign-off (+7.9 ps on this path) and the hand-off
+SDC use. Paths between the levels keep +60.03 ps. The cause and the
+proposed fix are in the run record Speed grade. Because of it ``make
+signoff`` exits 1, and the candidate is not released.
+
+What this run did not cover
+---------------------------
+
+- At 23:25 the run was still writing and checking the grades' hand-off
+  constraints (the SDC check of each mode and corner), and ``make
+  handoff`` had not started. Ending the session stopped it, so its exit
+  status, the grade SDC checks and the hand-off views of this run are not
+  recorded. The figures above are those of its log; the same checks on
+  the working build of the same layouts gave the same figures.
+- The top's 680 ps configuration has no passing run with ``--record``
+  (above); it passed with ``--release`` here.
+- CI (``.ci/run``, the test command ``make ci``) passed 20 steps in 29
+  minutes on a clean clone of ``7d09acb`` with an empty HOME, while this
+  run shared the machine.
 

@@ -20,7 +20,8 @@ the 1.4 function out again at 625 ps (tile-37, top-75) and signs both
 levels off on the same layouts at 625 ps with the grade's limits and at
 680 ps with the specification's. The clean `make signoff` of the
 candidate exited 1, because flat timing of the top with its tiles misses
-by 3.04 ps at 625 ps (`runs/release-1.5.rst`); every other check passed.
+by 3.04 ps at 625 ps; every other check that ran passed, and the hand-off
+constraint checks were stopped unfinished (`runs/release-1.5.rst`).
 Release 1.4 (`dc99490`) stays the current release. Figures below are of
 that run, whose four sign-offs passed with `--release`; the fixes and trials are in
 `runs/speed-grade.rst`. CI passed 20 steps in 29 minutes on a clean
