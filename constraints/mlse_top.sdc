@@ -132,4 +132,9 @@ if {$mode eq "flow"} {
   # (top-69, -0.7 ps at SS), so the flow repairs the stream inputs' hold
   # against 10 ps more than the ports' own minimum.
   set_input_delay {*}$core -min 10 [get_ports {in_valid in_data* in_tag* out_ready}]
+  # In the flat chip the tiles' registers draw the port reference 11 ps later
+  # than the top's own (release 1.5 candidate, func SS), so the flow repairs the
+  # stream inputs' setup against 12 ps more than the ports' own delays.
+  set_input_delay {*}$core -max 282 [get_ports {in_valid in_data* in_tag*}]
+  set_input_delay {*}$core -max 352 [get_ports out_ready]
 }
