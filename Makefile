@@ -104,10 +104,9 @@ mlse_top_BLACK_BOXES := mlse_tile
 mlse_top_MACRO_LEFS := $(SRAM_LEFS) build/mlse_tile/mlse_tile.lef
 mlse_top_MACRO_LIBS := $(SRAM_LIBS)
 mlse_top_PLACE_VIEWS := build/mlse_tile/mlse_tile_slow.lib
-# The output register loads under out_ready. A clock gate's clock pin would stand
-# a gate and a subtree ahead of the registers, which the port's budget can't
-# spare, so the register keeps its enable multiplexer.
-mlse_top_UNGATED_REGISTERS := u_reorder.out_data_q*
+# Every register keeps the clock gate that synthesis infers for it: out_ready
+# reaches one register at its pin and steers no enable.
+mlse_top_UNGATED_REGISTERS :=
 mlse_top_CLOCK_GATE_MAX_BITS := 64
 mlse_top_FAST_VIEWS := build/mlse_tile/mlse_tile_fast.lib
 mlse_top_PICTURE_WIDTH := 4000

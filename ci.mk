@@ -1,8 +1,8 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.
 CI_STEPS := model-test bench-mlse_tile bench-mlse_top lock-mlse_tile_1600 lock-mlse_top_1600 bench-queue \
-  bench-frameclear bench-more bench-isolation flow gate-mlse_tile gate-mlse_top gatesim-frameclear equiv-mlse_tile \
-  equiv-mlse_top equiv-mutant early-mlse_tile early-mlse_top early-mlse_tile_1600 early-mlse_top_1600
+  bench-frameclear bench-more bench-handshake bench-lockstep bench-isolation flow gate-mlse_tile gate-mlse_top gatesim-frameclear \
+  equiv-mlse_tile equiv-mlse_top equiv-mutant early-mlse_tile early-mlse_top early-mlse_tile_1600 early-mlse_top_1600
 
 ci:
 	python3 scripts/ci.py $(CI_STEPS)
@@ -83,6 +83,57 @@ bench-more:
 	  echo "$$1 seed $$2: $$(grep -E '^BENCH' $$log | tail -1)"; \
 	  grep -qx "BENCH PASS" $$log || exit 1; \
 	done
+
+# The stream handshakes at the ports (tests/handshake_tb.sv), on the RTL with the
+# bench's packages: out_ready and in_valid toggling every cycle in mid-traffic,
+# and core and AHB resets in mid-traffic with both high, low and toggling around
+# each release. Each run fails when a case that it counts never happened.
+HANDSHAKE_DIR := build/handshake
+HANDSHAKE_BENCH := $(filter-out tb/mlse_top_tb.sv tb/mlse_queue_probe.sv,$(TOP_BENCH)) tests/handshake_tb.sv
+HANDSHAKE_RUNS := toggle,1 reset,2
+
+bench-handshake:
+	@mkdir -p $(HANDSHAKE_DIR)
+	@for run in $(HANDSHAKE_RUNS); do \
+	  set -- $$(echo $$run | tr , ' '); \
+	  log=$(HANDSHAKE_DIR)/$$1_$$2.log; \
+	  $(call simulate,mlse_handshake_tb,$(DIRECTED_RTL) $(HANDSHAKE_BENCH) \
+	    +test=$$1 +seed=$$2,$(CELL_MODELS) $(SRAM_MODELS)) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  echo "$$1 seed $$2: $$(grep -E '^BENCH' $$log | tail -1)"; \
+	  grep -qx "BENCH PASS" $$log || exit 1; \
+	done
+
+.PHONY: bench-handshake
+
+# LOCKSTEP WITH RELEASE 1.4
+# Release 1.4's reorder (tests/cases/reorder_1_4, written by git show
+# dc99490:rtl/mlse_top_reorder.sv) is bound beside the present one and fed the
+# same inputs, and every output is compared in every cycle, unknown bits
+# included. Each run names a count that must not be zero in it.
+LOCKSTEP_DIR := build/lockstep
+LOCKSTEP_SOURCES := $(LOCKSTEP_DIR)/mlse_top_reorder_1_4.sv tests/reorder_lockstep.sv
+LOCKSTEP_RUNS := mlse_top_tb,gaps,4,stalls mlse_top_tb,gaps,9,transfers_after_stall \
+  mlse_handshake_tb,toggle,1,transfers_after_stall mlse_handshake_tb,reset,2,resets_in_traffic
+lockstep_bench = $(if $(filter mlse_handshake_tb,$(1)),$(HANDSHAKE_BENCH),$(filter-out tb/mlse_queue_probe.sv,$(TOP_BENCH)))
+
+bench-lockstep: tests/reorder_lockstep.sv tests/cases/reorder_1_4/mlse_top_reorder.sv
+	@mkdir -p $(LOCKSTEP_DIR)
+	@sed 's/^module mlse_top_reorder (/module mlse_top_reorder_1_4 (/' tests/cases/reorder_1_4/mlse_top_reorder.sv \
+	  > $(LOCKSTEP_DIR)/mlse_top_reorder_1_4.sv
+	@grep -q "^module mlse_top_reorder_1_4 (" $(LOCKSTEP_DIR)/mlse_top_reorder_1_4.sv
+	@for run in $(LOCKSTEP_RUNS); do \
+	  set -- $$(echo $$run | tr , ' '); \
+	  log=$(LOCKSTEP_DIR)/$$2_$$3.log; \
+	  case $$1 in mlse_handshake_tb) bench="$(call lockstep_bench,mlse_handshake_tb)";; \
+	    *) bench="$(call lockstep_bench,mlse_top_tb)";; esac; \
+	  $(call simulate,$$1,$(DIRECTED_RTL) $(LOCKSTEP_SOURCES) $$bench +test=$$2 +seed=$$3,$(CELL_MODELS) $(SRAM_MODELS)) \
+	    > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  echo "$$2 seed $$3: $$(grep -E '^LOCKSTEP' $$log | cut -d' ' -f2- | tr '\n' ' ')$$(grep -E '^BENCH' $$log | tail -1)"; \
+	  grep -qx "LOCKSTEP PASS" $$log && grep -qx "BENCH PASS" $$log || exit 1; \
+	  grep -qE "^LOCKSTEP $$4 [1-9]" $$log || { echo "no $$4 in $$2 seed $$3"; exit 1; }; \
+	done
+
+.PHONY: bench-lockstep
 
 bench-isolation:
 	@mkdir -p $(DIRECTED_DIR)

@@ -100,9 +100,12 @@ Top-level ports
      -
      - scan chains 0 to 7 on ``clk``, chain 8 on ``hclk``
 
-Every output of the top is driven by a register, and every input of the
-``clk`` and ``hclk`` interfaces is captured by a register, so each port
-path is one register to the pin.
+Every input of the ``clk`` and ``hclk`` interfaces is captured by a
+register, and every output of the top is driven by a register, except
+``out_valid``, ``out_data`` and ``out_last``. Each of those is driven by a
+two-input multiplexer that the registered ``out_ready`` switches between
+two registers, so it can change more than once shortly after a rising
+edge of ``clk`` and is settled well before the next one.
 
 Input stream
 ------------
@@ -274,7 +277,10 @@ a two-flop synchronizer in its own domain. Every register then sees a
 synchronous reset. Control registers (valid bits, counters, pointers,
 state machines, handshake requests and acknowledges) are reset. Data
 registers that a reset valid bit qualifies are not reset, and neither
-are the table and buffer contents.
+are the table and buffer contents. The register that samples
+``out_ready`` is not reset either. After a reset it picks between two
+registers that hold the same reset value, or between two data registers
+that count only with ``out_valid`` high.
 
 .. list-table::
    :header-rows: 1

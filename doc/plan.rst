@@ -87,7 +87,11 @@ Port budgets
 The top's budgets in ``func`` are the specification's: 270 ps on the
 ``in_*`` inputs, 340 ps on ``in_ready`` and both ways on ``out_*``, and
 1.1 ns both ways on the AHB ports, counted from the mean clock arrival
-at the registers. Every port is one register from its pin.
+at the registers. Every input port is one register from its pin. Every
+output port is one register from its pin, except ``out_valid``,
+``out_data`` and ``out_last``, which are one two-input multiplexer after
+a pair of registers and the registered ``out_ready`` (Speed grade,
+Registered out_ready).
 
 The tile's ports face the central channel, where the top's feeder
 outputs and decision inputs have pipeline registers at the pin end of
@@ -699,17 +703,81 @@ record Speed grade.
   about 180 ps for the logic from the pin to a register whose clock
   arrives at the mean. On top-63 six gates stood between the pin and
   the skid pointers (184 ps), because synthesis folded ``out_ready``
-  into the pointer and count logic. The reorder now forms each next
-  value of the output register, the skid pointers and the count twice
-  from registers, once for ``out_ready`` high and once for low, and
-  ``out_ready`` selects in the last gate. The cycle behaviour at the
-  pins is unchanged, and the equivalence of the new RTL with release
-  1.4's netlist shows it.
+  into the pointer and count logic. The release 1.5 candidate formed
+  each next value twice from registers and let ``out_ready`` select in
+  the last gate, which met the top's own sign-off by 7.9 ps but not
+  flat timing. ``out_ready`` is now registered at its pin (Registered
+  out_ready).
 - Port registers. Registers on port paths must stand within 5% of the
   period of the mean arrival, 31.25 ps at 625 ps against 34 ps. The
   ECO stage's rule moves a port register that is later than 20 ps after
   the mean up its tree by one buffer; that stays, and the bound is
   judged by sign-off at each grade.
+
+Registered out_ready
+~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of the top with its eight tiles at 625 ps (release 1.5
+candidate, tile-37 in top-75, func SS) read -3.04 ps from ``out_ready``
+to the register that notes the last beat of a window leaving, where the
+top's own sign-off reads +7.9 ps on the same path. Port budgets count
+from the register whose clock arrives nearest the mean arrival over all
+registers of the clock. In the top's own sign-off those are the top's
+registers, since the tile is a timing view; in the flat netlist the
+tiles' registers, two thirds of them (8 x 5,885 of 68,586 after
+synthesis), draw the reference 11 ps later, so every input port loses
+11 ps there. The flat figure is the chip's, and
+``out_ready``, with the longest input delay and a fan-out of 25
+registers behind the select, is the only input port with less than
+11 ps at the top.
+
+``out_ready`` is therefore registered at its pin (``out_ready_q``), and
+each register that it steered is held as a pair: one loaded with the
+register's next value for ``out_ready`` high, the other with its next
+value for ``out_ready`` low, both formed from the output queue's present
+state. ``out_ready_q`` picks one of each pair after the registers. The
+pairs are the output register (``out_valid``, ``out_last``, 16 data
+bits) and the skid buffer's write and read pointers and its count. The
+window-sent flag, which 1.4 loaded with a last beat leaving, becomes one
+register that notes a last beat offered and an AND with
+``out_ready_q``. This moves the select across the register, so the values at the
+pins and in the queue are those of release 1.4 in every cycle, from any
+state and through either reset: both registers of a pair take the same
+reset value, so the pick is immaterial in the cycle after a reset, and
+``out_ready_q`` takes the pin's value in every cycle, reset or not. No
+cycle is added and the handshake of Interface, Output stream is
+unchanged. The locked bench and the model's results judge it, the
+equivalence check proves the netlist against this RTL, and a lockstep
+run (``make bench-lockstep``) runs release 1.4's reorder beside this one
+on the bench's own traffic and compares every output in every cycle.
+
+Two rules keep the pairs exact. The register for ``out_ready`` low
+loads the selected value of its pair when the queue holds, never its
+own output, and no pair or ``out_ready_q`` sits behind a clock gate
+whose enable is not derived by synthesis from those next values, since a
+register that misses one edge keeps a value that the select can later
+pick. ``out_ready_q`` is a sampled input rather than state, so it has no
+reset, as an exception to the rule of Interface, Resets: after a reset
+it only picks between two equal values.
+
+Costs and effects:
+
+- 25 more registers: a second register for each of 24 bits, and
+  ``out_ready_q``. Synthesis infers no clock gate for them, since no
+  register of a pair holds its own output.
+- ``out_ready``'s only timing path ends at ``out_ready_q`` next to its
+  pin: a pin buffer and the wire against the 340 ps input delay.
+- ``out_valid``, ``out_data`` and ``out_last`` leave through a
+  multiplexer whose select, ``out_ready_q``, drives these 18
+  multiplexers, 6 for the skid state and the gate of the sent flag,
+  against the 340 ps output delay. The mux can glitch at a
+  clock edge, which the synchronous receiver, sampling at the next
+  edge, does not see.
+- ``out_ready_q`` has no reset. In four-state simulation it is unknown
+  until the first clock edge with ``out_ready`` driven, and the outputs
+  behind it are known as soon as both registers of each pair agree,
+  which a reset makes them.
+- Hold on ``out_ready`` now ends at one register by the pin.
 
 Power and the grid
 ~~~~~~~~~~~~~~~~~~

@@ -110,6 +110,7 @@ module mlse_top_reorder (
   logic                   send_last;
 
   // OUTPUT QUEUE
+  logic                   out_ready_q;    // out_ready of the last cycle, registered at its pin
   logic                   out_load;
   logic                   out_drain;
   logic                   skid_take;
@@ -117,27 +118,40 @@ module mlse_top_reorder (
   logic [1:0]             skid_fill;      // one-hot write pointer
   logic [1:0]             skid_read;      // one-hot read pointer
   logic [1:0]             skid_count;
-  (* keep *) logic [1:0]             count_on_load;
+  logic [1:0]             skid_fill_ready_q;
+  logic [1:0]             skid_fill_wait_q;
+  logic [1:0]             skid_read_ready_q;
+  logic [1:0]             skid_read_wait_q;
+  logic [1:0]             skid_count_ready_q;
+  logic [1:0]             skid_count_wait_q;
+  logic [1:0]             count_on_load;
   logic [1:0]             count_on_hold;
   logic                   has_beat;
-  (* keep *) logic [1:0]             fill_on_ready;  // next values with out_ready high and low
-  (* keep *) logic [1:0]             fill_on_wait;
-  (* keep *) logic [1:0]             read_on_ready;
-  (* keep *) logic [1:0]             read_on_wait;
-  (* keep *) logic [1:0]             count_on_wait;
-  (* keep *) logic                   valid_on_wait;
-  (* keep *) logic                   next_last;
-  (* keep *) logic                   last_on_wait;
+  logic [1:0]             fill_on_ready;  // next values with out_ready high and low
+  logic [1:0]             fill_on_wait;
+  logic [1:0]             read_on_ready;
+  logic [1:0]             read_on_wait;
+  logic [1:0]             count_on_wait;
+  logic                   valid_on_wait;
+  logic                   next_last;
+  logic                   last_on_wait;
   logic [15:0]            next_data;
-  (* keep *) logic [15:0]            data_on_ready;
-  (* keep *) logic [15:0]            data_on_wait;
+  logic [15:0]            data_on_ready;
+  logic [15:0]            data_on_wait;
   logic [15:0]            skid_data [2];
   logic [1:0]             skid_last;
   logic [15:0]            skid_head_data;
   logic                   skid_head_last;
-  logic                   out_valid_q;
-  logic [15:0]            out_data_q;
-  logic                   out_last_q;
+  logic                   out_valid_now;
+  logic                   out_valid_ready_q;
+  logic                   out_valid_wait_q;
+  logic [15:0]            out_data_now;
+  logic [15:0]            out_data_ready_q;
+  logic [15:0]            out_data_wait_q;
+  logic                   out_last_now;
+  logic                   out_last_ready_q;
+  logic                   out_last_wait_q;
+  logic                   last_offered_q;
   logic                   sent_at_port;
   logic                   reset_seen = 1'b0;
 
@@ -426,7 +440,7 @@ module mlse_top_reorder (
   // WORD BUFFER
   // A beat leaves the word buffer when the output queue at the pins has room for it and for
   // the beat already on its way, counted from registers alone.
-  assign beat_take = word_count != 2'd0 && 3'(skid_count) + 3'(out_valid_q) + 3'(send_valid) <= 3'd2;
+  assign beat_take = word_count != 2'd0 && 3'(skid_count) + 3'(out_valid_now) + 3'(send_valid) <= 3'd2;
   assign word_pop = beat_take && beat == 2'd3;
   assign beat_data = word_data[word_head][16*beat +: 16];
   assign beat_last = word_last[word_head] && beat == 2'd3;
@@ -480,33 +494,55 @@ module mlse_top_reorder (
   // OUTPUT QUEUE
   // The output register and two skid entries stand at the pins. A sent beat goes straight to
   // the output register when that is free, else into the skid, whose entry is written in any
-  // case and kept only then. Every register that out_ready steers has both of its next values
-  // formed from registers, and out_ready picks one in the last gate ahead of the register, so
-  // that the pin's 340 ps input delay leaves the select and the register's setup.
-  assign out_load = !out_valid_q || out_ready;
-  assign out_drain = out_valid_q && out_ready;
+  // case and kept only then. out_ready is registered at its pin, and each register that it
+  // steers is held as a pair: one loaded with its next value for out_ready high, the other
+  // with its next value for out_ready low, both formed from the queue's present state. The
+  // registered out_ready picks one of the pair after the registers, so the queue and the
+  // pins show in every cycle the values that a single register loaded under out_ready would
+  // hold, and the pin's 340 ps input delay leaves only the wire to out_ready_q.
+  always_ff @(posedge clk) begin
+    out_ready_q <= out_ready;
+  end
+
+  assign skid_fill = out_ready_q ? skid_fill_ready_q : skid_fill_wait_q;
+  assign skid_read = out_ready_q ? skid_read_ready_q : skid_read_wait_q;
+  assign skid_count = out_ready_q ? skid_count_ready_q : skid_count_wait_q;
+  assign out_valid_now = out_ready_q ? out_valid_ready_q : out_valid_wait_q;
+  assign out_last_now = out_ready_q ? out_last_ready_q : out_last_wait_q;
+  assign out_data_now = out_ready_q ? out_data_ready_q : out_data_wait_q;
+
+  // Both registers of a pair take the same reset value, so the pick does not matter after a
+  // reset. Assertions alone read out_load and out_drain.
+  assign out_load = !out_valid_now || out_ready;
+  assign out_drain = out_valid_now && out_ready;
   assign skid_take = out_load && skid_count != 2'd0;
   assign skid_keep = send_valid && !(out_load && skid_count == 2'd0);
   assign has_beat = skid_count != 2'd0 || send_valid;
 
   assign count_on_load = skid_count == 2'd0 ? 2'd0 : skid_count - 2'd1 + 2'(send_valid);
   assign count_on_hold = skid_count + 2'(send_valid);
-  assign count_on_wait = out_valid_q ? count_on_hold : count_on_load;
+  assign count_on_wait = out_valid_now ? count_on_hold : count_on_load;
 
   assign fill_on_ready = send_valid && skid_count != 2'd0 ? {skid_fill[0], skid_fill[1]} : skid_fill;
-  assign fill_on_wait = send_valid && !(!out_valid_q && skid_count == 2'd0) ? {skid_fill[0], skid_fill[1]} : skid_fill;
+  assign fill_on_wait = send_valid && !(!out_valid_now && skid_count == 2'd0) ? {skid_fill[0], skid_fill[1]} : skid_fill;
   assign read_on_ready = skid_count != 2'd0 ? {skid_read[0], skid_read[1]} : skid_read;
-  assign read_on_wait = !out_valid_q && skid_count != 2'd0 ? {skid_read[0], skid_read[1]} : skid_read;
+  assign read_on_wait = !out_valid_now && skid_count != 2'd0 ? {skid_read[0], skid_read[1]} : skid_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_fill <= 2'b01;
-      skid_read <= 2'b01;
-      skid_count <= 2'd0;
+      skid_fill_ready_q <= 2'b01;
+      skid_fill_wait_q <= 2'b01;
+      skid_read_ready_q <= 2'b01;
+      skid_read_wait_q <= 2'b01;
+      skid_count_ready_q <= 2'd0;
+      skid_count_wait_q <= 2'd0;
     end else begin
-      skid_fill <= out_ready ? fill_on_ready : fill_on_wait;
-      skid_read <= out_ready ? read_on_ready : read_on_wait;
-      skid_count <= out_ready ? count_on_load : count_on_wait;
+      skid_fill_ready_q <= fill_on_ready;
+      skid_fill_wait_q <= fill_on_wait;
+      skid_read_ready_q <= read_on_ready;
+      skid_read_wait_q <= read_on_wait;
+      skid_count_ready_q <= count_on_load;
+      skid_count_wait_q <= count_on_wait;
     end
   end
 
@@ -522,32 +558,37 @@ module mlse_top_reorder (
   assign skid_head_data = skid_read[0] ? skid_data[0] : skid_data[1];
   assign skid_head_last = skid_read[0] ? skid_last[0] : skid_last[1];
 
-  assign valid_on_wait = out_valid_q || has_beat;
+  assign valid_on_wait = out_valid_now || has_beat;
   assign next_last = skid_count != 2'd0 ? skid_head_last : send_valid && send_last;
-  assign last_on_wait = out_valid_q ? out_last_q : next_last;
+  assign last_on_wait = out_valid_now ? out_last_now : next_last;
   assign next_data = skid_count != 2'd0 ? skid_head_data : send_data;
-  assign data_on_ready = has_beat ? next_data : out_data_q;
-  assign data_on_wait = !out_valid_q && has_beat ? next_data : out_data_q;
+  assign data_on_ready = has_beat ? next_data : out_data_now;
+  assign data_on_wait = !out_valid_now && has_beat ? next_data : out_data_now;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n || !rst_n) begin
-      out_valid_q <= 1'b0;
+      out_valid_ready_q <= 1'b0;
+      out_valid_wait_q <= 1'b0;
     end else begin
-      out_valid_q <= out_ready ? has_beat : valid_on_wait;
+      out_valid_ready_q <= has_beat;
+      out_valid_wait_q <= valid_on_wait;
     end
   end
 
   // The last flag falls with the valid bit, so it is low whenever no beat is offered.
   always_ff @(posedge clk) begin
     if (!port_rst_n || !rst_n) begin
-      out_last_q <= 1'b0;
+      out_last_ready_q <= 1'b0;
+      out_last_wait_q <= 1'b0;
     end else begin
-      out_last_q <= out_ready ? next_last : last_on_wait;
+      out_last_ready_q <= next_last;
+      out_last_wait_q <= last_on_wait;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_data_q <= out_ready ? data_on_ready : data_on_wait;
+    out_data_ready_q <= data_on_ready;
+    out_data_wait_q <= data_on_wait;
   end
 
   // The credit of the word buffer leaves room for every beat in flight.
@@ -559,16 +600,18 @@ module mlse_top_reorder (
 
   // WINDOW ACCOUNTING
   // The last beat is seen at the pins and comes back to the counters over a plain register.
+  // The last beat leaves in the cycle after it was offered with out_ready high.
+  assign sent_at_port = out_ready_q && last_offered_q;
   assign occupancy_next = occupancy + 7'(window_accepted) - 7'(window_sent_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sent_at_port <= 1'b0;
+      last_offered_q <= 1'b0;
       window_sent_q <= 1'b0;
       occupancy <= '0;
       space_q <= 1'b0;
     end else begin
-      sent_at_port <= out_drain && out_last_q;
+      last_offered_q <= out_valid_now && out_last_now;
       window_sent_q <= sent_at_port;
       occupancy <= occupancy_next;
       space_q <= occupancy_next < 7'(WINDOWS);
@@ -578,8 +621,8 @@ module mlse_top_reorder (
   assign window_done = window_done_q;
   assign space = space_q;
   assign window_sent = window_sent_q;
-  assign out_valid = out_valid_q;
-  assign out_data = out_data_q;
-  assign out_last = out_last_q;
+  assign out_valid = out_valid_now;
+  assign out_data = out_data_now;
+  assign out_last = out_last_now;
 
 endmodule
