@@ -19,7 +19,12 @@ on clocks and modes, port budgets, the power grid, the clock trees and
 the new Speed grade section, and the interface document's sections on
 the stream ports and resets. It was given the plan of commit
 ``697e807``, before the first 1.5 layout (tile-34), and its findings
-came in while tile-34 and top-64 were being built. Each row gives the failing
+came in while tile-34 and top-64 were being built. A seventh, on the
+registered ``out_ready`` of the reorder (rows 69 to 79), read only the
+requirements, the plan's sections Port budgets and Speed grade with the
+new Registered out_ready, and the interface document's sections on the
+stream ports and resets, before the first layout with the change
+(top-76). Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run
 that covers it. Severity is high (the design fails or misses a target),
 medium (a target or a test is at risk) or low.
@@ -519,3 +524,58 @@ medium (a target or a test is at risk) or low.
      - low
      - Kept, so that the shift paths get hold repair in the flow. The top's core scan ports get 30% of the period in the functional mode (``669993c``).
      - sign-off's shift mode at SS and FF
+   * - 69
+     - ``out_ready`` toggling every cycle in both phases, held low for 200 cycles, and changing as a first beat appears: worked cycle by cycle, the receiver takes the same beats on the same edges as with release 1.4. The rows below are what the case leaves open.
+     - low
+     - No fault. The plan now states the two rules that keep a pair exact (the register for ``out_ready`` low loads the selected value, and no pair sits behind a clock gate that synthesis did not derive from those values).
+     - ``make bench-handshake`` (toggle run); ``make bench-lockstep``
+   * - 70
+     - A pair register that keeps its own output instead of the selected value, or a pair behind a clock gate that misses one edge after the queue empties, offers a stale or repeated beat once ``out_ready`` toggles; runs with ``out_ready`` always high or always low do not see it.
+     - medium
+     - Rules written in Registered out_ready. The netlist has no clock gate on a pair or on ``out_ready_q`` (all 50 registers on ``clk`` directly, top-76's synthesis).
+     - ``make bench-lockstep`` (fails on a copy with the data select swapped and on one acting on ``out_ready`` a cycle late); ``make bench-handshake``
+   * - 71
+     - A wrong reset value in one register of a pair shows only in reset cycles where the registered ``out_ready`` picks that register.
+     - medium
+     - No change to the design. The handshake bench asserts the core reset in mid-traffic with ``out_ready`` high, low and toggling, and the lockstep run compares every output in every cycle through those resets.
+     - ``make bench-handshake`` (reset run, three core resets); ``make bench-lockstep`` (3 resets with a beat offered)
+   * - 72
+     - A core reset whose first edge meets a transfer ends the window without ``out_last``, and the interface did not say what the receiver sees.
+     - low
+     - Behaviour as release 1.4, which the lockstep run shows. The interface's Resets section says that a core reset clears every window in flight; what a receiver does with a cut window lies outside the block and is left open.
+     - ``make bench-lockstep``
+   * - 73
+     - ``out_ready_q`` has no reset, so in four-state simulation of the netlist the outputs behind it can be unknown until ``out_ready`` is driven, and the interface listed handshake registers as reset.
+     - low
+     - Kept without a reset, because a reset would change ``out_data`` in the cycle after a reset against release 1.4. The interface's Resets section now names the exception and its reason.
+     - ``make check-xprop-rtl`` and ``check-xprop-synth`` (four-state runs from an unknown start); the gate-level frameclear run
+   * - 74
+     - Nothing showed that the pins match release 1.4 in every cycle: the equivalence check compares the netlist with the new RTL only.
+     - medium
+     - Release 1.4's reorder runs beside the new one in a lockstep bench on the same inputs, and every output, unknown bits included, is compared in every cycle. A formal sequential proof against 1.4 was not made.
+     - ``make bench-lockstep`` (four runs, 45,000 cycles)
+   * - 75
+     - The outputs now leave through a multiplexer whose select fans out to 25 loads, which on the plan's figures could miss the 340 ps output delay by 10 to 30 ps.
+     - high
+     - Judged on the layout before any split of the select register: see the run record Speed grade for the output paths' slack on top-76 at both periods.
+     - sign-off's slack check at both periods; flat timing
+   * - 76
+     - A port path repaired to the flow's aim at the top signs off 5 to 7 ps lower and loses 11 ps more in the flat chip, so any input port can end where ``out_ready`` did.
+     - high
+     - The flow repairs the stream inputs' setup against 12 ps more than their input delays (``d2afb5c``), and flat timing judges every port at both periods.
+     - flat timing at 625 and 680 ps
+   * - 77
+     - The flat chip's mean arrival is 11 ps later, so a top port register up to 21 ps early against the top's mean can stand outside 31.25 ps of the chip's, which the top's sign-off does not see.
+     - medium
+     - Not judged at chip level: the top's sign-off judges the bound against the top's mean. Listed as open.
+     - not covered
+   * - 78
+     - The requirements give one input delay, 270 ps, and the 340 ps on ``out_ready`` that this change rests on has no written source.
+     - low
+     - The architecture's port plan holds ``out_ready`` to 340 ps as the stricter reading, and the specification's limits for the top (``out_*``, 0.340 ns both ways) lock it.
+     - sign-off's sdc check
+   * - 79
+     - The paths that now start behind the multiplexer (the word buffer's take, the slot count, the sent flag) have no figures, and the sent flag is now a gate output.
+     - low
+     - The sent flag feeds only the slot count in the core domain, not a crossing. These paths are timed at the top at both periods.
+     - sign-off's slack and crossings checks
