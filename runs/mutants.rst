@@ -250,3 +250,13 @@ the feeder's ``active[7]`` (96, control) and the start write of tile 7
 (104, control). Every survivor is a mutation site of the table above,
 with the test or argument given there; none lies in the changed output
 queue.
+
+The record runs of top-76 (``out_ready`` registered at its pin, the
+output queue's registers held as pairs) drew the top's mutants again on
+the new RTL. The top caught 27 of 30 (1 set aside) and 18 of 20 (1
+proved equivalent). It kept the start write of tile 0 (1), bit 2 of
+``cross_sum`` (28), bit 29 of a follow stamp (30), the feeder's
+``active[7]`` (96, control) and the start write of tile 7 (105,
+control), the same sites as on top-75, each argued in the table above.
+No survivor lies in the output queue. The tile's RTL and draws are
+unchanged, and its record runs on tile-37 caught as before.

@@ -43,19 +43,19 @@ mlse_top,bench_idle_end_ns,1583
 mlse_top,bench_idle_start_ns,223
 mlse_top,bench_steady_end_ns,5268
 mlse_top,bench_steady_start_ns,3092
-mlse_top,cell_area_um2,11915.7
+mlse_top,cell_area_um2,12074.4
 mlse_top,core_area_um2,94470.3
 mlse_top,die_area_um2,94470.3
 mlse_top,excepted_endpoints,276
 mlse_top,exceptions,8
-mlse_top,hold_slack_ns,0.003035
+mlse_top,hold_slack_ns,0.003222
 mlse_top,max_delays_ns,0.68
 mlse_top,period_ns,0.68
-mlse_top,power_mw,264.035
-mlse_top,setup_slack_ns,0.062901
-mlse_top,synth_cells,54852
-mlse_top,timed_endpoints,91030
-mlse_top,wire_length_um,487964
+mlse_top,power_mw,264.165
+mlse_top,setup_slack_ns,0.074336
+mlse_top,synth_cells,54924
+mlse_top,timed_endpoints,91130
+mlse_top,wire_length_um,487512
 mlse_top_1600,bench_clears,49
 mlse_top_1600,bench_clears_with_error_in_cycle,23
 mlse_top_1600,bench_cycles,7304
@@ -64,19 +64,19 @@ mlse_top_1600,bench_idle_end_ns,1583
 mlse_top_1600,bench_idle_start_ns,223
 mlse_top_1600,bench_steady_end_ns,5268
 mlse_top_1600,bench_steady_start_ns,3092
-mlse_top_1600,cell_area_um2,11915.7
+mlse_top_1600,cell_area_um2,12074.4
 mlse_top_1600,core_area_um2,94470.3
 mlse_top_1600,die_area_um2,94470.3
 mlse_top_1600,excepted_endpoints,276
 mlse_top_1600,exceptions,8
-mlse_top_1600,hold_slack_ns,0.003035
+mlse_top_1600,hold_slack_ns,0.003222
 mlse_top_1600,max_delays_ns,0.625
 mlse_top_1600,period_ns,0.625
-mlse_top_1600,power_mw,289.661
-mlse_top_1600,setup_slack_ns,0.007901
-mlse_top_1600,synth_cells,54852
-mlse_top_1600,timed_endpoints,91030
-mlse_top_1600,wire_length_um,487964
+mlse_top_1600,power_mw,289.796
+mlse_top_1600,setup_slack_ns,0.019336
+mlse_top_1600,synth_cells,54924
+mlse_top_1600,timed_endpoints,91130
+mlse_top_1600,wire_length_um,487512
 mlse_top_eco,bench_clears,49
 mlse_top_eco,bench_clears_with_error_in_cycle,23
 mlse_top_eco,bench_cycles,7304

@@ -176,6 +176,21 @@ top-64 onwards) with the commit that builds each.
   rail's outermost bump column (``e31a5f0``), derived in the plan's
   Power grid section.
 
+- Flat port reference. Flat timing at 625 ps of the first candidate
+  (tile-37 in top-75) missed by 3.04 ps on ``out_ready`` to
+  ``sent_at_port``, where the top's own sign-off read +7.9 ps. Port
+  budgets count from the register nearest the mean clock arrival; in the
+  flat netlist the tiles' registers, two thirds of all, draw that
+  reference 11 ps later (a tile register at 570.5 ps against the top's
+  mean of 521.5 ps at SS), so every input port loses 11 ps there.
+  ``out_ready`` is now registered at its pin and every register that it
+  steered is held as a pair picked by the registered value after the
+  registers (``25c654a``, plan section Registered out_ready), and the
+  flow repairs the stream inputs' setup against 12 ps more than their
+  input delays (``d2afb5c``). On top-76 the pin's only path ends at
+  ``out_ready_q`` (+46.4 ps at the top, 625 ps), and flat timing at
+  625 ps passes with +19.34 ps setup.
+
 Tried and not kept
 ------------------
 
@@ -196,10 +211,12 @@ Tried and not kept
 Release layouts
 ---------------
 
-Tile-37 and top-75 are the layouts of commit ``56e0557`` onwards (the
-commits after it change sign-off's configurations and records only).
-Tile-37 is tile-36 with the ECO stage's constraints read again on its
-extracted wires. Sign-off's figures from the record runs:
+Tile-37 is the release tile, unchanged since commit ``56e0557``; it is
+tile-36 with the ECO stage's constraints read again on its extracted
+wires. Top-76 is the release top of commit ``25c654a`` onwards (later
+commits change documents and records only): top-75's flow with the
+registered ``out_ready`` and the stream inputs' flow margin. Sign-off's
+figures from the record runs:
 
 .. list-table::
    :header-rows: 1
@@ -212,33 +229,37 @@ extracted wires. Sign-off's figures from the record runs:
    * - setup slack (SS)
      - +21.5 ps
      - +47.2 ps
-     - +7.9 ps
-     - +62.9 ps
+     - +19.3 ps
+     - +74.3 ps
    * - hold slack
      - +6.4 ps
      - +6.4 ps
-     - +3.0 ps
-     - +3.0 ps
+     - +3.2 ps
+     - +3.2 ps
    * - port registers from the mean (SS)
      - 17.3 of 31.25 ps
      - 17.3 of 34 ps
-     - 22.3 of 31.25 ps
-     - 22.3 of 34 ps
+     - 17.1 of 31.25 ps
+     - 17.1 of 34 ps
    * - clock slew (TT)
      - 26.0 ps
      - 26.0 ps
-     - 55.2 ps
-     - 55.2 ps
+     - 45.1 ps
+     - 45.1 ps
 
 At 680 ps the tile's setup slack is held by its port paths, whose
 budget is a share of the period, so it gains 26 ps where the internal
 paths gain 55 ps. ``make setup-classes-LEVEL CORE_PERIOD=625
 SLACK_LIMIT=30`` on the release layouts and the grade's extraction
 lists 43 tile endpoints within 30 ps (branch metrics +21.5 ps worst,
-candidate field states, sorter, scan input ports) and 17 at the top
-(stream ports +8.0 ps, ``out_ready`` to ``sent_at_port`` through one
-gate, and the reorder's age matrix +25.6 ps). Every class that failed
-on the 1.4 layouts now has at least 8 ps.
+candidate field states, sorter, scan input ports). At the top, top-75
+had 17 (stream ports +8.0 ps, ``out_ready`` to ``sent_at_port`` through
+one gate, and the reorder's age matrix +25.6 ps), and top-76 has 39: the
+reorder's age matrix (25 endpoints, +19.4 ps worst), the splitter's
+write addresses (+21.0 ps), one SRAM enable and six ``out_data`` pins
+through the output multiplexer (+26.8 ps worst). The stream inputs now
+have +44.1 ps (``in_data``) and +46.4 ps (``out_ready``). Every class
+that failed on the 1.4 layouts now has at least 19 ps.
 
 What the grade costs
 --------------------
@@ -246,11 +267,13 @@ What the grade costs
 - Cells. The tile grew from 32,375 to 33,527 cells in the flow
   (4,938.5 to 5,065.4 um2 of cell area, utilization 64.8% to 66.5%)
   and its SLVT share from 10.6% to 18.3%. The top's cell area is
-  12,023.6 um2 (11,882.1 on top-63) with 7.0% SLVT.
+  12,182.3 um2 on top-76 (12,023.6 on top-75, 11,882.1 on top-63) with
+  8.9% SLVT.
 - Hold buffers. ``make hold-classes-LEVEL``: tile 746 (780 on tile-33),
-  top 3,047 (2,823 on top-63), both within the bounds of 1,269 and
-  4,627. At the top the SRAM pins take 1,018, the feeder 921, scan
-  shift 478 and the tile outputs 292.
+  top 2,756 on top-76 (3,047 on top-75, 2,823 on top-63), both within
+  the bounds of 1,269 and 4,627. At the top the SRAM pins take 839, the
+  feeder 741, the tile outputs 407, scan shift 369 and the input ports
+  191.
 - Power. The chip's full-load standard-cell power is 256.951 mW at
   1.60 GHz (target 260.6) and 236.773 mW at 1.47 GHz (target 239.4),
   against 228.046 mW on release 1.4. A tile draws 30.165 mW at full load
@@ -258,28 +281,28 @@ What the grade costs
   top's own cells 15.629 and 14.378 mW. Idle is 3.68% of full load and
   half load 56.73%, 56.42% and 59.15% at 1.60 GHz (``make power-ratios``
   on the release layouts in the working build).
-- Clock slew at the top rose from 40.9 to 55.2 ps, against 60 ps.
-- Hold at sign-off is thinner: +3.0 ps at the top (+6.2 on top-63),
-  +6.4 ps in the tile (+4.3 on tile-33).
+- Clock slew at the top rose from 40.9 ps on top-63 to 55.2 ps on
+  top-75 and 45.1 ps on top-76, against 60 ps.
+- Hold at sign-off is thinner: +3.2 ps at the top on top-76 (+3.0 on
+  top-75, +6.2 on top-63), +6.4 ps in the tile (+4.3 on tile-33).
 
 What was left
 -------------
 
-- Flat timing of the top with its eight tiles at 625 ps misses by
-  3.04 ps on ``out_ready`` to ``sent_at_port`` (func SS), where the
-  top's own sign-off reads +7.9 ps. The flat session picks its port
-  reference from every register's clock arrival, the tiles' included,
-  and that reference, a tile register at 570.5 ps, stands 11 ps later
-  than the top's own (``u_splitter.beat_tag[2]`` side, mean 521.5 ps),
-  which sign-off and the hand-off SDC use. At 680 ps flat timing passes
-  with +51.96 ps setup and +5.03 ps hold. Registering ``out_ready`` at
-  its pin, with a skid entry for the added cycle, would leave the pin
-  one buffer from a register and clear both readings; it is not done.
-
-- The top's setup slack at 625 ps is +7.9 ps, on ``out_ready`` to
-  ``sent_at_port``; its hold slack +3.0 ps at SS on the stream inputs.
-  Both stream ports keep the specification's absolute delays, so the
-  grade leaves them the least in hand.
+- Flat timing took two attempts at 625 ps. The first candidate
+  (top-75, selects of ``out_ready`` in the last gate) missed by 3.04 ps
+  on ``out_ready`` to ``sent_at_port``, because the flat reference stands
+  11 ps later than the top's own. The second (top-76, ``out_ready``
+  registered at its pin and the flow's input margin) passes at 625 ps
+  with +19.34 ps setup (the reorder's age matrix, as at the top) and
+  +5.70 ps hold (func FF, the loader into the table SRAM). The flat
+  check does not judge the port registers' spread against the chip's
+  own mean, which stands 11 ps later than the top's (design review
+  row 77).
+- The top's setup slack at 625 ps is +19.3 ps, in the reorder's age
+  matrix; its hold slack +3.2 ps at SS on ``out_ready`` to
+  ``out_ready_q``. The output pins now leave through the multiplexer
+  with +26.8 ps at 625 ps.
 - The flow reads the port budgets from one register at SS; hold at FF
   on port paths rests on the 5 ps hold margin and on sign-off.
 - The tile's 1.47 GHz full-load power is within 0.2 mW of the 28 mW
