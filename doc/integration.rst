@@ -13,7 +13,7 @@ ports and registers are defined in the interface specification and the
 floorplan in the implementation plan, section Floorplan.
 
 Release 1.5 is the same block in two speed grades of one layout:
-tile-37 and top-75, closed at 625 ps (1.60 GHz) and signed off at 625 ps
+tile-37 and top-76, closed at 625 ps (1.60 GHz) and signed off at 625 ps
 and at 680 ps (section Release 1.5 below). The function, the outline,
 the signal pins with their layers and boxes, and the port sides are
 those of release 1.4, which the floorplan and pin checks hold. Figures
@@ -53,21 +53,30 @@ For the integrator:
   305.8 ps at SS, 182.2 to 222.8 ps at TT and 140.3 to 176.8 ps at FF
   (tile-33: 269.2 to 314.9, 196.8 to 230.6 and 153.0 to 184.2 ps). The
   views hold no period, so they serve both grades.
-- Top timing. The top's mean register arrival of ``clk`` is 521.5 ps at
-  SS (549.6 on top-63), and registers on port paths stand within
-  22.3 ps of it (31.25 ps allowed at 625 ps). Setup slack at SS is
-  +7.9 ps at 625 ps and +62.9 ps at 680 ps, and hold slack +3.0 ps
-  (the top's record runs).
+- Output stream. ``out_ready`` is registered at its pin, and
+  ``out_valid``, ``out_data`` and ``out_last`` leave through a
+  multiplexer that the registered value switches between two registers.
+  The pins keep release 1.4's value in every cycle, but they can change
+  more than once shortly after a rising edge of ``clk``, so the
+  receiver must sample them on the clock, as the output delay of
+  340 ps assumes (the interface specification, section Top-level ports).
+- Top timing. The top's mean register arrival of ``clk`` is 499.9 ps at
+  SS (521.5 on top-75, 549.6 on top-63), and registers on port paths
+  stand within 17.1 ps of it (31.25 ps allowed at 625 ps). Setup slack
+  at SS is +19.3 ps at 625 ps and +74.3 ps at 680 ps, and hold slack
+  +3.2 ps (the top's record runs). In the flat chip the tiles' registers
+  draw the port reference about 11 ps later than the top's own; flat
+  timing with this reference is met at both periods.
 - Power. A tile draws 30.17 mW at full load at 1.60 GHz and 27.80 mW
   at 1.47 GHz (``test=workload``, seed 1, typical corner), and the top's
   IR analysis counts each tile at 31 mW and 28 mW, those figures rounded
-  up. The block's standard cells draw 256.95 mW at full load at
-  1.60 GHz and 236.77 mW at 1.47 GHz (eight tiles and the top's own
-  15.63 and 14.38 mW), and the SRAMs 13.14 and 12.22 mW by their views
-  (the power runs of ``00f3884``'s layouts). The chip-level IR check
-  reads 2.33% on VDD and 2.21% on VSS at 1.60 GHz, and sign-off's top
-  ir 1.16% and 1.55%.
-- Hold buffers: 746 in the tile and 3,047 at the top (780 and 2,823 in
+  up. The block's standard cells draw 257.16 mW at full load at
+  1.60 GHz and 236.97 mW at 1.47 GHz (eight tiles and the top's own
+  15.84 and 14.58 mW), and the SRAMs 13.14 and 12.22 mW by their views
+  (the release run of ``cfa0fbc``). The chip-level IR check reads
+  2.33% on VDD and 2.11% on VSS at 1.60 GHz, and sign-off's top ir
+  1.19% and 1.42%.
+- Hold buffers: 746 in the tile and 2,756 at the top (780 and 2,823 in
   1.4).
 
 Release 1.4

@@ -247,6 +247,11 @@ figures from the record runs:
      - 45.1 ps
      - 45.1 ps
 
+At 680 ps the grade buys setup margin on the same layouts: +47.2 ps in
+the tile against release 1.4's +24.4 ps, and +74.3 ps at the top
+against +7.5 ps. Hold does not change with the period (+6.4 and
++3.2 ps, against 1.4's +4.3 and +6.2 ps).
+
 At 680 ps the tile's setup slack is held by its port paths, whose
 budget is a share of the period, so it gains 26 ps where the internal
 paths gain 55 ps. ``make setup-classes-LEVEL CORE_PERIOD=625

@@ -8,75 +8,72 @@ splits the input stream into 160-symbol windows, feeds the tiles from
 eight sample buffers, puts the decisions back in order through three
 register files and holds the channel model behind an AHB-Lite port. It is
 built in ASAP7 at SS (0.63 V, 100 C) in two speed grades of one layout,
-1.60 GHz (625 ps) and 1.47 GHz (680 ps), with 322,660 placed cells
-(eight tiles of 32,352 and a top of 63,844).
+1.60 GHz (625 ps) and 1.47 GHz (680 ps), with 323,076 placed cells
+(eight tiles of 32,352 and a top of 64,260).
 
-![Routed top-75 of the 1.5 candidate, 434.6 x 217.4 um, written by flow/picture.tcl](doc/images/mlse_top_1_5_final.png)
+![Routed top-76 of release 1.5, 434.6 x 217.4 um, written by flow/picture.tcl](doc/images/mlse_top_1_5_final.png)
 
 ## Status
 
-Release 1.5 is not released yet. Its candidate, commit `d811a20`, lays
-the 1.4 function out again at 625 ps (tile-37, top-75) and signs both
-levels off on the same layouts at 625 ps with the grade's limits and at
-680 ps with the specification's. The clean `make signoff` of the
-candidate exited 1, because flat timing of the top with its tiles misses
-by 3.04 ps at 625 ps; every other check that ran passed, and the hand-off
-constraint checks were stopped unfinished (`runs/release-1.5.rst`).
-Release 1.4 (`dc99490`) stays the current release. Figures below are of
-that run, whose four sign-offs passed with `--release`; the fixes and trials are in
-`runs/speed-grade.rst`. CI passed 20 steps in 29 minutes on a clean
-clone of `7d09acb` with an empty HOME.
+Release 1.5 is commit `cfa0fbc` (later commits add records and documents
+only). It lays the 1.4 function out again at 625 ps, tile-37 and top-76,
+with `out_ready` registered at its pin, and signs both levels off on the
+same layouts at 625 ps with the grade's limits and at 680 ps with the
+specification's. Figures below are from the clean `make signoff
+SIGNOFF_OPTIONS=--release` of that commit, which exited 0 with
+`signoff/pending` empty, after which `make handoff` built the 1.5 views
+(`runs/release-1.5.rst`), unless the run column names another; fixes and
+trials are in
+`runs/speed-grade.rst`. CI passed 22 steps in 38 minutes on a clean
+clone of `292af4e` with an empty HOME.
 
 ## Targets (release 1.5)
 
 | target | limit | 1.60 GHz | 1.47 GHz | run |
 |---|---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | PASS, 28 checks (`--release`) | PASS, 28 checks (`--release`) | tile-37 |
-| sign-off, top | SIGNOFF PASS | PASS, 30 checks (`--release`) | PASS, 30 checks (`--release`) | top-75 |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks (`--release`) | PASS, 30 checks (`--release`) | top-76 |
 | setup / hold, tile | met | +21.5 / +6.4 ps | +47.2 / +6.4 ps | tile sign-off |
-| setup / hold, top | met | +7.9 / +3.0 ps | +62.9 / +3.0 ps | top sign-off |
-| flat timing, top with eight tiles | met | **-3.04 ps** setup (`out_ready`), hold +5.03 ps | +51.96 / +5.03 ps | `make flat-timing` |
-| port registers from the mean | 5% of the period | 22.3 of 31.25 ps | 22.3 of 34 ps | top sign-off |
+| setup / hold, top | met | +19.3 / +3.2 ps | +74.3 / +3.2 ps | top sign-off |
+| flat timing, top with eight tiles | met | +19.34 / +5.70 ps | +74.34 / +5.70 ps | `make flat-timing` |
+| port registers from the mean | 5% of the period | 17.1 of 31.25 ps | 17.1 of 34 ps | top sign-off |
 | decided symbols per 1000 cycles | at least 6400 | 6400 | 6400 | top sign-off |
-| clock slew | at most 60 ps | tile 26.0, top 55.2 ps | same | sign-off |
-| hold buffers, tile / top | at most 1,269 / 4,627 | 746 / 3,047 (1.4: 780 / 2,823) | same layout | `make check-hold-LEVEL` |
-| SLVT share, tile / top / chip | at most 25% | 19.0% / 7.4% / 16.7% | same layout | `make checks` |
-| gated flops, chip | at least 92% | 98.55% | same layout | `make checks` |
-| full-load standard-cell power, chip | 260.6 / 239.4 mW | 256.951 mW | 236.773 mW | `make power-ratios` |
-| idle / full, cells | at most 15% | 3.68% | 3.71% (not judged) | `make power-ratios` |
-| half / full: cells, total, SRAMs at 1.5 mW | 57%, 57%, 60% | 56.73%, 56.42%, 59.15% | 56.84%, 56.55%, 59.48% (not judged) | `make power-ratios` |
+| clock slew | at most 60 ps | tile 26.0, top 45.1 ps | same | sign-off |
+| hold buffers, tile / top | at most 1,269 / 4,627 | 746 / 2,756 (1.4: 780 / 2,823) | same layout | `make check-hold-LEVEL` |
+| SLVT share, tile / top / chip | at most 25% | 19.0% / 9.4% / 17.0% | same layout | `make checks` |
+| gated flops, chip | at least 92% | 98.52% | same layout | `make checks` |
+| full-load standard-cell power, chip | 260.6 / 239.4 mW | 257.160 mW | 236.971 mW | `make power-ratios` |
+| idle / full, cells | at most 15% | 3.69% | 3.72% (not judged) | `make power-ratios` |
+| half / full: cells, total, SRAMs at 1.5 mW | 57%, 57%, 60% | 56.79%, 56.48%, 59.20% | 56.91%, 56.62%, 59.54% (not judged) | `make power-ratios` |
 | tile power in the top's IR check | at least the tile's full-load run | 31 mW, run 30.17 mW | 28 mW, run 27.80 mW | `make tile-power-check` |
-| static IR, sign-off: tile; top VDD, VSS | 1%; 2% | 0.39%; 1.16%, 1.55% | 0.36%; 1.12%, 1.41% | sign-off |
-| static IR, chip (own check) | 3% per rail | IRCHI256.951 mW | IRCHI236.773 mW | `make ir-full-load` |
-| utilization, tile / top | 68% / 62% | 66.5% / 59.8% | same layout | sign-off, floorplan check |
+| static IR, sign-off: tile; top VDD, VSS | 1%; 2% | 0.39%; 1.19%, 1.42% | 0.36%; 1.12%, 1.29% | sign-off |
+| static IR, chip (own check) | 3% per rail | 2.33% / 2.11% at 257.160 mW | 2.14% / 1.92% at 236.971 mW | `make ir-full-load` |
+| utilization, tile / top | 68% / 62% | 66.5% / 60.6% | same layout | floorplan check |
 | outline, pins, keep-out | as 1.4 | 434.646 x 217.350 um; 199 of 199 pins; 0 shapes | same layout | `make top-final-check` |
 | mutants, tile / top | 85%, 70% control | 29/30, 18/20 / 27/30, 18/20 | same draws | sign-off |
 
 ## Closed and open
 
-Closed in the 1.5 candidate:
+Closed in release 1.5:
 
 - The 1.60 GHz grade: both levels `SIGNOFF PASS` at 625 ps and at 680 ps
-  on one layout each. The out_ready select (RTL, proved equal to 1.4's
-  netlist), the flow's timer and port reference set as sign-off's, the
-  top's edge straps (`doc/plan.rst`, Speed grade and Power grid).
-- Design review rows 57 to 68 (`doc/design_review.rst`).
+  on one layout each, flat timing met at both periods. `out_ready` is
+  registered at its pin and the output queue's registers are held in
+  pairs picked after the registers, so every pin keeps 1.4's value in
+  every cycle (lockstep run against 1.4's reorder); the flow's timer,
+  port reference and stream-input margin are set as sign-off and the
+  flat chip read them; the top's grid has edge straps (`doc/plan.rst`,
+  Speed grade and Power grid).
+- Design review rows 57 to 79 (`doc/design_review.rst`); handshake
+  benches in mid-traffic and around each reset (`make bench-handshake`).
 - The two 1.4 records that disagreed with the run table are mended.
-- Every grade target but flat timing at 625 ps is met (table above).
 
 Open or noted:
 
-- Flat timing at 625 ps: `out_ready` to `sent_at_port` -3.04 ps. The flat
-  session counts port budgets from the mean over every register, the
-  tiles' too, 11 ps later than the top's own mean, which sign-off and the
-  hand-off SDC use (+7.9 ps there). Registering `out_ready` at its pin
-  with a skid entry would clear both.
-- The top's 680 ps record run failed only its levels check, which read
-  the grade's failing tile run; the configurations now name their tile
-  run, and the release run passed that level.
-- Thin: top setup +7.9 ps and hold +3.0 ps (stream ports), top clock
-  slew 55.2 of 60 ps, the tile's 27.80 mW against the 28 mW counted at
-  1.47 GHz. Top hold buffers rose to 3,047 (SRAM pins 1,018).
+- Thin: top hold +3.2 ps (`out_ready` at SS), the tile's 1.47 GHz
+  full-load power against the 28 mW counted for it (table).
+- Flat timing does not judge the top's port registers against the
+  chip's own mean, 11 ps later than the top's (review row 77).
 - CI checks the grade's configurations for lock, design and early only.
 - From earlier releases: scan chain ends anywhere in the die; 1.3's ECO
   scripts without make rules; the tile rtl check leaves 519 registers to
@@ -89,8 +86,8 @@ Open or noted:
 
 From a clean clone at the release commit, with the locked files beside
 it, by that commit's README: 1.0 `dc9fd07`, 1.1 `b64fd40`, 1.2 `cc1c9b3`,
-1.3 `8ac7d83` and 1.4 `dc99490` as `runs/release*.rst` say; head by
-the commands below. Earlier targets are in `doc/releases.rst`.
+1.3 `8ac7d83`, 1.4 `dc99490` and 1.5 `cfa0fbc` as `runs/release*.rst`
+say; head by the commands below. Earlier targets are in `doc/releases.rst`.
 
 Tools: `tools/README.rst` names the synthesis, layout, simulation and
 equivalence tools and their versions. The flow also needs GNU Make 4.3,
