@@ -279,13 +279,14 @@ What the grade costs
   the bounds of 1,269 and 4,627. At the top the SRAM pins take 839, the
   feeder 741, the tile outputs 407, scan shift 369 and the input ports
   191.
-- Power. The chip's full-load standard-cell power is 256.951 mW at
-  1.60 GHz (target 260.6) and 236.773 mW at 1.47 GHz (target 239.4),
-  against 228.046 mW on release 1.4. A tile draws 30.165 mW at full load
-  at 1.60 GHz and 27.799 mW at 1.47 GHz (26.727 mW on tile-33), the
-  top's own cells 15.629 and 14.378 mW. Idle is 3.68% of full load and
-  half load 56.73%, 56.42% and 59.15% at 1.60 GHz (``make power-ratios``
-  on the release layouts in the working build).
+- Power. The chip's full-load standard-cell power is 257.160 mW at
+  1.60 GHz (target 260.6) and 236.971 mW at 1.47 GHz (target 239.4) on
+  tile-37 and top-76 (256.951 and 236.773 mW with top-75), against
+  228.046 mW on release 1.4. A tile draws 30.165 mW at full load at
+  1.60 GHz and 27.799 mW at 1.47 GHz (26.727 mW on tile-33), the top's
+  own cells 15.838 and 14.576 mW. Idle is 3.69% of full load and half
+  load 56.79%, 56.48% and 59.20% at 1.60 GHz (the release run of
+  ``cfa0fbc``).
 - Clock slew at the top rose from 40.9 ps on top-63 to 55.2 ps on
   top-75 and 45.1 ps on top-76, against 60 ps.
 - Hold at sign-off is thinner: +3.2 ps at the top on top-76 (+3.0 on
