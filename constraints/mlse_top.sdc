@@ -129,9 +129,9 @@ if {$mode eq "flow"} {
   # these paths, so the few hclk flops are left to the buffer tree alone.
   set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
   # The layout's extraction read out_ready's hold 4.4 ps better than sign-off
-  # (top-69, -0.7 ps at SS), so the flow repairs the stream inputs' hold
-  # against 10 ps more than the ports' own minimum.
-  set_input_delay {*}$core -min 10 [get_ports {in_valid in_data* in_tag* out_ready}]
+  # (top-69, -0.7 ps at SS), so the flow repairs the stream inputs' hold with
+  # 10 ps of margin. A smaller minimum input delay is the harder hold check.
+  set_input_delay {*}$core -min -10 [get_ports {in_valid in_data* in_tag* out_ready}]
   # In the flat chip the tiles' registers draw the port reference 11 ps later
   # than the top's own (release 1.5 candidate, func SS), so the flow repairs the
   # stream inputs' setup against 12 ps more than the ports' own delays.

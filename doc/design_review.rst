@@ -492,7 +492,7 @@ medium (a target or a test is at risk) or low.
    * - 62
      - Hold buffers on port paths lengthen the paths that must gain setup, and the hold bounds were kept without a 1.5 count.
      - medium
-     - Seen on top-64: global routing's setup repair padded ``in_data`` with six to seven buffers that the routed layout did not need. The hold buffer counts of the 1.5 layouts are judged against the same bounds and reported against 1.4's, and the flow repairs the stream inputs' hold against 10 ps more than their minimum (``aef62d5``).
+     - Seen on top-64: global routing's setup repair padded ``in_data`` with six to seven buffers that the routed layout did not need. The hold buffer counts of the 1.5 layouts are judged against the same bounds and reported against 1.4's, and the flow repairs the stream inputs' hold with 10 ps of margin, at a minimum input delay of -10 ps.
      - ``make check-hold-LEVEL``; sign-off's hold at SS and FF
    * - 63
      - A share of the period is the wrong rule at the tile's edge, where each part of a path has a fixed delay, and flat timing and the block budgets can disagree.
