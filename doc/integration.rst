@@ -422,7 +422,7 @@ modelled with a BUFx2 driver and a 4 fF load.
      - 0
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk``
-     - 40% of the period (272 ps, 2 ns in shift)
+     - 30% of the core period (187.5 ps at 625 ps, 204 ps at 680 ps, 1.5 ns in shift)
      - 0
    * - ``scan_in[8]``, ``scan_out[8]``
      - ``hclk``
@@ -533,7 +533,8 @@ registers (the interface specification, section Control port) as
 follows:
 
 1. Hold ``rst_n`` and ``hresetn`` low for the minimum length with both
-   clocks running, then release them.
+   clocks running, then release them. Start the first access at the
+   third ``hclk`` edge after ``hresetn`` rises or later.
 2. Read ``STATUS_H`` (0x018) until bit 0 is 0. Until then every access
    to the core registers and the table ends with an ERROR response.
 3. Write every parameter set that the stream will use into ``TABLE``,

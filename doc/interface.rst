@@ -124,10 +124,11 @@ Framing errors are counted and never stop the stream:
   data beat of the current window and counts in ``FRAME_ERR``.
 
 ``in_ready`` is low while the core is in reset and for the first cycle
-after it, while ``CTRL.EN`` is 0, while the next beat is a first beat
-and its tile's buffer or the reorder has no free window slot, and
-while a set change is under way. A first beat that needs a set change
-is held in the input stage together with any beats that follow it,
+after it, while ``CTRL.EN`` is 0, while the next beat is due as a
+first beat, whatever its tag, and its tile's buffer or the reorder has
+no free window slot, and while a set change is under way. A first beat
+that needs a set change is held in the input stage together with any
+beats that follow it,
 ``in_ready`` falls no later than the third cycle after that first beat,
 and it stays low until the reload is done. Clearing ``CTRL.EN`` in the middle of a window pauses the
 stream, and setting it again resumes the same window. With space in
@@ -147,7 +148,8 @@ both are low after a core reset. A window leaves as 16 beats, chunk 0 first, wit
 window, symbol ``16 + 8k + j`` in bits ``2j + 1 : 2j``. ``out_ready``
 low holds the stream. The tiles never stall, so a held output fills the
 reorder, and ``in_ready`` falls once the reorder has no free window
-slot.
+slot. A reorder slot is free again a few cycles after its window's last
+beat is transferred, so at most 96 windows are accepted and not yet sent.
 
 Control port
 ------------
@@ -157,8 +159,8 @@ where ``hsel``, ``hready`` and ``htrans[1]`` are high. Only word
 transfers (``hsize = 2``) at word-aligned addresses in the register
 map are served. Any other size, an address with ``haddr[1:0]`` not
 zero, or an address outside the map (0x01C to 0x7FC) gets the
-two-cycle ERROR response and has no effect, and ``hrdata`` keeps the
-data of the last completed read. This holds while the core is in reset
+two-cycle ERROR response with no wait state before it and has no
+effect, and ``hrdata`` keeps the data of the last completed read. This holds while the core is in reset
 as well.
 
 Release 1.0 answered an access outside the map with OKAY, read it as
@@ -195,7 +197,17 @@ state at any time.
      - ``STATUS``
      - RO
      -
-     - 0: ``LOADED`` flag, 1: ``LOADING``, 2: ``EMPTY``, 7:4: loaded set
+     - * 0: ``LOADED``, the tiles hold the set in 7:4. Set when a load ends,
+         cleared by a core reset, by a write into that set and when a
+         reload starts. It stays set, with the old set, through the drain
+         of a set change.
+       * 1: ``LOADING``, set while a set is read from the table and sent to
+         the tiles (about 40 cycles), not during the drain.
+       * 2: ``EMPTY``, no window in the tiles, as judged for a set change.
+         Windows in the reorder and a first beat held in the input stage
+         do not count.
+       * 7:4: the set last loaded or being loaded. They read 0 after a core
+         reset and keep their value when ``LOADED`` clears.
    * - 0x00C
      - ``WIN_IN``
      - RO
@@ -221,6 +233,9 @@ state at any time.
      - RW
      - not reset
      - entry ``e`` of set ``p`` at ``0x800 + 128p + 4e``, bits 19:0
+
+Bits of ``CTRL``, ``SLOT_EN``, ``STATUS`` and ``STATUS_H`` that the table
+does not list read as 0, and writes to them are ignored.
 
 ``hrdata`` holds the data of the last completed read until the next
 read completes, and is zero after ``hresetn``. ``hresp`` is low except
@@ -315,8 +330,10 @@ and the acknowledge must fall back through its synchronizer, about
 reset, and the first request after ``hresetn`` waits for it to be low.
 
 No port accepts a transfer while the logic behind it is in reset.
-``in_ready`` and ``out_valid`` are low from the first edge at which the
-synchronized core reset is active until the cycle after it ends.
+``in_ready`` and ``out_valid`` fall at the first ``clk`` edge that sees
+the synchronized core reset, the third after ``rst_n`` falls, and a
+transfer at that edge is cleared with the windows in flight. They stay
+low until the cycle after the reset ends.
 ``hreadyout`` is high and no transfer is taken while the synchronized
 AHB reset is active, which is from the second ``hclk`` edge after
 ``hresetn`` falls to the second edge after it rises. After a reset the

@@ -289,7 +289,8 @@ Model table. One 64x256 macro holds 16 parameter sets of four 256-bit
 words. Entry ``e`` of set ``p`` lies in word ``4p + e/8``, bits
 ``32(e mod 8) + 19 : 32(e mod 8)``. The table has no write mask, so an
 AHB write is a read, merge and write of the whole word. A loaded flag is
-cleared by core reset and by any AHB write into the loaded set. A
+cleared by core reset, by any AHB write into the loaded set and when a
+reload starts. A
 window whose set differs from the loaded one, or that arrives with the
 flag clear, holds its first beat in the input stage until the block is
 empty, the loader has sent all 32 entries of the set to every tile over
