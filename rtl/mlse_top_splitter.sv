@@ -364,7 +364,7 @@ module mlse_top_splitter (
       write_valid_q <= write_beat ? 8'(1) << tile : 8'd0;
       window_written_q <= last_beat ? 8'(1) << tile : 8'd0;
       window_accepted_q <= admit;
-      frame_error_q <= head_valid && (drop || (!expect_first && start_beat));
+      frame_error_q <= beat_valid && (frame_first ? !beat_tag[4] : beat_tag[4]);
       empty_q <= all_idle;
     end
   end
