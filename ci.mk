@@ -1,8 +1,9 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the summary line counts them.
 CI_STEPS := model-test bench-mlse_tile bench-mlse_top lock-mlse_tile_1600 lock-mlse_top_1600 bench-queue \
-  bench-frameclear bench-more bench-handshake bench-lockstep bench-isolation flow gate-mlse_tile gate-mlse_top gatesim-frameclear \
-  equiv-mlse_tile equiv-mlse_top equiv-mutant early-mlse_tile early-mlse_top early-mlse_tile_1600 early-mlse_top_1600
+  bench-frameclear bench-more bench-handshake bench-frameheld bench-lockstep bench-isolation flow gate-mlse_tile \
+  gate-mlse_top gatesim-frameclear equiv-mlse_tile equiv-mlse_top equiv-mutant early-mlse_tile early-mlse_top \
+  early-mlse_tile_1600 early-mlse_top_1600
 
 ci:
 	python3 scripts/ci.py $(CI_STEPS)
@@ -104,6 +105,32 @@ bench-handshake:
 	done
 
 .PHONY: bench-handshake
+
+# FRAME_ERR while a set change holds a first beat in the input stage
+# (tests/frame_err_held_tb.sv), at 680 ps and 625 ps. Two framing errors on the
+# beats taken right after that first beat must read 2 while in_ready is low for
+# the drain and reload, and a clear written then must leave 0 after the reload.
+# A run also fails when its log lacks one of the three figures.
+FRAMEHELD_DIR := build/frameheld
+FRAMEHELD_BENCH := $(filter-out tb/mlse_top_tb.sv tb/mlse_queue_probe.sv,$(TOP_BENCH)) tests/frame_err_held_tb.sv
+FRAMEHELD_RUNS := 0.68,1 0.625,2
+FRAMEHELD_FIGURES := held cycles,frame_err while held,frame_err after reload
+
+bench-frameheld:
+	@mkdir -p $(FRAMEHELD_DIR)
+	@for run in $(FRAMEHELD_RUNS); do \
+	  set -- $$(echo $$run | tr , ' '); \
+	  log=$(FRAMEHELD_DIR)/period_$$1_seed_$$2.log; \
+	  $(call simulate,mlse_frame_err_held_tb,$(DIRECTED_RTL) $(FRAMEHELD_BENCH) \
+	    +period_ns=$$1 +seed=$$2,$(CELL_MODELS) $(SRAM_MODELS)) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  echo "$$1 ns seed $$2: $$(grep -E '^(held cycles|frame_err (while|after) [a-z ]+):' $$log | tr '\n' ' ')$$(grep -E '^BENCH' $$log | tail -1)"; \
+	  echo "$(FRAMEHELD_FIGURES)" | tr , '\n' | while read -r figure; do \
+	    grep -qE "^$$figure: [0-9]+$$" $$log || { echo "no figure \"$$figure\" in $$log"; exit 1; }; \
+	  done || exit 1; \
+	  grep -qx "BENCH PASS" $$log || exit 1; \
+	done
+
+.PHONY: bench-frameheld
 
 # LOCKSTEP WITH RELEASE 1.4
 # Release 1.4's reorder (tests/cases/reorder_1_4, written by git show

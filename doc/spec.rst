@@ -256,7 +256,9 @@ goes to tile ``w mod 8`` and to reorder slot ``w mod 96``. The first
 beat of a window is decoded in the input stage and held there until its
 tile's buffer has a free window slot, the reorder has a free window
 slot and the tiles hold the window's parameter set. The remaining 19
-beats are then written without stalls on the block's side.
+beats are then written without stalls on the block's side. The port
+register tracks the framing too, so a framing error is counted at the
+second edge after its beat is taken, also while a first beat is held.
 
 Sample buffer and feeder. Each tile has a 256x64 single-port buffer
 organized as 12 window slots of 20 words. A write has priority over a
