@@ -19,3 +19,21 @@ setup-classes-%: flow/setup_classes.tcl scripts/setup_classes.py FORCE
 	@grep "^setup classes:" $(SETUP_DIR)/logs/$(setup_stem).log
 	python3 scripts/setup_classes.py --level $* --csv $(SETUP_DIR)/reports/$(setup_stem).csv \
 	  $(SETUP_DIR)/reports/$(setup_stem).endpoints | tee $(SETUP_DIR)/reports/$(setup_stem).classes
+
+# STREAM PORT SLACK
+# Worst setup and hold slack of each stream input class at SS and at FF, each
+# corner in a session of its own, on a sign-off run's parasitics
+# (PORT_SPEF_DIR) in the functional mode.
+port-slack-%: PORT_SPEF_DIR = build/signoff/$*/parasitics
+port-slack-%: flow/port_slack.tcl FORCE
+	@mkdir -p build/$*/logs
+	@for corner in slow fast; do \
+	  spef=$(PORT_SPEF_DIR)/$$(case $$corner in slow) echo SS;; fast) echo FF;; esac).spef; \
+	  test -f $$spef || { echo "no $$spef"; exit 1; }; \
+	  $(layout_env) PLACE_VIEWS="$($*_PLACE_VIEWS)" FAST_VIEWS="$($*_FAST_VIEWS)" CORNER=$$corner SPEF_FILE=$$spef \
+	    SIGNOFF_MODE=func CORE_PERIOD=$(CORE_PERIOD) $(LAYOUT_RUN) flow/port_slack.tcl \
+	    > build/$*/logs/port_slack_$$corner.log 2>&1 || { tail -5 build/$*/logs/port_slack_$$corner.log; exit 1; }; \
+	  test $$(grep -c "^port slack:" build/$*/logs/port_slack_$$corner.log) -eq 8 \
+	    || { echo "port slack: missing lines in build/$*/logs/port_slack_$$corner.log"; exit 1; }; \
+	  grep "^port slack:" build/$*/logs/port_slack_$$corner.log; \
+	done
