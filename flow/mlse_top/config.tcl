@@ -86,10 +86,13 @@ set clock_cluster_diameter 40         ;# um
 set clock_slew_aim 60                 ;# ps at SS
 
 # PORT REGISTERS
-# Checked on the routed wires in the ECO stage.
+# Checked on the routed wires in the ECO stage. On top-77 out_ready_q and the
+# output registers stood 17 to 19 ps after the mean at SS, which the outputs
+# through the multiplexer paid in setup and out_ready in hold, so registers
+# later than 15 ps are moved up a buffer. Sign-off allows 31.25 ps at 625 ps.
 set port_register_inputs {in_valid in_data* in_tag* out_ready}
 set port_register_outputs {in_ready out_valid out_data* out_last}
-set port_register_window 20           ;# ps after the mean at SS, against sign-off's 34
+set port_register_window 15           ;# ps after the mean at SS
 
 # ECO REPAIR
 # On the routed top the layout's extraction read the worst port paths 5 to 7 ps
