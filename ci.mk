@@ -10,7 +10,15 @@ ci:
 
 # MODEL AND CHECK SCRIPTS
 model-test:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_checks.py tests/test_eco.py tests/test_tile_power.py tests/test_ir_chip.py tests/test_keepout.py tests/test_pins.py tests/test_setup_classes.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_checks.py tests/test_tile_power.py tests/test_ir_chip.py tests/test_keepout.py tests/test_pins.py tests/test_setup_classes.py
+
+# The metal-only ECO scripts of release 1.3 (scripts/eco_*.py, flow/eco_route.tcl,
+# flow/mlse_top/spare_eco*.tcl) run at 8ac7d83. No layout since needs them, so
+# their tests run here, outside CI.
+eco-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_eco.py
+
+.PHONY: eco-test
 
 # SIGN-OFF GROUPS ON THE SOURCES
 # Each sign-off command gets CORE_PERIOD for its configuration, since the
