@@ -108,9 +108,12 @@ routed top the layout's extraction read them 5 to 7 ps better than
 sign-off (top-55: ``in_data`` to the splitter +5.0 against -1.7 ps;
 top-62: ``out_ready`` to the skid buffer +10.0 against +5.0 ps), so the
 top's ECO stage aims setup repair 15 ps above zero. Port registers
-later than 20 ps after the mean arrival at SS are moved up their tree by
+later than 15 ps after the mean arrival at SS are moved up their tree by
 one buffer in the same stage, against sign-off's 5% of the period
-(34 ps at 680 ps, 31.25 ps at 625 ps).
+(34 ps at 680 ps, 31.25 ps at 625 ps). A late ``out_ready_q`` delays
+every output through the multiplexer and widens ``out_ready``'s hold
+check, and the flow repairs the stream inputs' hold with 10 ps of margin
+(a minimum input delay of -10 ps).
 
 Floorplan
 ---------
@@ -710,9 +713,9 @@ record Speed grade.
   out_ready).
 - Port registers. Registers on port paths must stand within 5% of the
   period of the mean arrival, 31.25 ps at 625 ps against 34 ps. The
-  ECO stage's rule moves a port register that is later than 20 ps after
-  the mean up its tree by one buffer; that stays, and the bound is
-  judged by sign-off at each grade.
+  ECO stage's rule moves a port register that is later than 15 ps after
+  the mean up its tree by one buffer, and the bound is judged by
+  sign-off at each grade.
 
 Registered out_ready
 ~~~~~~~~~~~~~~~~~~~~
