@@ -64,19 +64,19 @@ mlse_top_1600,bench_idle_end_ns,1583
 mlse_top_1600,bench_idle_start_ns,223
 mlse_top_1600,bench_steady_end_ns,5268
 mlse_top_1600,bench_steady_start_ns,3092
-mlse_top_1600,cell_area_um2,12074.4
+mlse_top_1600,cell_area_um2,11965.2
 mlse_top_1600,core_area_um2,94470.3
 mlse_top_1600,die_area_um2,94470.3
 mlse_top_1600,excepted_endpoints,276
 mlse_top_1600,exceptions,8
-mlse_top_1600,hold_slack_ns,0.003222
+mlse_top_1600,hold_slack_ns,0.011625
 mlse_top_1600,max_delays_ns,0.625
 mlse_top_1600,period_ns,0.625
-mlse_top_1600,power_mw,289.796
-mlse_top_1600,setup_slack_ns,0.019336
-mlse_top_1600,synth_cells,54924
+mlse_top_1600,power_mw,290.062
+mlse_top_1600,setup_slack_ns,0.008311
+mlse_top_1600,synth_cells,54378
 mlse_top_1600,timed_endpoints,91130
-mlse_top_1600,wire_length_um,487512
+mlse_top_1600,wire_length_um,494800
 mlse_top_eco,bench_clears,49
 mlse_top_eco,bench_clears_with_error_in_cycle,23
 mlse_top_eco,bench_cycles,7304
