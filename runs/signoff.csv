@@ -43,19 +43,19 @@ mlse_top,bench_idle_end_ns,1583
 mlse_top,bench_idle_start_ns,223
 mlse_top,bench_steady_end_ns,5268
 mlse_top,bench_steady_start_ns,3092
-mlse_top,cell_area_um2,12074.4
+mlse_top,cell_area_um2,11965.2
 mlse_top,core_area_um2,94470.3
 mlse_top,die_area_um2,94470.3
 mlse_top,excepted_endpoints,276
 mlse_top,exceptions,8
-mlse_top,hold_slack_ns,0.003222
+mlse_top,hold_slack_ns,0.011625
 mlse_top,max_delays_ns,0.68
 mlse_top,period_ns,0.68
-mlse_top,power_mw,264.165
-mlse_top,setup_slack_ns,0.074336
-mlse_top,synth_cells,54924
+mlse_top,power_mw,264.412
+mlse_top,setup_slack_ns,0.063311
+mlse_top,synth_cells,54378
 mlse_top,timed_endpoints,91130
-mlse_top,wire_length_um,487512
+mlse_top,wire_length_um,494800
 mlse_top_1600,bench_clears,49
 mlse_top_1600,bench_clears_with_error_in_cycle,23
 mlse_top_1600,bench_cycles,7304
