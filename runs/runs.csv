@@ -107,3 +107,5 @@ top-74,mlse_top,final,2.5,0.0,5.7,,0,12078.6,68257,0.601,"top-73 with the edge s
 tile-37,mlse_tile,final,19.4,0.0,8.3,,0,5065.4,33527,0.665,"tile-36 with the ECO stage's constraints read again on its extracted wires; release 1.5 tile (final.def md5 35f2fa9b); sign-off +21.5 ps setup at 625 ps, +47.2 ps at 680 ps, +6.4 ps hold; utilization from cell area over the core",c845eff
 top-75,mlse_top,final,8.4,0.0,12.2,,0,12023.6,67544,0.598,"on tile-37, port budgets from the register nearest the SS mean in the flow; release 1.5 top (final.def md5 c01a9c70); sign-off +7.9 ps setup at 625 ps, +62.9 ps at 680 ps, +3.0 ps hold; SLVT 7.0%; 3047 hold buffers; utilization from cell area over the free area",c845eff
 top-76,mlse_top,final,15.5,0.0,3.4,,0,12182.3,67960,0.606,"on tile-37, out_ready registered at its pin with the pairs of the output queue, the flow repairing the stream inputs against 12 ps more input delay; release 1.5 top (final.def md5 7f499df9); sign-off +19.3 ps setup and +3.2 ps hold at 625 ps; flat timing at 625 ps +19.34 ps setup, +5.70 ps hold; SLVT 8.9%; 2756 hold buffers; utilization from cell area over the free area",25c654a
+top-77,mlse_top,final,-13.7,-39.9,-3.9,,0,12075.0,67595,0.601,"on tile-37, framing errors counted at the port register and the stream inputs' hold repaired at a minimum input delay of -10 ps; flow gate failed (u_reorder.out_ready_q to out_data[0] setup, out_ready hold against the guard); sign-off timing group at 625 ps passed (+8.0 ps setup); 3246 hold buffers; utilization from cell area over the free area",0769120
+top-78,mlse_top,final,7.0,0.0,8.4,,0,12073.1,67588,0.601,"top-77 with port registers later than 15 ps after the mean at SS moved up a buffer (16 of 108); release 1.6 top (final.def md5 5ce28f0a); sign-off at 625 ps +8.3 ps setup, +11.6 ps hold; 3239 hold buffers; utilization from cell area over the free area",028b122
