@@ -949,3 +949,76 @@ Open after release 1.4
   so four runs stay in CI's ``bench-more``; mutant survivors with written
   arguments (the run record Mutants); crosstalk is not analysed; the SRAM
   views are typical only; the SPEF check compares worst slacks only.
+
+Release 1.5
+-----------
+
+Release 1.5 is the design of commit ``cfa0fbc``. It lays the 1.4
+function out again at 625 ps (tile-37, top-76) with ``out_ready``
+registered at its pin, and signs both levels off on the same layouts at
+625 ps with the 1.60 GHz grade's limits and at 680 ps with the
+specification's. Figures are from the clean ``make signoff
+SIGNOFF_OPTIONS=--release`` of that commit, which exited 0 with
+``signoff/pending`` empty (the run record Release 1.5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 1.60 GHz
+     - 1.47 GHz
+   * - sign-off, tile and top
+     - PASS, 28 and 30 checks
+     - PASS, 28 and 30 checks
+   * - setup / hold, tile
+     - +21.5 / +6.4 ps
+     - +47.2 / +6.4 ps
+   * - setup / hold, top
+     - +19.3 / +3.2 ps
+     - +74.3 / +3.2 ps
+   * - flat timing
+     - +19.34 / +5.70 ps
+     - +74.34 / +5.70 ps
+   * - port registers from the mean
+     - 17.1 ps
+     - 17.1 ps
+   * - clock slew, tile / top
+     - 26.0 / 45.1 ps
+     - same
+   * - hold buffers, tile / top
+     - 746 / 2,756
+     - same layout
+   * - SLVT share, tile / top / chip
+     - 19.0% / 9.4% / 17.0%
+     - same layout
+   * - gated flops
+     - 98.52%
+     - same layout
+   * - full-load standard-cell power
+     - 257.160 mW
+     - 236.971 mW
+   * - idle / full; half / full (cells, total, SRAMs at 1.5 mW)
+     - 3.69%; 56.79%, 56.48%, 59.20%
+     - not judged
+   * - static IR, sign-off: tile; top VDD, VSS
+     - 0.39%; 1.19%, 1.42%
+     - 0.36%; 1.12%, 1.29%
+   * - static IR, chip (own check)
+     - 2.33% / 2.11%
+     - 2.14% / 1.92%
+   * - utilization, tile / top
+     - 66.5% / 60.6%
+     - same layout
+
+Open after release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The flow repaired the stream inputs' hold at a minimum input delay of
+  +10 ps, which eases hold, so the released +3.2 ps on ``out_ready`` is
+  what the layout left and not a guard. Framing errors on beats held
+  behind a first beat that waits for a set change were counted after the
+  reload. Release 1.6 mends both.
+- Flat timing does not judge the top's port registers against the
+  chip's own mean (design review row 77).
+- The tile's 1.47 GHz full-load power (27.80 mW) stands close to the
+  28 mW counted for it.
