@@ -12,14 +12,14 @@ the M8 and M9 mesh. The core runs on ``clk`` at 625 ps (1.60 GHz) or
 ports and registers are defined in the interface specification and the
 floorplan in the implementation plan, section Floorplan.
 
-Release 1.5 is the same block in two speed grades of one layout:
-tile-37 and top-76, closed at 625 ps (1.60 GHz) and signed off at 625 ps
-and at 680 ps (section Release 1.5 below). The function, the outline,
-the signal pins with their layers and boxes, and the port sides are
-those of release 1.4, which the floorplan and pin checks hold. Figures
-in the sections after Release 1.4 are of older layouts unless they name
-a 1.5 layout; where the Release 1.5 or 1.4 section gives a figure anew,
-that one holds. The figures of releases 1.0 to 1.4 are in the release
+Release 1.6 is the same block in two speed grades of one layout:
+tile-37 and top-78, closed at 625 ps (1.60 GHz) and signed off at 625 ps
+and at 680 ps (section Release 1.6 below). The outline, the signal pins
+with their layers and boxes, and the port sides are those of release
+1.4, which the floorplan and pin checks hold. Figures in the sections
+after Release 1.4 are of older layouts unless they name a 1.5 or 1.6
+layout; where the Release 1.6, 1.5 or 1.4 section gives a figure anew,
+the newest holds. The figures of releases 1.0 to 1.5 are in the release
 notes (Releases).
 
 An access to 0x01C to 0x7FC, outside the register map, gets the
@@ -28,6 +28,30 @@ port). Release 1.0 answered OKAY and read zero there. Release 1.1 made
 the change as an ECO on top-35 (layout eco-02), and release 1.2 carries
 it in the RTL, so top-56 was laid out with it. The bench test
 ``unmapped`` passes in the top sign-off run of top-56.
+
+Release 1.6
+-----------
+
+The tile is tile-37 of release 1.5, so its views are unchanged. The top
+is a new layout, top-78, and its views are written anew into
+``build/handoff/mlse_top`` and ``build/handoff/mlse_top_1600``. For the
+integrator:
+
+- Function. ``FRAME_ERR`` counts a framing error at the second ``clk``
+  edge after the port takes its beat, also while a first beat is held
+  for a set change, so a clear written then also clears the errors of
+  the beats already taken. Nothing else changes at the pins.
+- Top timing. Setup slack at SS is +8.3 ps at 625 ps and +63.3 ps at
+  680 ps, hold slack +11.6 ps, and registers on port paths stand within
+  15.7 ps of the mean arrival (the release run's sign-offs). Every
+  stream input keeps at least 21.8 ps of hold at FF on sign-off's
+  extraction (run record Stream inputs' hold guard).
+- Hold buffers: 746 in the tile and 3,239 at the top (2,756 in 1.5).
+- Power and IR: the block's standard cells draw 257.40 mW at full load at
+  1.60 GHz and 237.19 mW at 1.47 GHz. The chip-level IR check reads
+  2.33% on VDD and 2.30% on VSS at 1.60 GHz, and sign-off's top ir 1.20%
+  and 1.58%, with the worst VSS drop at a hold buffer beside the west
+  stream inputs (the release run of ``078d9d7``).
 
 Release 1.5
 -----------
